@@ -1,0 +1,126 @@
+Flambeau-ATTN Design Review
+===========================
+
+Before design work the plan was reviewed against the requirements by reviewers
+who had no part in it. Each finding below was shown with a concrete failing
+case, and the plan was fixed as listed. The covering runs are testbench runs or
+flow runs, by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Spatial, F = 2. Frame 1's keys overwrite frame 0's before its last row
+       has read them (P = 196), and its values likewise (P = 16).
+     - high
+     - Next frame's keys and values are held until the current frame's last score
+       and PV passes have read the store. The gap between frames is stated.
+     - frames
+   * - R2
+     - Temporal, F = 8, P = 48. Loading one tile ahead overwrites the half still
+       in use, and holding it costs 68 cycles per row.
+     - high
+     - Queries of tile n interleave with keys and values of tile n+1, a half is
+       written only after its last read, one shared write buffer, masked key rows
+       not read.
+     - temporal
+   * - R3
+     - At 15 lanes a 196-key row takes 896 cycles, above the 832-cycle target.
+     - medium
+     - ``LANES`` fixed at 16. A different count would derive the throughput target
+       again.
+     - first synthesis
+   * - R4
+     - The first beat after idle is accepted while the root gate is closed and is
+       lost.
+     - high
+     - TREADY is low while the gate is closed, and a wake register opens it.
+     - idle
+   * - R5
+     - At 64-cycle rows the next row overwrites the holding bank before the
+       factor latency has passed.
+     - high
+     - Two holding banks, factor latency of at most 64 cycles.
+     - short_rows
+   * - R6
+     - Port registers at different gating depths are 60 to 80 ps apart, against
+       5% of the period.
+     - medium
+     - Every port register sits exactly one gate below the clock root, outside
+       the root gate.
+     - first full pass
+   * - R7
+     - 1,412 macro inputs with a 55 ps hold check and scan-shift hold need more
+       cells than budgeted, and the flops were undercounted.
+     - medium
+     - 10,000 hold, repair and tree cells, row space in the macro channels, macro
+       clock pins on the register tree, about 12,500 flops.
+     - first full pass
+   * - R8
+     - Spatial, P = 196, one key missing. The layer never completes and the next
+       configuration waits forever.
+     - high
+     - Tokens framed by TLAST and dropped whole, a configuration packet aborts an
+       incomplete layer, one error pulse per event.
+     - errors
+   * - R9
+     - After a long output stall, output reads that always win starve
+       requantization.
+     - high
+     - Result writes win in the corner turn, score writes win in the score store,
+       reads wait or prefetch.
+     - backpressure
+   * - R10
+     - ``rst_n`` falls with TVALID high and a beat is accepted by logic in reset.
+     - medium
+     - An early reset clears the handshake registers, and everything in flight is
+       discarded.
+     - reset
+   * - R11
+     - The root gate closes with ``done`` high, which then stays high.
+     - medium
+     - Idle is reported only after ``done`` has fallen and the output slice is
+       empty.
+     - idle
+
+A second reading of the fixed plan found four more cases, which were fixed in
+the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A configuration packet right after a layer's last token aborts that layer.
+     - high
+     - The packet is held until that layer's ``done``.
+     - back_to_back
+   * - S2
+     - A truncated token swallows the configuration packet that follows it.
+     - high
+     - A kind-0 beat always starts a new packet.
+     - errors
+   * - S3
+     - The corner turn's room check lets a new tile overwrite unread results.
+     - high
+     - Per-slot reservation in temporal mode, started rows counted in spatial
+       mode.
+     - backpressure
+   * - S4
+     - After an abort the receiver cannot tell where the new layer's output
+       begins.
+     - medium
+     - The abort's error pulse comes after the old layer's last beat and before
+       the new layer's first, and ends the unfinished frame.
+     - errors

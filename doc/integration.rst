@@ -1,0 +1,137 @@
+Flambeau-ATTN Integration Notes
+===============================
+
+The NPU carries two instances of ``flambeau_attn``, one per cluster. Each sits
+between its cluster's projection engine, which abuts its west edge, and the
+cluster buffer on its east side. The two instances are identical copies of one
+hard macro. They share no signal, and each has its own clock, reset and scan
+ports. The ports, stream formats and timing at the pins are specified in
+*Flambeau-ATTN Interface*, and the design in *Flambeau-ATTN Specification*.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final layout and writes it to
+``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``flambeau_attn.gds``
+     - layout with the SRAM macros merged
+   * - LEF
+     - ``flambeau_attn.lef``
+     - outline, pins and obstructions
+   * - Liberty, SS
+     - ``flambeau_attn_ss.lib``
+     - timing model at SS (0.63 V, 100 C)
+   * - Liberty, FF
+     - ``flambeau_attn_ff.lib``
+     - timing model at FF (0.77 V, 0 C)
+   * - Netlist
+     - ``flambeau_attn.v``
+     - signed-off netlist with the scan chains
+   * - SPEF
+     - ``flambeau_attn.spef``
+     - extracted parasitics of the final layout
+   * - SDC
+     - ``flambeau_attn_func.sdc``, ``flambeau_attn_shift.sdc``
+     - the block's constraints in the modes ``func`` and ``shift``
+
+Each Liberty view is written with one corner loaded and without a driving cell on
+``core_clk``, so the top's own constraints supply the drivers. The arcs include
+the block's clock insertion delay. Arcs that pass through the SRAM macros rest on
+their typical-only views and are estimates.
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Edge
+     - Ports
+     - Layer
+   * - west, whole edge
+     - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tdata``, ``s_axis_tuser``,
+       ``s_axis_tlast``
+     - M4 and M6
+   * - east, south half
+     - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tdata``, ``m_axis_tlast``,
+       ``done``, ``error``
+     - M4 and M6
+   * - south
+     - ``core_clk`` (at the middle), ``rst_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - M5
+   * - mesh
+     - ``VDD``, ``VSS``
+     - M9
+
+The block uses M1 to M7 for signals and M8 and M9 for its power mesh, so the top
+routes no signal across it. The north half of the east edge is taken by the
+corner turn macro and has no pins.
+
+The block's timing assumes that every input is driven by ``BUFx4_ASAP7_75t_R``,
+that ``s_axis_tready`` drives 4 fF, and that every east output drives 10 fF. The
+top must stay within these, or the block's budgets no longer hold.
+
+Clock
+-----
+
+``core_clk`` is the block's only clock, at 1.125 GHz (889 ps) in functional
+operation and 100 MHz in scan shift. The block's clock tree starts at the pin,
+where its root clock gate sits, so the top's tree ends at the pin and is
+balanced to the insertion delay that the Liberty views give. The port budgets of
+*Flambeau-ATTN Interface*, section Ports, count from the mean clock arrival at
+the block's port registers. The input budget assumes that the projection engine
+abuts the west edge, and the output budget allows for the longer way to the
+cluster buffer.
+
+Scan
+----
+
+The block has 12 scan chains of about 1,050 flops each, with ``scan_in[11:0]``
+and ``scan_out[11:0]`` on the south edge. With ``scan_en`` high the chains shift
+at up to 100 MHz, and every clock gate in the block is held open. Chain order and
+the inversion along each chain are those of the delivered netlist. ``scan_en``
+must be low in functional operation, and ``rst_n`` must be held high during
+shift, because a low ``rst_n`` sets the reset synchronizer asynchronously.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and must stay low for at least four
+``core_clk`` cycles, with the clock running. The stream handshakes are low
+throughout, everything in flight is discarded, and the layer in progress gives no
+``done``. After reset the block is idle and waits for a configuration packet. A
+beat may be offered in the first cycle after ``rst_n`` rises and is accepted once
+``s_axis_tready`` rises. The exact cycles are given in *Flambeau-ATTN
+Interface*, section Reset.
+
+Idle
+----
+
+The NPU keeps ``core_clk`` running while the engine is idle, through convolution
+layers and between clips. The block then closes its root clock gate by itself and
+holds ``s_axis_tready`` low. Nothing needs to be done from outside to wake it.
+The first beat offered is accepted two cycles after TVALID rises, and none is
+lost. Standard-cell idle power is held to at most 15% of full-load standard-cell
+power. ``done`` is a one-cycle pulse per layer, and ``error`` a one-cycle pulse
+per event, which the cluster's interrupt logic must latch and count.
+
+Power and IR drop
+-----------------
+
+The supply pins ``VDD`` and ``VSS`` are on the block's M8 and M9 mesh, with the
+pins on M9. The top joins them from its own grid on M9. The block's static drop
+is held to 3% per rail, measured from its M9 pins with the macro power given in
+*Flambeau-ATTN Specification*, section Power grid. The drop of the NPU's grid up
+to those pins adds to it, so the SoC's drop budget must be shared out between the
+levels, and the top's share must leave room for the block's 3%.

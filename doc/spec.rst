@@ -1,0 +1,928 @@
+Flambeau-ATTN Specification
+===========================
+
+Flambeau-ATTN computes one head of divided space-time attention for the video
+NPU. It takes query, key and value tokens (INT8, head dimension 64) from the
+projection engine on a 256-bit AXI4-Stream and returns INT8 attention outputs on
+a second 256-bit stream. The block is one hard macro on ASAP7, clocked by
+``core_clk`` at 1.125 GHz (889 ps) and signed off at SS (0.63 V, 100 C). The NPU
+carries two instances, one per cluster.
+
+The design level, its top module and its sign-off configuration are all named
+``flambeau_attn``. The block is hardened flat, with no partition of its own, so
+timing across a hierarchy does not arise and is not checked. Its ports and
+everything seen at them are specified in *Flambeau-ATTN Interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``LANES``
+     - 16
+     - score lanes, one key each, and PV lanes, one output dimension each
+   * - ``HEAD_DIM``
+     - 64
+     - bytes per token
+   * - ``MAX_KEYS``
+     - 256
+     - keys per query row
+   * - F
+     - 1 to 8
+     - frames of a layer
+   * - P
+     - 1 to 256
+     - patches of a layer
+
+Function
+--------
+
+A layer starts with a configuration packet that sets the mode, F, P, the BF16
+score scale and the FP32 output scale. The engine then takes a fixed sequence of
+3PF tokens, computes one output token for each query against its K keys and
+values, and pulses ``done`` after the last output beat. Modes alternate by layer
+in the NPU's schedule.
+
+In spatial mode each frame is attended over its patches. The K store holds the
+P keys of one frame and the V store its values, addressed by patch, so K = P.
+
+In temporal mode each patch is attended over its frames, so K = F. Patches are
+processed in tiles of 16. The K and V stores are split into two halves of 128
+tokens, and the next tile is loaded into one half while the current tile
+computes from the other.
+
+For one query row the engine computes a score per key, a base-2 softmax of the
+scaled scores and the probability-weighted sum of the values, and scales that
+sum by the output scale divided by the sum of the probabilities. Every step is
+bit-exact to the reference model and is defined below. The token order, the
+output order and the configuration fields are given in *Flambeau-ATTN
+Interface*.
+
+Numerics
+--------
+
+In the definitions below, rne(y, n) is y / 2^n rounded to nearest with ties to
+even. With q = floor(y / 2^n) and rem = y - q * 2^n, q is incremented when
+rem > 2^(n-1), or when rem = 2^(n-1) and q is odd. It is used with n of 7 or
+more.
+
+Score
+~~~~~
+
+The score of key ``k`` is exact:
+
+::
+
+    s = sum over d = 0..63 of q[d] * k[d]        (INT8 x INT8)
+
+Conversion to BF16
+~~~~~~~~~~~~~~~~~~
+
+The score is converted to BF16 with round to nearest even:
+
+::
+
+    s = 0          result 0x0000
+    otherwise      sign = (s < 0), m = |s|, e = floor(log2 m)
+      e <= 7       frac = (m << (7 - e)) & 0x7F
+      e > 7        q = rne(m, e - 7)
+                   if q = 256 then q = 128, e = e + 1
+                   frac = q & 0x7F
+    result = sign << 15 | (e + 127) << 7 | frac
+
+Score scale
+~~~~~~~~~~~
+
+The BF16 score is multiplied by the score scale, again with round to nearest
+even. Exponents are the 8-bit fields, and the scale's sign is 0.
+
+::
+
+    s = 0          result 0x0000
+    ma = 128 | frac_a, mb = 128 | frac_b, p = ma * mb     (16 bits)
+    p >= 2^15      q = rne(p, 8), e = ea + eb - 126
+    p <  2^15      q = rne(p, 7), e = ea + eb - 127
+    if q = 256 then q = 128, e = e + 1
+    result = sign_a << 15 | e << 7 | (q & 0x7F)
+
+The legal range of the score scale keeps e between 100 and 149, so the product
+never overflows and is never subnormal.
+
+Row max
+~~~~~~~
+
+The row max is the largest scaled score of the row by value. Since every
+non-zero scaled score has an exponent field of 100 or more and +0 is the only
+zero, the order is that of sign and magnitude. The update is one cycle, a BF16
+compare and select.
+
+Fixed-point distance
+~~~~~~~~~~~~~~~~~~~~
+
+A scaled score x is converted to fx(x) = floor(x * 2^10). With m = 128 | frac,
+x = (-1)^sign * m * 2^(e - 134), so:
+
+::
+
+    x = 0                 fx = 0
+    e >= 124              fx = (-1)^sign * (m << (e - 124))         exact
+    e < 124, x > 0        fx = m >> (124 - e)
+    e < 124, x < 0        fx = -((m + 2^(124 - e) - 1) >> (124 - e))
+
+    d  = fx(max) - fx(x)                                         d >= 0
+    dc = min(d, 16383)
+
+Exponential and probability
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The exponential uses a table of 17 values, T[j] = round(65536 * 2^(-j/16)) for
+j = 0 to 16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - j
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - T[j]
+     - 65536
+     - 62757
+     - 60097
+     - 57549
+     - 55109
+     - 52773
+     - 50535
+     - 48393
+     - 46341
+
+.. list-table::
+   :header-rows: 1
+
+   * - j
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+   * - T[j]
+     - 44376
+     - 42495
+     - 40693
+     - 38968
+     - 37316
+     - 35734
+     - 34219
+     - 32768
+
+The distance is split into an integer part and a fraction, and the fraction
+indexes the table with linear interpolation between neighbours:
+
+::
+
+    i  = dc >> 10                  0 to 15
+    fr = dc & 1023
+    j  = fr >> 6                   0 to 15
+    t  = fr & 63
+    e2 = T[j] - (((T[j] - T[j+1]) * t) >> 6)
+    p  = min(255, e2 >> (8 + i))   UINT8 probability
+
+So p approximates 256 * 2^(x - max), saturated at 255. The key at the row max
+gives d = 0 and p = 255.
+
+Row sum
+~~~~~~~
+
+The row sum S is the FP32 sum of the probabilities in key order. Every partial
+sum is an integer of at most 256 x 255 = 65,280, below 2^24, and FP32 represents
+every such integer exactly, so no addition rounds and S is the exact integer
+sum. An integer adder of 16 bits gives the same result bit for bit. Because the
+max key contributes 255, S is at least 255.
+
+PV sum
+~~~~~~
+
+Each of the 64 output dimensions accumulates the probability-weighted values
+exactly:
+
+::
+
+    acc[i] = sum over the row's keys k of p[k] * v[k][i]      (UINT8 x INT8)
+
+Reciprocal and output factor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once per row, the reciprocal of S is formed and multiplied by the output scale.
+msb(S) is the index of the highest set bit of S, Eo the output scale's exponent
+field and Mo = 2^23 | its mantissa field.
+
+::
+
+    ls = 15 - msb(S)               0 to 8
+    N  = S << ls                   2^15 <= N < 2^16
+    r  = floor(2^31 / N)           2^15 < r <= 2^16
+    f  = (r * Mo) >> 16
+    sh = 165 - Eo - ls             7 to 61
+
+f / 2^sh equals the output scale divided by S, to the precision of the 17-bit
+reciprocal.
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each output byte is rounded to nearest even and saturated:
+
+::
+
+    out[i] = sat8(rne(acc[i] * f, sh))
+
+where sat8 clamps to -128 to 127.
+
+Value ranges
+~~~~~~~~~~~~
+
+The legal configuration ranges keep every intermediate value within the widths
+below. Accumulators are built at these widths and sign-extended where a value is
+called INT32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Value
+     - Range
+     - Width
+   * - score s
+     - abs(s) <= 64 x 2^14 = 2^20
+     - 22 bits signed
+   * - BF16 score, exponent field
+     - 127 to 147
+     - 8 bits
+   * - scaled score, exponent field
+     - 100 to 149
+     - 8 bits
+   * - fx
+     - abs(fx) < 2^33
+     - 34 bits signed
+   * - dc
+     - 0 to 16383
+     - 14 bits
+   * - e2
+     - 32791 to 65536
+     - 17 bits
+   * - p
+     - 0 to 255
+     - 8 bits unsigned
+   * - S
+     - 255 to 65280
+     - 16 bits unsigned
+   * - acc
+     - abs(acc) <= 256 x 255 x 128 < 2^23
+     - 24 bits signed
+   * - r
+     - above 2^15, at most 2^16
+     - 17 bits unsigned
+   * - f
+     - below 2^24
+     - 24 bits unsigned
+   * - acc x f
+     - abs < 2^47
+     - 48 bits signed
+   * - sh
+     - 7 to 61
+     - 6 bits
+
+Units
+-----
+
+The RTL is SystemVerilog, one module per file, with a synchronous active-high
+internal reset and every block output registered. SRAMs, clock gates and the
+reset synchronizer sit behind wrappers (``sram_256x128``, ``sram_256x32``,
+``sram_256x256``, ``clock_gate``, ``reset_sync``). Shared constants are in the
+package ``flambeau_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Unit
+     - Function
+     - Estimated cells
+   * - ``axis_in``
+     - input register slice, TUSER decode, packet grouping and checks, wake
+       request
+     - 1,500
+   * - ``layer_ctrl``
+     - configuration, token and row counters, tile and frame sequencing, write
+       permission, corner turn reservation, abort flush, idle gate enable
+     - 1,500
+   * - ``kv_store`` (x2, K and V) and ``kv_write_buffer``
+     - four 256x128 macros each, address generation, shared one-token write
+       buffer, read bank select and capture
+     - 3,500
+   * - ``q_buffer``
+     - prefetch and current query registers (2 x 512 bits), byte select,
+       broadcast registers
+     - 2,500
+   * - ``transpose``
+     - 16 x 16-byte array of alternating orientation, lane byte select
+     - 7,000
+   * - ``score_lane`` (x16, in ``score_array``)
+     - INT8 x INT8 multiply, 22-bit accumulate, lane mask
+     - 7,200
+   * - ``softmax``
+     - INT32 to BF16, scale, row max, score store (256x32 macro), exponential,
+       row sum, reciprocal
+     - 6,000
+   * - ``pv_lane`` (x16, in ``pv_array``)
+     - UINT8 x INT8 multiply, four 24-bit accumulators each
+     - 8,800
+   * - ``requant``
+     - two holding banks of 64 results, output factor, rounding, saturation,
+       token assembly
+     - 6,800
+   * - ``corner_turn``
+     - 256x256 macro, time-major write and frame-major read in temporal mode,
+       ring buffer in spatial mode
+     - 800
+   * - ``axis_out``
+     - two-entry output skid buffer, output register slice, TLAST, ``done``,
+       ``error``
+     - 1,200
+   * - hold, repair, tree and tie cells
+     -
+     - 10,000
+   * - total
+     -
+     - about 57,000
+
+``LANES`` is fixed at 16. The alternating-orientation array needs exactly 16
+lanes, and at fewer lanes a row takes ceil(K/LANES) x 64 cycles, which misses the
+throughput target (896 cycles at 15 lanes). Above 16, one K bank cannot supply a
+key row per lane and chunk, and the 16 PV lanes would bind throughput.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Where a unit's internal pipeline is left to its RTL, the table gives the latency
+and rate at its boundary, which are binding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Latency and rate
+   * - ``kv_store``
+     - A key row goes from the K bank read to the lanes in four cycles (macro
+       read, capture register, array line write, lane byte register). The bound
+       is six cycles. A V read request is answered with data exactly three
+       cycles later, and is never refused. A buffered token writes each bank
+       once, in a cycle where writing is permitted and the bank has no read.
+   * - ``q_buffer``
+     - On acceptance of row n the query moves from the prefetch register to the
+       current register. One query byte is broadcast to all lanes every cycle.
+   * - ``transpose`` and ``score_array``
+     - Up to one K row enters and one byte per lane leaves per cycle. A group
+       of 16 keys takes 64 cycles (four chunks of 16 cycles), and a row
+       ceil(K/16) x 64 cycles. Rows run back to back, since the next row is
+       accepted while a score pass runs.
+   * - ``softmax``
+     - The first pass takes at most one group every 16 cycles. The second pass of
+       row r starts after row r's last group, supplies the PV pass with one
+       probability every four cycles and ends within one row period.
+   * - ``pv_array``
+     - Each probability is used for four cycles, one per V bank, so the PV pass of
+       a row takes 4K cycles, which fits in the row period for every K.
+   * - ``requant``
+     - The factor takes R cycles, R at most 64, and the 64 conversions then run
+       at one per cycle. A row gives its two result beats in order.
+   * - whole back end
+     - A row's result reaches the corner turn within four row periods plus 200
+       cycles of the row's last group. The back end never stalls.
+   * - ``corner_turn``
+     - One access per cycle, with result writes first.
+   * - ``axis_out``
+     - One output beat per cycle. The timing of ``done`` and ``error`` is given
+       in *Flambeau-ATTN Interface*, sections Done and Errors.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+All units run on the root-gated clock ``clk``, with the synchronous reset
+``rst`` and the synchronous ``flush``. ``flush`` is a one-cycle pulse from
+``layer_ctrl`` on an abort, which clears every valid bit, counter and queue of a
+unit, but need not clear its data registers. Every signal between units is
+driven by a register. A transfer takes place in a cycle where valid and ready
+are both high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``q_wr_valid``, ``q_wr_data[511:0]``
+     - ``layer_ctrl``
+     - query token for the prefetch register, byte d at bits [8d+7:8d]
+   * - ``q_wr_ready``
+     - ``score_array``
+     - the prefetch register is free
+   * - ``kv_wr_valid``, ``kv_wr_store``, ``kv_wr_addr[7:0]``,
+       ``kv_wr_data[511:0]``
+     - ``layer_ctrl``
+     - key (store 0) or value (store 1) token for the write buffer, with its
+       store address
+   * - ``kv_wr_ready``
+     - ``kv_write_buffer``
+     - the buffer is free, or will be free at the next edge
+   * - ``k_wr_allow``, ``v_wr_allow``
+     - ``layer_ctrl``
+     - writing into the K or V store is permitted (write hold rules)
+   * - ``kv_wr_done``
+     - ``kv_write_buffer``
+     - one-cycle pulse when a token has been written to all four banks
+   * - ``row_valid``, ``row_k[8:0]``, ``row_kbase[7:0]``, ``row_kstride16``,
+       ``row_vbase[7:0]``, ``row_vstride16``
+     - ``layer_ctrl``
+     - row start with K (1 to 256) and the key and value addresses, base + k
+       with the stride bit at 0 or base + 16k with it at 1
+   * - ``row_ready``
+     - ``score_array``
+     - the score path accepts the next row
+   * - ``row_kreads_done``
+     - ``score_array``
+     - one-cycle pulse when a row's last K bank read has been issued
+   * - ``grp_valid``, ``grp_score[351:0]``, ``grp_count[4:0]``,
+       ``grp_first``, ``grp_last``
+     - ``score_array``
+     - one group, lane j at bits [22j+21:22j] signed, lanes 0 to count-1 valid,
+       first and last group of the row, groups in key order
+   * - ``grp_k[8:0]``, ``grp_vbase[7:0]``, ``grp_vstride16``
+     - ``score_array``
+     - the row's descriptor, sent with every group
+   * - ``v_rd_valid``, ``v_rd_bank[1:0]``, ``v_rd_addr[7:0]``
+     - ``pv_array``
+     - V bank read request
+   * - ``v_rd_data[127:0]``
+     - ``kv_store``
+     - read data, valid exactly three cycles after the request, with no valid
+       signal
+   * - ``pv_vreads_done``
+     - ``pv_array``
+     - one-cycle pulse when a row's last V read has been issued
+   * - ``res_valid``, ``res_data[255:0]``, ``res_beat``
+     - ``requant``
+     - one result beat, beat 0 then beat 1 of each row, in row order
+   * - ``cfg_score_scale[15:0]``, ``cfg_out_scale[31:0]``
+     - ``layer_ctrl``
+     - layer constants, stable for a whole layer
+
+``layer_ctrl`` sends ``row_valid`` only after the row's query has entered the
+prefetch register, and only when every key and value token that the row reads has
+been counted in by ``kv_wr_done``. It raises ``k_wr_allow`` and ``v_wr_allow`` as
+given in Memories. In spatial mode a row has ``row_kbase`` 0 and
+``row_kstride16`` at 0, and in temporal mode ``row_kbase`` = half x 128 + patch
+and ``row_kstride16`` at 1, with the value address alike.
+
+Memories
+--------
+
+Every macro is single-port, without a bit mask, and has only a typical Liberty
+view, so every figure that rests on its timing is an estimate. Each wrapper
+instantiates its kit macro as ``u_macro``. In a cycle with ``ce`` high the macro
+writes (if ``we`` is high) and reads at the edge. Read data holds the old word at
+that address in the following cycle only and is undefined after a cycle with
+``ce`` low, so it is captured in a register next to the macro. A read and a
+write cannot share a cycle. Macro inputs are driven by registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 22 36
+
+   * - Store
+     - Macro
+     - Count
+     - Word
+     - Address
+   * - K store
+     - ``fakeram_256x128``
+     - 4
+     - 16 bytes of one key
+     - patch (spatial), half x 128 + frame x 16 + patch (temporal)
+   * - V store
+     - ``fakeram_256x128``
+     - 4
+     - 16 bytes of one value
+     - as the K store
+   * - Score store
+     - ``fakeram7_256x32``
+     - 1
+     - two BF16 scores of one row (keys 2a and 2a+1)
+     - (row mod 2) x 128 + key / 2
+   * - Corner turn
+     - ``fakeram7_256x256``
+     - 1
+     - one output beat
+     - (frame x 16 + patch) x 2 + beat (temporal), ring of 256 words (spatial)
+
+Bank ``c`` (0 to 3) of the K store holds dimensions 16c to 16c+15 of every key,
+dimension 16c+b at bits [8b+7:8b] of the word, so one address across the four
+banks is one whole key. An input beat writes two banks (beat 0 banks 0 and 1,
+beat 1 banks 2 and 3), and bits [127:0] of a beat go to the lower-numbered bank.
+The V store is the same. In temporal mode, tile ``t`` uses half t mod 2 and
+``patch`` is the patch's position within its tile.
+
+Writes into the K and V stores are held while the addresses they overwrite are
+still read. In spatial mode the keys of frame f+1 are written only after the
+score pass of frame f's last row has issued its last K read
+(``row_kreads_done``), and the values only after that row's PV pass has issued
+its last V read (``pv_vreads_done``). In temporal mode the keys and values of
+tile t+2 are written only after the same reads of tile t's last row. Where a read
+and a write want one macro in the same cycle, the side that cannot wait wins, and
+the outcome of every such case is given in *Flambeau-ATTN Interface*, section
+Shared resources.
+
+The corner turn holds 16 patches x 8 frames of temporal output. A temporal row
+starts only when its slot has been read for the previous tile, and a spatial row
+only when fewer than 128 started rows are unread, so that no stall reaches the
+middle of a row.
+
+Data flow
+---------
+
+Spatial row
+~~~~~~~~~~~
+
+1. ``axis_in`` takes a query token, and ``layer_ctrl`` passes it to the prefetch
+   register.
+2. When the frame's keys and values are all stored and the corner turn has room,
+   ``layer_ctrl`` starts the row, and the query moves to the current register.
+3. For each group ``g`` of 16 keys and each chunk ``c``, bank ``c`` of the K
+   store is read once per cycle for 16 cycles at keys 16g to 16g+15. Each K row
+   is captured, written as one line of the transpose array and read out
+   crosswise, so lane ``j`` receives byte ``d`` of key 16g+j while byte ``d`` of
+   the query is broadcast to all lanes. After four chunks, lane ``j`` holds the
+   score of key 16g+j. Keys beyond K are not read and their lanes are masked.
+4. The softmax converts each group's 16 scores to BF16, scales them, updates the
+   row max and writes them two per word to the score store.
+5. After the row's last group, the softmax reads the scores back in key order,
+   forms each probability p[k] and adds it to the row sum.
+6. Each p[k] is used for four cycles. In cycle ``c``, V bank ``c`` supplies
+   bytes 16c to 16c+15 of value ``k``, and PV lane ``i`` adds p[k] x v[k][16c+i]
+   to its accumulator ``c``.
+7. At the end of the PV pass the 64 accumulators move to a free holding bank and
+   restart. The requantization forms the factor and converts the 64 sums to two
+   result beats.
+8. The corner turn stores the beats in its ring and the output reads them in
+   order through the skid buffer to ``m_axis``.
+
+Temporal tile
+~~~~~~~~~~~~~
+
+1. Tile ``t``'s keys and values are written into half t mod 2, at
+   half x 128 + frame x 16 + patch. For tile 0 they arrive as blocks, and for
+   later tiles they arrive interleaved with the previous tile's queries.
+2. Each query row of tile ``t`` (patch ``p``, frame ``f``) has K = F and reads
+   its keys frame-strided at half x 128 + 16k + p for k = 0 to F-1. The score
+   pass is one group of 64 cycles, and only F key rows per chunk are read, so a
+   bank is busy at most 8 of every 64 cycles and the buffered writes of the next
+   tile find free cycles.
+3. The softmax, PV pass (4F cycles) and requantization run as for a spatial row.
+4. The corner turn writes the row's two beats at (f x 16 + p) x 2 + beat, that is
+   in time-major order. The output reads the tile's slots in address order,
+   skipping patches beyond the tile's size, so the tile leaves frame-major. Each
+   slot is read only after it has been written.
+5. A row of tile t+1 starts only after tile t's token in the same slot has been
+   read, and tile t+2 writes the half of tile t only after tile t's last reads.
+
+Throughput
+----------
+
+A query row against K keys takes ceil(K/16) x 64 cycles, and rows run back to
+back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
+     - 1 to 16
+     - 196
+     - 256
+   * - Row period (cycles)
+     - 64
+     - 832
+     - 1024
+
+The testbench reports the steady-state figure as ``FIGURE row_cycles N``, where
+N is the spread of output token times over one 196-patch spatial frame, divided
+by 195 and rounded up, with the output always ready. Sign-off holds
+``bench_row_cycles`` to 832 at most.
+
+In spatial mode the next frame's keys are held until the current frame's last
+score pass has read every key, and its values until the last PV pass has read
+every value. The first row of the next frame therefore starts at most about two
+row periods plus the 4P cycles of the load after the last row of the current
+frame started, instead of one row period. At P = 196 this is 2,448 cycles instead
+of 832, which costs about 1% of a frame of 196 rows. ``row_cycles`` does not
+count this gap.
+
+In temporal mode every row takes 64 cycles, and rows continue at that rate across
+tile boundaries, because tile t+1 is loaded into the other half while tile ``t``
+computes. The first interleaved key and value of tile t+1 may wait in the write
+buffer until tile t-1's last row has finished its reads, which takes at most
+about two row periods. The stream needs only six beats per 64-cycle row, so the
+wait does not delay the rows. Before the first row of a layer, tile 0's keys and
+values take 64F beats. A temporal layer thus takes about 64PF cycles.
+
+The output carries two beats per row, which the output stream can take at any
+row period. The input needs 4P beats per spatial frame for keys and values and
+two beats per query.
+
+Clocks, reset and clock gating
+------------------------------
+
+Clock and modes
+~~~~~~~~~~~~~~~
+
+``core_clk`` is the only clock, and both streams are synchronous to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Condition
+   * - ``func``
+     - 889 ps
+     - 27 ps
+     - 8 ps
+     - ``scan_en`` at 0
+   * - ``shift``
+     - 10 ns
+     - 27 ps
+     - 8 ps
+     - ``scan_en`` at 1
+
+Timing uses 5% OCV derates, early and late, on cells and nets, and 10% on the
+macros, which have only a typical view. ``core_clk`` enters at the middle of the
+south edge, where the root gate and the root of the tree sit. The macro clock
+pins hang on the register tree, not on a tree of their own.
+
+Reset
+~~~~~
+
+``reset_sync`` synchronizes ``rst_n`` with two flops. Assertion is asynchronous.
+It gives the early reset ``rst_early``, which clears the handshake registers
+(``s_axis_tready`` and ``m_axis_tvalid``) and is released one cycle before the
+main reset ``rst``. ``rst`` then resets every control register synchronously.
+The handshake registers can thus be ready in the first cycle in which the logic
+behind them is out of reset. The minimum assertion, what is discarded and the
+behaviour at the ports are given in *Flambeau-ATTN Interface*, section Reset.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gating has two levels. Every gate is a ``clock_gate`` wrapper around the
+ICG cell ``ICGx1_ASAP7_75t_L``, with its SE pin on ``scan_en``, and every gate is
+forced open during reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Gate
+     - Enable
+     - Registers
+   * - ``u_cg_root``
+     - not idle, or wake, or reset
+     - every register that is not on a port gate, except the wake register and
+       ``reset_sync``
+   * - ``u_cg_west_ctrl``
+     - always
+     - input stream control registers
+   * - ``u_cg_west_data``
+     - an accepted beat
+     - input stream data registers
+   * - ``u_cg_east_ctrl``
+     - always
+     - output stream control registers, ``done``, ``error``
+   * - ``u_cg_east_data``
+     - a load
+     - output stream data registers
+   * - unit gates, below the root gate
+     - the register group's load enable
+     - query registers, transpose lines, lane accumulators per chunk, holding
+       banks
+
+The four port gates hang directly on the clock root, outside the root gate, and
+carry only the port registers, so every port register sits exactly one gate
+below the root and both edges see the same gating depth. The wake register and
+``reset_sync`` sit on the free ``core_clk``. The root gate stands within a few
+microns of the clock pin, because at 1.125 GHz the clock tree is the main idle
+load.
+
+Idle and wake
+~~~~~~~~~~~~~
+
+``layer_ctrl`` reports idle when no layer is active, no token is partly received,
+``done`` is low, the input and output slices are empty and no error pulse is
+pending. It reports idle only after ``done`` has fallen, so the gates never
+freeze a pulse. The root gate then closes and ``s_axis_tready`` is low. TVALID
+sets the wake register, which opens the root gate at the next edge, and TREADY
+rises one cycle later. The timing seen at the port is given in *Flambeau-ATTN
+Interface*, section Idle and wake.
+
+While idle, only the tree up to the root gate, the two always-enabled port
+branches, the wake register and the synchronizer are clocked. Standard-cell idle
+power must be at most 15% of full-load standard-cell power, both with activity
+from the testbench.
+
+Scan
+----
+
+Every flop is a scan flop on one of 12 chains. With about 12,500 flops the chains
+hold about 1,050 flops each and are balanced to within one flop. The chains are
+stitched by location after a first global placement, with ``scan_in`` and
+``scan_out`` on the south edge. No chain ends on the first stage of the reset
+synchronizer. ``scan_en`` is buffered by a tree of its own and drives the SE pin
+of every scan flop and every clock gate, so the gates are open during shift.
+Chains may invert, since the kit's scan flop has only an inverted output.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle, wide and short. The macros stand in one row along the
+north edge in data-flow order from west to east: the K store, the score macro,
+the V store, and the corner turn at the north-east corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - K store
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 4
+     - 5,618
+   * - Score store
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 1
+     - 351
+   * - V store
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 4
+     - 5,618
+   * - Corner turn
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - 1
+     - 2,793
+   * - total
+     -
+     -
+     - 10
+     - 14,380
+
+Every macro has its signal pins on one long edge, on M4. The K and V banks
+therefore stand in mirrored pairs (MY, then R0) that face a shared channel of
+about 12 um, where their capture registers and hold buffers sit. The K store
+starts about 20 um in from the west edge, so that input pins along the whole west
+edge reach the logic. The row then takes about 243 um of the 305 um width
+(20 um, eight banks of 16.72 um, four channels of 12 um, the score macro and the
+corner turn), and the rest is left for the channels on the pin sides of the score
+macro and the corner turn.
+
+The logic band under the macros, about 69 um high, follows the data. The input
+slice is at the west edge, then come the query buffer, the transpose array with
+the score lanes around it under the K store, the softmax under the score macro,
+the PV lanes and holding banks under the V store, and the requantization and
+output slice at the east edge, under the corner turn and in the south half of
+the east edge.
+
+The input stream pins lie along the west edge and the output stream, ``done`` and
+``error`` along the south half of the east edge, below the corner turn, on the
+horizontal layers M4 and M6. ``core_clk``, ``rst_n`` and the scan ports lie on
+the south edge on M5, with ``core_clk`` at its middle. The clock entry at the
+middle of the south edge puts both stream edges at the same distance from the
+root.
+
+The centre of the logic band is the congestion risk. Key rows of 128 bits enter
+the transpose array every cycle, a byte column leaves it for each lane, the query
+byte fans out to every lane and 64 accumulators sit nearby, all wired between ten
+macros. The centre therefore gets the most free area, and the query broadcast is
+registered once per four lanes.
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry the power mesh and the block's supply
+pins (``VDD``, ``VSS``), which are on M9. Standard-cell rails run on M1 along the
+rows, with M5 and M6 straps between them and the mesh. The macros' supply pins
+on M4 are joined by M5 straps over each macro.
+
+Static IR drop must be at most 3% on each rail, fed from the M9 supply pins. The
+analysis adds the macro power below to the standard-cell power of the
+testbench's workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Power per macro
+     - Count
+     - Total
+   * - ``fakeram_256x128``
+     - 3.0 mW
+     - 8
+     - 24.0 mW
+   * - ``fakeram7_256x256``
+     - 5.5 mW
+     - 1
+     - 5.5 mW
+   * - ``fakeram7_256x32``
+     - 1.2 mW
+     - 1
+     - 1.2 mW
+   * - total
+     -
+     - 10
+     - 30.7 mW
+
+Budgets
+-------
+
+Cycle
+~~~~~
+
+Of the 889 ps period, 27 ps go to setup uncertainty and about 45 ps to the 5%
+late derate, which leaves about 817 ps. The RTL is pipelined to a working figure
+of 750 ps per stage for clock-to-Q, logic, wire and setup.
+
+Ports
+~~~~~
+
+An input has 889 - 355 - 27 = 507 ps to its first flop and an output
+889 - 445 - 27 = 417 ps from its last flop, before derate, or about 483 ps and
+397 ps after the 5% derate. Every stream port is therefore registered within
+about 20 um of its pin. Port registers must be clocked within 5% of the period
+(44 ps) of their mean arrival, so the tree balances the two edges at both
+corners.
+
+Macros
+~~~~~~
+
+A macro read costs 240 ps (218 ps plus 10%) before any wire, so macro outputs are
+registered next to the macro. Every macro input has a 50 ps hold check (55 ps
+with the derate) at every corner. With 1,412 macro inputs and about three hold
+buffers each, 4,200 hold buffers are budgeted, with row space for them in the
+channels. These figures rest on the typical-only macro views and are estimates.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - flops (about 12,500 at 0.36 um2)
+     - 4,500 um2
+   * - logic
+     - 3,000 um2
+   * - standard cells
+     - 7,500 um2
+   * - macros
+     - 14,380 um2
+   * - core at 47% utilization
+     - about 46,500 um2
+   * - 2:1 outline
+     - about 305 x 153 um
+
+The outline is fixed at RTL freeze from the synthesized area.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+LVT is the base for flops, clock buffers and logic. SLVT is used only on paths
+that need it and stays at most 25% of cells, with less than 15% planned.
