@@ -1,0 +1,21 @@
+# synthesis
+SYNTH := gatesyn
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+SYNTH_SUMMARY = grep -h "FLOW-040\|PROOF-001"
+
+# place and route
+PNR := laypnr
+PNR_RUN = $(PNR) -threads $(1) -exit -no_splash
+
+# constraints that matched nothing, as the router's timer reports them
+PNR_UNMATCHED := STA-0(349|350|351|352|366|473)
+
+# pictures and checks of layouts
+OPENROAD_RUN = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/xdg openroad -exit -no_splash
+
+# equivalence
+EQCHECK := eqcheck
+EQUIV_BUDGET_S := 1800
+EQUIV_REF = $(SYNTH) ref --top $(TOP) --threads 4 --remove-port scan_out $(foreach lib,$(LIBERTY),--lib $(lib)) \
+  --findings $(1)/findings.txt -o $(1)/reference.v $(2)
+EQUIV_RUN = $(EQCHECK) --config job.yaml
