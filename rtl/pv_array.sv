@@ -66,7 +66,7 @@ module pv_array
   logic [1:0]        delay_chunk [3];
   logic              delay_first [3];
   logic              delay_last [3];
-  logic [PROB_W-1:0] delay_prob [3];
+  logic [PROB_W-1:0] delay_prob [2];
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -83,33 +83,45 @@ module pv_array
     delay_first[0] <= request_first;
     delay_last[0] <= request_last;
     delay_prob[0] <= request_prob;
+    delay_prob[1] <= delay_prob[0];
     for (int s = 1; s < 3; s++) begin
       delay_chunk[s] <= delay_chunk[s-1];
       delay_first[s] <= delay_first[s-1];
       delay_last[s] <= delay_last[s-1];
-      delay_prob[s] <= delay_prob[s-1];
     end
   end
 
   // accumulate controls, aligned with the lane products
-  logic [BANKS-1:0] acc_enable;
-  logic             acc_first;
-  logic             acc_last;
+  // Each group of four lanes gets its own copy of the controls and the
+  // probability, so that no register drives all 16 lanes' select and adder
+  // inputs across the PV band. The probability copy is loaded one stage
+  // earlier because the lane registers its product.
+  localparam int GROUPS = LANES / 4;
+
+  logic [BANKS-1:0]  acc_enable [GROUPS];
+  logic              acc_first [GROUPS];
+  logic [PROB_W-1:0] acc_prob [GROUPS];
+  logic              acc_last;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      acc_enable <= '0;
+      acc_enable <= '{default: '0};
       acc_valid <= 1'b0;
     end else begin
-      for (int c = 0; c < BANKS; c++) begin
-        acc_enable[c] <= delay_valid[2] && delay_chunk[2] == 2'(c);
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int c = 0; c < BANKS; c++) begin
+          acc_enable[g][c] <= delay_valid[2] && delay_chunk[2] == 2'(c);
+        end
       end
-      acc_valid <= acc_enable[BANKS-1] && acc_last;
+      acc_valid <= acc_enable[0][BANKS-1] && acc_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    acc_first <= delay_first[2];
+    for (int g = 0; g < GROUPS; g++) begin
+      acc_first[g] <= delay_first[2];
+      acc_prob[g] <= delay_prob[1];
+    end
     acc_last <= delay_last[2];
   end
 
@@ -120,10 +132,10 @@ module pv_array
     pv_lane u_lane (
       .clk        (clk),
       .scan_en    (scan_en),
-      .prob       (delay_prob[2]),
+      .prob       (acc_prob[i/4]),
       .value      (v_rd_data[8*i +: 8]),
-      .acc_enable (acc_enable),
-      .acc_first  (acc_first),
+      .acc_enable (acc_enable[i/4]),
+      .acc_first  (acc_first[i/4]),
       .acc        (lane_acc)
     );
 
