@@ -102,14 +102,14 @@ and ``scan_out[11:0]`` on the south edge. With ``scan_en`` high the chains shift
 at up to 100 MHz, and every clock gate in the block is held open. Chain order and
 the inversion along each chain are those of the delivered netlist. ``scan_en``
 must be low in functional operation, and ``rst_n`` must be held high during
-shift, because a low ``rst_n`` sets the reset synchronizer asynchronously.
+shift, because the reset synchronizer is on the chains.
 
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and must stay low for at least four
-``core_clk`` cycles, with the clock running. The stream handshakes are low
-throughout, everything in flight is discarded, and the layer in progress gives no
+``rst_n`` may change at any time and is synchronized by two flops. It must stay
+low for at least four ``core_clk`` cycles, with the clock running. The stream
+handshakes fall within five edges and stay low until after the release, everything in flight is discarded, and the layer in progress gives no
 ``done``. After reset the block is idle and waits for a configuration packet. A
 beat may be offered in the first cycle after ``rst_n`` rises and is accepted once
 ``s_axis_tready`` rises. The exact cycles are given in *Flambeau-ATTN

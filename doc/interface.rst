@@ -35,7 +35,7 @@ port registers. The minimum external delay is 0 ps on every port.
      - in
      - 1
      - south
-     - asynchronous
+     - asynchronous, synchronized inside
      - Active-low reset, see Reset.
    * - ``s_axis_tvalid``
      - in
@@ -293,11 +293,16 @@ Errors
 
 ``error`` is high for exactly one cycle per error event. Two events never merge
 into one pulse, so ``error`` can be high in consecutive cycles, and the number of
-cycles with ``error`` high equals the number of events. Each pulse is sampled
-within 16 rising edges after the edge that transferred the beat completing the
-event, except the pulse of an abort, whose timing is given in Layers and abort.
-The cluster
-latches the pulses, and an event is not otherwise recorded in the block.
+cycles with ``error`` high equals the number of events. Beats and tokens are
+judged when the engine takes them from its input buffer. With nothing held, that
+is within a few cycles of the transfer, and the pulse is sampled within 16 rising
+edges after the edge that transferred the beat completing the event. A beat or
+token that waits behind a held token (a query waiting for the prefetch register,
+a second held key or value, a held configuration packet) is judged only when it
+is taken, which can be hundreds of cycles later, and its pulse then comes within
+16 rising edges of that. The pulse of an abort follows the rule given in Layers
+and abort. The cluster latches the pulses, and an event is not otherwise
+recorded in the block.
 
 Beats are grouped and checked by the following rules, in this order.
 
@@ -347,28 +352,36 @@ not specified.
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released through a two-flop
-synchronizer. It must be held low for at least four ``core_clk`` cycles. The
-minimum covers the two synchronizer stages, the release of the main reset one
-cycle after the early reset that clears the handshake registers, and the opening
-of the clock gates, which are forced open during reset.
+``rst_n`` may change at any time. It is synchronized to ``core_clk`` by two
+flops, and both its assertion and its release take effect on clock edges, so the
+clock must run during reset. The synchronizer gives two resets: an early reset
+that clears the handshake registers (``s_axis_tready``, ``m_axis_tvalid``), and
+the main reset of every other control register, which follows one cycle later.
+Both are released on the same edge. ``rst_n`` must be held low for at least four
+``core_clk`` cycles, so that the main reset lasts at least three cycles and
+reaches, through the clock gates that it forces open, every register that it
+clears.
 
-From the first rising edge after ``rst_n`` falls, ``s_axis_tready``,
-``m_axis_tvalid``, ``done`` and ``error`` are low, and they stay low until the
-release described below. Everything in flight is discarded: partial and complete
-tokens, rows, queued output, a held configuration packet and pending error
-events. A beat transferred at that first edge is discarded too, and an output
-token whose first beat has been transferred gets no second beat. The layer in
+Counting from the first rising edge at which ``rst_n`` is sampled low as edge 1,
+the early reset is asserted after edge 3 and the main reset after edge 4. A
+transfer on either stream may still take place at edges 1 to 4, while the logic
+behind the port is not yet in reset. From edge 5 on, ``s_axis_tready`` and
+``m_axis_tvalid`` are low, and from edge 6 on ``done`` and ``error`` are low,
+until the release described below. So no transfer is accepted or offered by
+logic that is in reset. Everything in flight when the main reset acts is
+discarded: partial and complete tokens, beats taken at edges 1 to 4, rows,
+queued output, a held configuration packet and pending error events. An output
+token whose first beat has been transferred gets no second beat, and the layer in
 progress gives no ``done``. An error pulse or a ``done`` that was due but not yet
-given when ``rst_n`` fell is lost, so an event completed within 16 cycles before
-reset may give no pulse.
+given is lost, so an event completed within 16 cycles before reset may give no
+pulse.
 
 Counting from the first rising edge at which ``rst_n`` is sampled high as edge 1,
-the early reset is released after edge 2 and the main reset after edge 3. The
-earliest transfer on either stream is therefore at edge 4. After reset the
-engine is idle and expects a configuration packet. A source may offer its first
-beat in the first cycle after ``rst_n`` rises. The beat waits until
-``s_axis_tready`` is high, as in Idle and wake, and no beat is lost.
+both resets are released after edge 3. The earliest transfer on either stream is
+therefore at edge 5. After reset the engine is idle and expects a configuration
+packet. A source may offer its first beat in the first cycle after ``rst_n``
+rises. The beat waits until ``s_axis_tready`` is high, as in Idle and wake, and
+no beat is lost.
 
 The block has one clock domain, so a reset always resets the whole block.
 

@@ -414,7 +414,8 @@ and rate at its boundary, which are binding.
    * - ``corner_turn``
      - One access per cycle, with result writes first.
    * - ``axis_out``
-     - One output beat per cycle. The timing of ``done`` and ``error`` is given
+     - Two output beats in three cycles at most, far above the two beats per
+       64 cycles of the shortest row. The timing of ``done`` and ``error`` is given
        in *Flambeau-ATTN Interface*, sections Done and Errors.
 
 Unit interfaces
@@ -686,12 +687,16 @@ pins hang on the register tree, not on a tree of their own.
 Reset
 ~~~~~
 
-``reset_sync`` synchronizes ``rst_n`` with two flops. Assertion is asynchronous.
-It gives the early reset ``rst_early``, which clears the handshake registers
-(``s_axis_tready`` and ``m_axis_tvalid``) and is released one cycle before the
-main reset ``rst``. ``rst`` then resets every control register synchronously.
-The handshake registers can thus be ready in the first cycle in which the logic
-behind them is out of reset. The minimum assertion, what is discarded and the
+``reset_sync`` synchronizes ``rst_n`` with two flops, and both assertion and
+release act on clock edges. Every flop of the synchronizer is a plain
+synchronous flop, because the kit has no scan flop with an asynchronous reset,
+so the synchronizer is on the scan chains like every other register. It gives
+the early reset ``rst_early``, which clears the handshake registers
+(``s_axis_tready`` and ``m_axis_tvalid``) and asserts one cycle before the main
+reset ``rst``. ``rst`` then resets every control register synchronously. Both
+release on the same edge. The handshake registers are therefore low before the
+logic behind them enters reset, and they rise only after it has left reset. The
+minimum assertion, what is discarded and the
 behaviour at the ports are given in *Flambeau-ATTN Interface*, section Reset.
 
 Clock gating
@@ -710,11 +715,10 @@ forced open during reset.
      - Registers
    * - ``u_cg_root``
      - not idle, or wake, or reset
-     - every register that is not on a port gate, except the wake register and
-       ``reset_sync``
+     - every register that is not on a port gate, except ``reset_sync``
    * - ``u_cg_west_ctrl``
      - always
-     - input stream control registers
+     - input stream control registers and the wake register
    * - ``u_cg_west_data``
      - an accepted beat
      - input stream data registers
@@ -731,8 +735,9 @@ forced open during reset.
 
 The four port gates hang directly on the clock root, outside the root gate, and
 carry only the port registers, so every port register sits exactly one gate
-below the root and both edges see the same gating depth. The wake register and
-``reset_sync`` sit on the free ``core_clk``. The root gate stands within a few
+below the root and both edges see the same gating depth. The wake register
+samples ``s_axis_tvalid``, so it is a port register too and sits on
+``u_cg_west_ctrl``. ``reset_sync`` sits on the free ``core_clk``. The root gate stands within a few
 microns of the clock pin, because at 1.125 GHz the clock tree is the main idle
 load.
 

@@ -2,7 +2,6 @@ module axis_in
   import flambeau_pkg::*;
 (
   input  logic               clk,
-  input  logic               clk_free,
   input  logic               clk_west_ctrl,
   input  logic               clk_west_data,
   input  logic               rst,
@@ -67,7 +66,9 @@ module axis_in
   assign port_valid = port_valid_seen & port_ready_seen;
 
   // wake request, not reset so that a beat offered during reset is seen
-  always_ff @(posedge clk_free) begin
+  // It sits on the west control gate like the other port registers, so that
+  // every register on a port path is one gate below the clock root.
+  always_ff @(posedge clk_west_ctrl) begin
     wake <= s_axis_tvalid;
   end
 

@@ -109,7 +109,6 @@ module flambeau_attn
 
   axis_in u_axis_in (
     .clk             (clk),
-    .clk_free        (core_clk),
     .clk_west_ctrl   (clk_west_ctrl),
     .clk_west_data   (clk_west_data),
     .rst             (rst),

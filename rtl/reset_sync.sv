@@ -5,21 +5,20 @@ module reset_sync (
   output logic rst
 );
 
-  logic meta;
+  logic [1:0] sync;
 
-  // asynchronous assertion, synchronous release
-  // rst_early is released one cycle ahead of rst so that the handshake
-  // registers are ready in the first cycle the logic behind them is out of reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      meta <= 1'b1;
-      rst_early <= 1'b1;
-      rst <= 1'b1;
-    end else begin
-      meta <= 1'b0;
-      rst_early <= meta;
-      rst <= rst_early;
-    end
+  // two-flop synchronizer
+  always_ff @(posedge clk) begin
+    sync <= {sync[0], rst_n};
+  end
+
+  // The kit has no scan flop with an asynchronous reset, so every stage is a
+  // plain synchronous flop. rst_early asserts one cycle ahead of rst, so the
+  // handshake registers are low before the logic behind them enters reset,
+  // and both release on the same edge.
+  always_ff @(posedge clk) begin
+    rst_early <= !sync[1];
+    rst <= !sync[1] && rst_early;
   end
 
 endmodule
