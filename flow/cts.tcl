@@ -1,0 +1,137 @@
+set corners {slow fast}
+source flow/settings.tcl
+source flow/libraries.tcl
+read_db $out/placed.odb
+read_sdc constraints/func.sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock wires
+# The platform prices clock wires at the resistance of the lower layers; the tree is routed on M5.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# memory clock pins off the tree
+# Left on, the tree builder gives the memories a tree of their own, far earlier than their capture
+# registers. They go back on the register tree once it is built.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set box [$pin getBBox]
+  lappend memory_clocks [list $pin [$pin getNet] [$box xCenter] [$box yCenter]]
+  $pin disconnect
+}
+
+# tree
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+# memory clock pins onto the register tree
+# Each memory gets a strong buffer of its own beside its clock pin, for its large pin load, fed from
+# the net that feeds the leaf buffer of its nearest register below the root gate. The memory is then clocked one tree level
+# down, as that register is, and no unit gate stops it.
+proc tree_leaves {net} {
+  set leaves {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[tree_leaves [$output getNet]]
+        }
+      }
+    } elseif {[string match SDF* $master]} {
+      set box [$iterm getBBox]
+      lappend registers [list [$box xCenter] [$box yCenter]]
+    }
+  }
+  if {$registers ne {}} { lappend leaves [list $net $registers] }
+  return $leaves
+}
+set root_gate {}
+foreach inst [$block getInsts] {
+  if {[string match u_cg_root.* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    set root_gate $inst
+  }
+}
+set leaves [tree_leaves [[$root_gate findITerm GCLK] getNet]]
+puts "clock tree: [llength $leaves] leaf nets below the root gate"
+set index 0
+foreach item $memory_clocks {
+  lassign $item pin old_net x y
+  set best {}
+  set best_distance inf
+  foreach leaf $leaves {
+    lassign $leaf net registers
+    foreach place $registers {
+      lassign $place rx ry
+      set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $net
+      }
+    }
+  }
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_memory_buffer] "clkbuf_memory_$index"]
+  set net [odb::dbNet_create $block "clknet_memory_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set width [[$buffer getMaster] getWidth]
+  $buffer setLocation [expr {round($x - $width / 2)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s beside %s, fed as %s, whose register is %.1f um away" \
+    [$buffer getName] [[$pin getInst] getName] [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
+  incr index
+}
+detailed_placement
+
+# port budgets at the mean clock arrival
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+
+# setup, then hold at both corners
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $out/cts_timing.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $out/cts_hold.txt
+foreach scene $corners {
+  report_checks -path_delay max -scenes $scene -format end -group_path_count 1
+  report_checks -path_delay min -scenes $scene -format end -group_path_count 1
+}
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_skew
+report_design_area
+
+write_db $out/cts.odb
+write_def $out/cts.def
+
+# insertion delay, skew and port skew at both corners
+set ::env(CLOCK_REPORT) $out/cts_clock.txt
+source scripts/clock_report.tcl

@@ -1,0 +1,61 @@
+set corners {slow fast}
+source flow/settings.tcl
+source flow/libraries.tcl
+read_db $out/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# global route
+# M2 loses half of its room to the pins of the cells and M3 a third; the upper layers keep a
+# little for the vias that come down through them.
+foreach {layer share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# judged before the detailed route
+# Overflow stops the run here, since detailed routing of a congested die does not converge.
+if {[catch {global_route -guide_file $out/route.guide -congestion_report_file $out/congestion.rpt -verbose} message]} {
+  write_db $out/global_route.odb
+  error "global route failed: $message"
+}
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+
+# repair on global routes
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $out/global_route_timing.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/global_route_hold.txt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# detailed route
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+puts "detailed route: [drt::detailed_route_num_drvs] violations"
+
+# antennas
+# The kit's technology LEF has no antenna rules, so this finds nothing on ASAP7.
+check_antennas -report_file $out/antenna.rpt
+
+# fill every gap in the rows, beside the taps
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# the database and DEF before any extraction, which drops the router's patches
+write_db $out/routed.odb
+write_def $out/final.def
+write_verilog -remove_cells [concat $tap_cell $filler_cells] $out/final.v

@@ -1,0 +1,84 @@
+set design flambeau_attn
+set platform $::env(FLOW_HOME)/platforms/asap7
+set out $::env(FLOW_DIR)
+
+# libraries
+set vt_flavours {L SL}
+set memories {fakeram_256x128 fakeram7_256x32 fakeram7_256x256}
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# floorplan
+set utilization 0.47
+set aspect 2.0
+set core_margin 1.08
+set west_offset 20.0
+set pin_channel 12.0
+set pair_gap 0.54
+set min_back_gap 10.0
+set macro_halo 1.0
+set macro_halo_below 2.16
+set channel_density 60
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# pins
+set pin_layers_side {M4 M6}
+set pin_layers_south {M5}
+set pin_inset 2.0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_pin_layer M9
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {0.12 0.072 5.4 0.300}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.4 21.6 2.0}
+set m8_strap {1.6 1.6 21.6 4.0}
+set m9_strap {1.6 1.6 21.6 4.0}
+set macro_m5_strap {0.12 0.072 2.16 0.6}
+set m6_m7_cut_pitch {0.34 0.08}
+set m8_m9_cut_pitch 0.114
+
+# scan
+set chains 12
+set scan_cells {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set scan_band 2.16
+set scan_buffer BUFx4_ASAP7_75t_L
+set scan_fanout 32
+
+# placement
+set place_density 0.60
+
+# clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_memory_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 40
+set clock_max_slew 60
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+
+# repair after the tree
+set setup_margin 10
+set hold_margin 10
+set hold_buffer BUFx2_ASAP7_75t_L
+
+# routing
+set layer_adjustments {M2 0.50 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
+
+# finishing
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
