@@ -234,13 +234,15 @@ def case_errors():
     # a value token while no layer is active
     beats += token_beat_pair(VALUE, random_token(rng))
 
-    # layer 6: broken tokens (one beat, three beats, mixed kinds), each followed by the good token
+    # layer 6: broken tokens (one beat, three and six beats, mixed kinds), each followed by the good token
     broken = layer(rng, make_config(rng, SPATIAL, 1, 6), pause=True)
     single = [Beat(broken[3].data, KEY, 1)]
     triple = [Beat(rng.getrandbits(256), VALUE, 0), Beat(rng.getrandbits(256), VALUE, 0), Beat(rng.getrandbits(256), VALUE, 1)]
     mixed = [Beat(rng.getrandbits(256), QUERY, 0), Beat(rng.getrandbits(256), KEY, 1)]
     lone_last = [Beat(rng.getrandbits(256), QUERY, 1)]
-    beats += broken[:3] + single + broken[3:15] + triple + broken[15:27] + mixed + broken[27:30] + lone_last + broken[30:]
+    long = [Beat(rng.getrandbits(256), VALUE, 0) for _ in range(5)] + [Beat(rng.getrandbits(256), VALUE, 1)]
+    beats += broken[:3] + single + broken[3:15] + triple + broken[15:27] + mixed + broken[27:30] + lone_last
+    beats += broken[30:33] + long + broken[33:]
 
     # rejected configuration packets, with no layer active and then inside layer 7
     base = make_config(rng, SPATIAL, 1, 8)
@@ -298,7 +300,7 @@ def case_backpressure():
 def case_reset():
     rng = random.Random(108)
     beats = layer(rng, make_config(rng, SPATIAL, 1, 8))
-    for point in range(9):
+    for point in range(11):
         mode = TEMPORAL if point == 8 else SPATIAL
         shape = (4, 32) if mode == TEMPORAL else (2, 16)
         beats += layer(rng, make_config(rng, mode, *shape), pause=True, extreme=0.0)

@@ -13,6 +13,7 @@ module flambeau_attn_tb;
   localparam int READY_HOLD = 2;
   localparam int READY_TAKE_STALL = 3;
   localparam int READY_TAKE_FREEZE = 4;
+  localparam int READY_FREEZE_TAKE_IN_RESET = 5;
 
   localparam int GAP_RANDOM = -2;
 
@@ -99,6 +100,8 @@ module flambeau_attn_tb;
   int plan_delay [POINTS];
   bit plan_valid_in_reset [POINTS];
   bit plan_hold [POINTS];
+  int plan_length [POINTS];
+  bit plan_take_in_reset [POINTS];
   int plan_points;
 
   // case files
@@ -128,7 +131,6 @@ module flambeau_attn_tb;
   int published_valid_wait = 0;
   int watched_layer = -1;
   bit driver_finished = 1'b0;
-  bit initial_reset = 1'b1;
 
   // monitor results
   int beats_taken [LAYERS];
@@ -227,12 +229,14 @@ module flambeau_attn_tb;
 
   // hold: the input stops offering, or the receiver stops taking beats, once the trigger count is reached
   task automatic add_plan(input int trigger, input int count, input int delay, input bit valid_in_reset,
-                          input bit hold);
+                          input bit hold, input int length = RESET_CYCLES, input bit take_in_reset = 1'b0);
     plan_trigger[plan_points] = trigger;
     plan_count[plan_points] = count;
     plan_delay[plan_points] = delay;
     plan_valid_in_reset[plan_points] = valid_in_reset;
     plan_hold[plan_points] = hold;
+    plan_length[plan_points] = length;
+    plan_take_in_reset[plan_points] = take_in_reset;
     plan_points++;
   endtask
 
@@ -273,6 +277,8 @@ module flambeau_attn_tb;
         add_plan(TRIGGER_OUTPUT, 4, 0, 1'b1, 1'b0);
         add_plan(TRIGGER_INPUT, 0, 1, 1'b0, 1'b0);
         add_plan(TRIGGER_OUTPUT, 9, 2, 1'b1, 1'b1);
+        add_plan(TRIGGER_OUTPUT, 2, 1, 1'b1, 1'b1, 7, 1'b1);
+        add_plan(TRIGGER_INPUT, 103, 20, 1'b0, 1'b1);
       end
       "random": begin
         case_name = $sformatf("random_%0d", seed);
@@ -335,7 +341,7 @@ module flambeau_attn_tb;
       fail($sformatf("case has %0d reset points, run has %0d plans", point_count, plan_points));
     for (int k = 0; k < point_count; k++) begin
       if (plan_trigger[k] == TRIGGER_OUTPUT && plan_hold[k]) begin
-        policy_kind[cut_layer_of[k]] = READY_TAKE_FREEZE;
+        policy_kind[cut_layer_of[k]] = plan_take_in_reset[k] ? READY_FREEZE_TAKE_IN_RESET : READY_TAKE_FREEZE;
         policy_count[cut_layer_of[k]] = plan_count[k];
       end
     end
@@ -398,6 +404,7 @@ module flambeau_attn_tb;
   int drive_timer = 0;
   int drive_pauses = 0;
   int reset_step = 0;
+  int reset_length = RESET_CYCLES;
   int segment = -1;
   int segment_beats = 0;
   int trigger_timer = 0;
@@ -466,6 +473,7 @@ module flambeau_attn_tb;
     reset_cut[cut_layer_of[k]] <= 1'b1;
     reset_target = reset_point[k];
     reset_valid = plan_valid_in_reset[k];
+    reset_length = plan_length[k];
     segment = -1;
     drive_state = DRIVE_RESET;
     reset_step = 0;
@@ -491,7 +499,6 @@ module flambeau_attn_tb;
           begin
             #(skew_ns);
             rst_n = 1'b1;
-            initial_reset <= 1'b0;
           end
         join_none
         drive_index = 0;
@@ -504,7 +511,7 @@ module flambeau_attn_tb;
         if (reset_valid) drive_beat(reset_target);
         else drive_idle();
       end
-      if (reset_step == RESET_CYCLES) begin
+      if (reset_step == reset_length) begin
         fork
           begin
             #(skew_ns);
@@ -596,6 +603,12 @@ module flambeau_attn_tb;
   bit previous_done = 1'b0;
   int reset_edges = 0;
   int release_edges = 0;
+  int resets_seen = -1;
+  bit power_on = 1'b1;
+  bit handshake_known = 1'b0;
+  bit status_known = 1'b0;
+  int window_allowance = 0;
+  int window_errors = 0;
   int quiet_all = 0;
   int ready_layer = -1;
   int ready_phase = 0;
@@ -603,6 +616,10 @@ module flambeau_attn_tb;
   int valid_wait = 0;
   bit finishing = 1'b0;
   int finish_timer = 0;
+
+  function automatic string reset_name();
+    return power_on ? "the power-on reset" : $sformatf("reset %0d", resets_seen - 1);
+  endfunction
 
   function automatic string beat_diff(logic [255:0] got, logic [255:0] expected);
     string text;
@@ -651,8 +668,8 @@ module flambeau_attn_tb;
                        pointer, last, out_last(pointer), beat_diff(data, out_beats[pointer][255:0])));
       beat_cycle[pointer] = cycle;
       beat_time[pointer] = $realtime;
-      if (trace) $display("trace cycle %0d: output entry %0d, layer %0d beat %0d", cycle, pointer, l,
-                          pointer - layer_first[l]);
+      if (trace) $display("trace cycle %0d: output entry %0d, layer %0d beat %0d, reset edge %0d", cycle, pointer, l,
+                          pointer - layer_first[l], reset_edges);
       beats_taken[l]++;
       beats_checked++;
       errors_since_beat = 0;
@@ -697,6 +714,10 @@ module flambeau_attn_tb;
         return ready_phase != 1;
       end
       READY_TAKE_FREEZE: return beats_taken[l] < policy_count[l];
+      // one more beat, taken at the second or third edge of the reset
+      READY_FREEZE_TAKE_IN_RESET:
+        return beats_taken[l] < policy_count[l]
+            || (reset_edges >= 1 && reset_edges <= 2 && beats_taken[l] == policy_count[l]);
       default: return 1'b1;
     endcase
   endfunction
@@ -717,68 +738,99 @@ module flambeau_attn_tb;
 
   always @(posedge core_clk) begin : monitor
     bit handshake;
+    bit handshake_low;
+    bit status_low;
     cycle++;
     if (cycle == 1) out_rng_state = seed * 1103515245 + 12345;
     handshake = 1'b0;
 
-    if (!rst_n) begin
-      reset_edges++;
-      release_edges = 0;
+    // reset windows
+    // Edges count from the first one that samples rst_n low, on through the release: transfers may
+    // complete at edges 1 to 4, the handshake outputs are low from edge 5, done and error from edge 6,
+    // and all stay low up to the fourth edge that samples rst_n high.
+    if (!rst_n && reset_edges == 0) resets_seen++;
+    if (!rst_n || reset_edges > 0) reset_edges++;
+    if (!rst_n) release_edges = 0;
+    else if (reset_edges > 0) release_edges++;
+    handshake_low = reset_edges >= 5;
+    status_low = reset_edges >= 6;
+    if (handshake_low) handshake_known = 1'b1;
+    if (status_low) status_known = 1'b1;
+
+    // control outputs known once the main reset has acted
+    if (handshake_known && $isunknown(s_axis_tready)) fail($sformatf("s_axis_tready is %b", s_axis_tready));
+    if (handshake_known && $isunknown(m_axis_tvalid)) fail($sformatf("m_axis_tvalid is %b", m_axis_tvalid));
+    if (handshake_known && m_axis_tvalid === 1'b1 && $isunknown(m_axis_tlast))
+      fail($sformatf("m_axis_tlast is %b while m_axis_tvalid is high", m_axis_tlast));
+    if (status_known && $isunknown(done)) fail($sformatf("done is %b", done));
+    if (status_known && $isunknown(error)) fail($sformatf("error is %b", error));
+
+    if (handshake_low && s_axis_tready !== 1'b0)
+      fail($sformatf("s_axis_tready is %b at edge %0d of %s (rst_n %b)", s_axis_tready, reset_edges,
+                     reset_name(), rst_n));
+    if (handshake_low && m_axis_tvalid !== 1'b0)
+      fail($sformatf("m_axis_tvalid is %b at edge %0d of %s (rst_n %b)", m_axis_tvalid, reset_edges,
+                     reset_name(), rst_n));
+    if (status_low && (done !== 1'b0 || error !== 1'b0))
+      fail($sformatf("done %b, error %b at edge %0d of %s (rst_n %b)", done, error, reset_edges, reset_name(), rst_n));
+
+    if (power_on) begin
+      // nothing is judged before the power-on reset has acted
     end else begin
-      reset_edges = 0;
-      release_edges++;
-    end
+      if (handshake_low) begin
+        // a cut layer gives no more beats
+        while (pointer < out_count && out_optional(pointer) && reset_cut[out_layer(pointer)]) close_region();
+        previous_valid = 1'b0;
+      end else begin
+        // stream protocol
+        if (previous_valid && !previous_ready
+            && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== previous_data || m_axis_tlast !== previous_last))
+          fail("m_axis_tvalid fell or the beat changed before m_axis_tready");
 
-    // no transfer before the fourth edge after release
-    if (rst_n && release_edges <= 3 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
-      fail($sformatf("s_axis_tready or m_axis_tvalid high at edge %0d after rst_n rose", release_edges));
-
-    if (initial_reset) begin
-      if (reset_edges > 2 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
-        fail("s_axis_tready or m_axis_tvalid not low in the power-on reset");
-    end else if (reset_edges >= 2) begin
-      if (s_axis_tready !== 1'b0) fail("s_axis_tready high while rst_n is low");
-      if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high while rst_n is low");
-      if (done !== 1'b0 || error !== 1'b0) fail("done or error high while rst_n is low");
-      while (pointer < out_count && out_optional(pointer) && reset_cut[out_layer(pointer)]) close_region();
-      previous_valid = 1'b0;
-      previous_done = 1'b0;
-      done_pending = 1'b0;
-    end else begin
-      // stream protocol
-      if (m_axis_tvalid === 1'bx) fail("m_axis_tvalid unknown");
-      if (rst_n && previous_valid && !previous_ready
-          && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== previous_data || m_axis_tlast !== previous_last))
-        fail("m_axis_tvalid fell or the beat changed before m_axis_tready");
-
-      // output beats
-      if (m_axis_tvalid && m_axis_tready) begin
-        handshake = 1'b1;
-        take_beat(m_axis_tdata, m_axis_tlast);
+        // output beats
+        if (m_axis_tvalid && m_axis_tready) begin
+          handshake = 1'b1;
+          take_beat(m_axis_tdata, m_axis_tlast);
+        end
       end
 
       // done and error
-      if (done === 1'bx || error === 1'bx) fail("done or error unknown");
-      if (done) begin
-        if (previous_done) fail("done high for more than one cycle");
-        if (!done_pending) fail("done without a finished layer");
-        if (cycle - done_due < 1 || cycle - done_due > 4)
-          fail($sformatf("done %0d cycles after the layer's last beat", cycle - done_due));
+      if (status_low) begin
+        previous_done = 1'b0;
         done_pending = 1'b0;
-        dones_seen++;
-        done_time_seen.push_back($realtime);
-      end else if (done_pending && cycle - done_due > 4) begin
-        fail($sformatf("no done within 4 cycles of layer %0d's last beat", previous_layer));
+      end else begin
+        if (done) begin
+          if (previous_done) fail("done high for more than one cycle");
+          if (!done_pending) fail("done without a finished layer");
+          if (cycle - done_due < 1 || cycle - done_due > 4)
+            fail($sformatf("done %0d cycles after the layer's last beat", cycle - done_due));
+          done_pending = 1'b0;
+          dones_seen++;
+          done_time_seen.push_back($realtime);
+        end else if (done_pending && cycle - done_due > 4) begin
+          fail($sformatf("no done within 4 cycles of layer %0d's last beat", previous_layer));
+        end
+        if (trace && (done || error)) $display("trace cycle %0d: done %b error %b", cycle, done, error);
+
+        // An input beat taken at edges 1 to 4 of a reset can complete up to two events (a partial token
+        // and the kind-0 beat that discards it). Their pulses may show before the main reset clears
+        // them, so they are not counted.
+        if (error && reset_edges > 0 && window_allowance > 0) begin
+          window_allowance--;
+          window_errors++;
+        end else if (error) begin
+          errors_seen++;
+          errors_since_beat++;
+        end
+        previous_done = done;
       end
-      if (trace && (done || error)) $display("trace cycle %0d: done %b error %b", cycle, done, error);
-      if (error) begin
-        errors_seen++;
-        errors_since_beat++;
+      if (reset_edges > 0 && !handshake_low && s_axis_tvalid && s_axis_tready) begin
+        window_allowance += 2;
+        if (trace) $display("trace cycle %0d: input beat taken at edge %0d of %s", cycle, reset_edges, reset_name());
       end
-      previous_done = done;
     end
 
-    previous_valid = m_axis_tvalid === 1'b1 && rst_n;
+    previous_valid = m_axis_tvalid === 1'b1 && !handshake_low;
     previous_ready = m_axis_tready;
     previous_data = m_axis_tdata;
     previous_last = m_axis_tlast;
@@ -798,6 +850,13 @@ module flambeau_attn_tb;
     published_cut_beats <= watched_layer >= 0 ? beats_taken[watched_layer] : 0;
     published_valid_wait <= valid_wait;
 
+    if (release_edges == 4) begin
+      reset_edges = 0;
+      release_edges = 0;
+      window_allowance = 0;
+      power_on = 1'b0;
+    end
+
     // end of run
     if (!finishing && driver_finished && pointer >= mandatory_end[LAYERS] && !done_pending
         && dones_seen >= int'(expected_events[1])) begin
@@ -811,6 +870,9 @@ module flambeau_attn_tb;
         report_figures();
         $display("run %s: %0d output beats checked (%0d expected, %0d optional skipped), %0d error and %0d done pulses, %0d cycles",
                  test_name, beats_checked, out_count, out_count - beats_checked, errors_seen, dones_seen, cycle);
+        if (resets_seen > 0)
+          $display("run %s: %0d resets after power-on, %0d error pulses from beats taken as they began", test_name,
+                   resets_seen, window_errors);
         $display("BENCH PASS");
         $finish;
       end
