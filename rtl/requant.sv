@@ -297,8 +297,15 @@ module requant
   end
 
   always_ff @(posedge clk) begin
+    // Each byte is written under its own index compare. An indexed part
+    // select here was read back by the mutant check's front end as a negative
+    // offset, which the bench simulator then evaluated wrongly.
     if (r4_valid) begin
-      res_data[8*r4_index[4:0] +: 8] <= result;
+      for (int b = 0; b < 32; b++) begin
+        if (r4_index[4:0] == 5'(b)) begin
+          res_data[8*b +: 8] <= result;
+        end
+      end
       res_beat <= r4_index[5];
     end
   end
