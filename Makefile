@@ -12,15 +12,16 @@ export SYNTH_DIR FLOW_DIR
 include tools/tools.mk
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/tools.mk
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/tools.mk tools/pnr_hooks.tcl
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIBERTY := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(foreach memory,fakeram_256x128 fakeram7_256x32 fakeram7_256x256,$(LIB_DIR)/$(memory).lib)
 
-.PHONY: all synth floorplan pdn scan place picture equivalence early check-floorplan lock bench ci clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route finish gds picture layout-picture handoff equivalence early \
+  check-floorplan lock bench xcheck ci signoff signoff-quick clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: handoff
 
 # content stamps
 # A stamp is rewritten only when the content of its inputs changes, so a stage reruns after a real
@@ -59,10 +60,78 @@ $(eval $(call layout_stage,pdn,$(FLOW_DIR)/floorplan.odb,pdn,4))
 $(eval $(call layout_stage,scan_swap,$(FLOW_DIR)/pdn.odb,scan,4))
 $(eval $(call layout_stage,place,$(FLOW_DIR)/scan.odb constraints/func.sdc,placed,8))
 
+$(eval $(call layout_stage,cts,$(FLOW_DIR)/placed.odb constraints/func.sdc scripts/clock_report.tcl,cts,8))
+$(eval $(call layout_stage,route,$(FLOW_DIR)/cts.odb constraints/func.sdc,routed,8))
+
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 scan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/placed.odb
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/routed.odb
+
+# the routed stage writes the final DEF and netlist beside its database
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/routed.odb ;
+
+# extraction, constraints and timing of the routed block at both corners
+finish: $(FLOW_DIR)/final.spef
+
+$(FLOW_DIR)/finish.sha: $(FLOW_DIR)/routed.odb flow/finish.tcl constraints/func.sdc scripts/clock_report.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/final.spef: $(FLOW_DIR)/finish.sha
+	$(call PNR_RUN,8) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || (tail -30 $(FLOW_DIR)/finish.log; exit 1)
+	@if grep -E '$(PNR_UNMATCHED)' $(FLOW_DIR)/finish.log; then echo "finish: a constraint matches nothing"; rm $@; exit 1; fi
+
+$(FLOW_DIR)/final.sdc: $(FLOW_DIR)/final.spef ;
+
+# GDS
+# The cells keep their own layouts as instances. The memories of the kit have no layout and stay
+# black boxes, with their pins and outline from the LEF.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach memory,fakeram_256x128 fakeram7_256x32 fakeram7_256x256,$(PLATFORM)/lef/$(memory).lef)
+CELL_GDS := $(foreach vt,L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/gds.sha: $(FLOW_DIR)/final.def flow/merge_gds.py FORCE
+	$(stamp)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sha
+	klayout -zz -rd in_def=$(FLOW_DIR)/final.def -rd out_gds=$@ -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd allow_empty='fakeram.*' -rd top=$(TOP) \
+	  -r flow/merge_gds.py > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
+
+# hand-off views
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF := $(foreach kind,gds lef v spef sdc,$(HANDOFF_DIR)/$(TOP).$(kind)) $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/$(TOP)_ff.lib
+
+handoff: $(HANDOFF)
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+$(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/final.v
+$(HANDOFF_DIR)/$(TOP).spef: $(FLOW_DIR)/final.spef
+$(HANDOFF_DIR)/$(TOP).sdc: $(FLOW_DIR)/final.sdc
+$(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).sdc:
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/routed.odb flow/views.tcl
+	mkdir -p $(@D)
+	VIEW=lef HANDOFF_FILE=$@ $(call PNR_RUN,4) flow/views.tcl > $(HANDOFF_DIR)/lef.log 2>&1 || (tail -20 $(HANDOFF_DIR)/lef.log; exit 1)
+
+# each corner's model comes from a session of its own, and from constraints without the driving
+# cells, which the model would count into every arc
+$(HANDOFF_DIR)/views.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(HANDOFF_DIR)/$(TOP)_ss.lib: VIEW := slow
+$(HANDOFF_DIR)/$(TOP)_ff.lib: VIEW := fast
+$(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/$(TOP)_ff.lib: $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/views.sdc flow/views.tcl
+	VIEW=$(VIEW) HANDOFF_FILE=$@ HANDOFF_DIR=$(HANDOFF_DIR) $(call PNR_RUN,4) flow/views.tcl > $(HANDOFF_DIR)/$(VIEW).log 2>&1 \
+	  || (tail -20 $(HANDOFF_DIR)/$(VIEW).log; exit 1)
 
 # picture of the placed block
 picture: doc/layout_placed.png
@@ -73,6 +142,18 @@ $(BUILD)/picture.sha: $(FLOW_DIR)/placed.odb flow/picture.tcl FORCE
 doc/layout_placed.png: $(BUILD)/picture.sha
 	mkdir -p $(BUILD)/xdg
 	PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$@ PICTURE_WIDTH=640 $(OPENROAD_RUN) -gui flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	test -s $@
+
+# picture of the routed block
+layout-picture: doc/layout.png
+
+$(BUILD)/layout_picture.sha: $(FLOW_DIR)/final.def flow/picture.tcl FORCE
+	$(stamp)
+
+doc/layout.png: $(BUILD)/layout_picture.sha
+	mkdir -p $(BUILD)/xdg
+	PICTURE_ROUTED=1 PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=640 $(OPENROAD_RUN) -gui flow/picture.tcl \
+	  > $(FLOW_DIR)/layout_picture.log 2>&1
 	test -s $@
 
 # floorplan and scan targets
@@ -112,5 +193,56 @@ early: $(FLOW_DIR)/placed.odb
 
 ci: lock bench place equivalence early check-floorplan
 
+# four-state simulation
+# The reset and idle runs start from unknown registers, and the testbench fails on any control
+# output that is still unknown once reset has acted.
+XCHECK_DIR := $(BUILD)/xcheck
+BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(RTL) $(wildcard tb/models/*.sv) $(BENCH_FILES) > $(XCHECK_DIR)/files.f
+	for run in reset idle; do \
+	  $(call SIM_RUN,$(XCHECK_DIR),+test=$$run +period_ns=$(PERIOD_NS)) > $(XCHECK_DIR)/$$run.log 2>&1 \
+	    && grep -q '^BENCH PASS' $(XCHECK_DIR)/$$run.log || { tail -5 $(XCHECK_DIR)/$$run.log; exit 1; }; \
+	  echo "xcheck $$run: pass"; \
+	done
+
+# Every check, in both modes and at both corners; one whole run at a time, since it takes up to
+# 36 GB. SIGNOFF_FLAGS=--record renews runs/signoff.csv. The quick run times the layout between
+# changes.
+signoff: handoff doc/layout.png xcheck
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
+
+signoff-quick: $(FLOW_DIR)/final.gds
+	signoff run $(CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_DIR)/quick
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQ_DIR) $(SIGNOFF_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQ_DIR) $(SIGNOFF_DIR) $(HANDOFF_DIR)
+
+# own sign-off scripts
+# They judge what the sign-off command doesn't measure: scan shift, idle power, the SLVT share and the
+# outline. Each takes the final netlist and parasitics unless CHECK_NETLIST and CHECK_SPEF name others.
+CHECK_NETLIST := $(FLOW_DIR)/final.v
+CHECK_SPEF := $(FLOW_DIR)/final.spef
+SCRIPTS_DIR := $(BUILD)/scripts
+
+.PHONY: scan-shift idle-power slvt outline signoff-scripts
+
+scan-shift: $(CHECK_NETLIST)
+	python3 scripts/scan_shift.py $(CHECK_NETLIST) --build $(SCRIPTS_DIR)/scan_shift
+
+idle-power: $(CHECK_NETLIST) $(CHECK_SPEF)
+	python3 scripts/idle_power.py $(CHECK_NETLIST) --spef $(CHECK_SPEF) --build $(SCRIPTS_DIR)/idle_power
+
+slvt: $(CHECK_NETLIST)
+	python3 scripts/slvt_share.py $(CHECK_NETLIST)
+
+# the floorplan check judges the outline on the grid stage, before scan and placement add cells
+outline: $(FLOW_DIR)/pdn.odb
+	mkdir -p $(BUILD)/xdg
+	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_DIR)/pdn.def $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+signoff-scripts: scan-shift idle-power slvt outline

@@ -1,12 +1,20 @@
 set corners {slow fast}
 source flow/settings.tcl
 source flow/libraries.tcl
+source $::env(PNR_HOOKS)
 read_db $out/placed.odb
 read_sdc constraints/func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# a buffer at the reset pin
+# The reset pin drove the synchronizer directly, and every switching port needs a buffer behind it.
+set reset_pin [$block findBTerm rst_n]
+set reset_box [[lindex [$reset_pin getBPins] 0] getBBox]
+insert_buffer -net [[$reset_pin getNet] getName] -buffer_cell $port_buffer -buffer_name rst_n_buffer \
+  -net_name rst_n_buffered -location [list [expr {[$reset_box xCenter] / double($dbu)}] 1.5]
 
 # clock wires
 # The platform prices clock wires at the resistance of the lower layers; the tree is routed on M5.
@@ -27,13 +35,13 @@ foreach inst [$block getInsts] {
 # tree
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew \
+  {*}[clock_tree_bounds $clock_max_skew $clock_max_slew] \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
 # memory clock pins onto the register tree
 # Each memory gets a strong buffer of its own beside its clock pin, for its large pin load, fed from
-# the net that feeds the leaf buffer of its nearest register below the root gate. The memory is then clocked one tree level
-# down, as that register is, and no unit gate stops it.
+# the net that feeds the leaf buffer of its nearest register below the root gate. The memory is then
+# clocked one tree level down, as that register is, and no unit gate stops it.
 proc tree_leaves {net} {
   set leaves {}
   set registers {}
@@ -95,6 +103,88 @@ foreach item $memory_clocks {
   incr index
 }
 detailed_placement
+
+# scan chains by clock leaf
+# Placement stitched each chain by location, before the tree, so that neighbours on a chain often
+# hang on different leaf buffers and their shift paths miss hold by the skew between them. Each chain
+# keeps its flops but takes them leaf by leaf, in the order in which it first reached each leaf, so
+# that most shift paths stay within one leaf net.
+proc chain_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+}
+# the next flop on a chain, across buffers that placement put on its nets
+proc chain_next {net} {
+  set queue [list $net]
+  set seen {}
+  while {$queue ne {}} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { lappend buffers $inst }
+    }
+    foreach buffer $buffers {
+      lappend queue [[chain_output $buffer] getNet]
+    }
+  }
+  return {}
+}
+set moved 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {[set flop [chain_next $net]] ne {}} {
+    lappend flops $flop
+    set net [[chain_output $flop] getNet]
+  }
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set order [concat {*}[dict values $groups]]
+  if {$order eq $flops} continue
+
+  # each flop takes its shift input straight from the one before; buffers that served the chain
+  # alone are left without load and go
+  set old_nets [lmap flop $flops { [$flop findITerm SI] getNet }]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach flop $order {
+    set input [$flop findITerm SI]
+    $input disconnect
+    $input connect $net
+    set net [[chain_output $flop] getNet]
+  }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set driver [[[$port getNet] getFirstOutput] getInst]
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $net
+  } else {
+    $port disconnect
+    $port connect $net
+  }
+  set removed 0
+  foreach old $old_nets {
+    while {[$old getITermCount] == 1 && [$old getBTermCount] == 0} {
+      set driver [[$old getFirstOutput] getInst]
+      if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+      set feed [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old
+      incr removed
+      set old $feed
+    }
+  }
+  incr moved
+  puts "scan chains: chain $chain of [llength $order] flops over [dict size $groups] leaf nets, $removed buffers removed"
+}
+puts "scan chains: $moved chains ordered by clock leaf"
 
 # port budgets at the mean clock arrival
 set ::clock_tree_built 1

@@ -14,7 +14,8 @@ proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
 proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
 # outline
-# The core holds the synthesized cells and the memories at the planned utilization, in a 2:1 die.
+# The die is the one fixed at RTL freeze. The cell and memory areas are summed to report the
+# utilization that it gives.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -26,12 +27,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set m $core_margin
-set die_h [expr {(6 * $m + sqrt(36 * $m * $m - 8 * (4 * $m * $m - $core_target))) / 4}]
-set rows [expr {round(($die_h - 2 * $m) / $row_height)}]
-set die_h [expr {$rows * $row_height + 2 * $m}]
-set die_w [expr {$aspect * $die_h}]
+set die_w $die_width
+set die_h $die_height
 set core [list $m $m [expr {$die_w - $m}] [expr {$die_h - $m}]]
 lassign $core core_lx core_ly core_ux core_uy
 initialize_floorplan -die_area [list 0 0 $die_w $die_h] -core_area $core -site $site

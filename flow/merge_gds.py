@@ -1,4 +1,3 @@
-# klayout -zz -rd in_def=DEF -rd out_gds=GDS -rd tech_file=LYT -rd lef_files="..." -rd cell_gds="..."
 #   -rd allow_empty=REGEX -rd top=NAME -r flow/merge_gds.py
 import re
 import sys

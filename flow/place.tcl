@@ -150,9 +150,9 @@ while {[llength $loads] > $scan_fanout} {
   set next {}
   set index 0
   foreach group [split_group $loads $scan_fanout] {
-    set name "scan_en_tree_${level}_$index"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    # buffer and net differ in name, since a netlist cannot give both one name
+    set buffer [odb::dbInst_create $block $buffer_master "scan_en_tree_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_en_net_${level}_$index"]
     set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group])}]
     set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group])}]
     $buffer setLocation $x $y

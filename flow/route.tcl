@@ -1,6 +1,7 @@
 set corners {slow fast}
 source flow/settings.tcl
 source flow/libraries.tcl
+source $::env(PNR_HOOKS)
 read_db $out/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -45,6 +46,12 @@ report_tns -min
 # detailed route
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 puts "detailed route: [drt::detailed_route_num_drvs] violations"
+
+# hold and setup on extracted wires
+# The estimates of global routing leave a few memory inputs a few picoseconds short of hold at the
+# fast corner, so the routed block is repaired once more on its extracted wires.
+repair_routed $routed_hold_margin $platform/rcx_patterns.rules
+puts "detailed route: [drt::detailed_route_num_drvs] violations after repair"
 
 # antennas
 # The kit's technology LEF has no antenna rules, so this finds nothing on ASAP7.

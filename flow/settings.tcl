@@ -10,9 +10,13 @@ set row_height 0.270
 set site_width 0.054
 
 # floorplan
+# The outline was fixed at RTL freeze (commit fd71ee7) from 7,767.9 um2 of synthesized cells and
+# 14,380.0 um2 of memories at 47% utilization in a 2:1 die: 567 rows of 0.27 um and two 1.08 um margins.
 set utilization 0.47
 set aspect 2.0
 set core_margin 1.08
+set die_width 310.500
+set die_height 155.250
 set west_offset 20.0
 set pin_channel 12.0
 set pair_gap 0.54
@@ -75,7 +79,8 @@ set clock_cluster_diameter 30
 # repair after the tree
 set setup_margin 10
 set hold_margin 10
-set hold_buffer BUFx2_ASAP7_75t_L
+set routed_hold_margin 5
+set port_buffer BUFx2_ASAP7_75t_L
 
 # routing
 set layer_adjustments {M2 0.50 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.15}

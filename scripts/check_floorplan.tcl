@@ -34,6 +34,7 @@ set die [$block getDieArea]
 set die_w [um [$die dx]]
 set die_h [um [$die dy]]
 if {abs($die_w / $die_h - $aspect) > 0.001} { fault [format "die is %.3f x %.3f um, not %.1f:1" $die_w $die_h $aspect] }
+puts [format "outline: die %.3f x %.3f um, %.3f:1" $die_w $die_h [expr {$die_w / $die_h}]]
 
 # memories: north row, order, orientation, keep-outs
 proc memories_of {master scope} {

@@ -1,0 +1,8 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,notes
+first_placement,2026-12-25 13:35,67831b0,placement,-24.4,-125.5,-7.2,,,9123,ideal clocks; PV control broadcast (fixed in 448f873)
+cts_1,2026-12-25 14:14,working tree,clock tree,-5.8,-13.6,10.5,,,10270,memories on leaf nets at 392 ps against 305 ps at the registers; hold margin 15 ps took 11115 hold buffers
+cts_2,2026-12-25 14:16,working tree,clock tree,13.0,0.0,9.8,,,10233,memories on buffers of their own (309 to 337 ps); hold margin 10 ps; 9052 hold buffers
+route_1,2026-12-25 14:18,working tree,detailed route,11.7,0.0,-25.0,0,2,,figures at global route before its repair; M4 spacing between abutting memory pairs; no SLVT fillers; stopped at fill
+run_1,2026-12-25 14:20,a67c269 + working tree,GDS,30.5,0.0,-3.5,0,0,10361,first routed DEF and GDS; quick sign-off: hold -4.2 ps at FF into kstore wd_in; rst_n without port buffer; 11108 hold buffers
+run_2,2026-12-25 14:37,a67c269 + working tree,GDS,29.9,0.0,10.0,0,0,10031,chains ordered by clock leaf; rst_n buffer; hold repair on extracted wires; 7402 hold buffers; full sign-off 1
+run_3,2026-12-25 15:05,fd71ee7 + working tree,GDS,29.9,0.0,10.0,0,0,9825,scan-enable nets named apart from their buffers; full sign-off 2 and 3 (3: SIGNOFF OPEN, crossings only); sign-off SS setup +30.5 ps, FF hold +9.7 ps; 7402 hold buffers; IR 2.77% with bumps on every second strap
