@@ -185,8 +185,9 @@ $(EQ_DIR)/pass: $(BUILD)/equivalence.sha
 lock:
 	signoff lock
 
+# bench, coverage and mutants
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/ci-function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci-function
 
 early: $(FLOW_DIR)/placed.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_DIR)/early
@@ -213,8 +214,11 @@ xcheck:
 # Every check, in both modes and at both corners; one whole run at a time, since it takes up to
 # 36 GB. SIGNOFF_FLAGS=--record renews runs/signoff.csv. The quick run times the layout between
 # changes.
+# The project's own checks run after the sign-off command whatever its verdict, and either failing
+# fails the target.
 signoff: handoff doc/layout.png xcheck
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full; status=$$?; \
+	$(MAKE) -k signoff-scripts || status=1; exit $$status
 
 signoff-quick: $(FLOW_DIR)/final.gds
 	signoff run $(CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_DIR)/quick
