@@ -135,3 +135,10 @@ is held to 3% per rail, measured from its M9 pins with the macro power given in
 *Flambeau-ATTN Specification*, section Power grid. The drop of the NPU's grid up
 to those pins adds to it, so the SoC's drop budget must be shared out between the
 levels, and the top's share must leave room for the block's 3%.
+
+The block's figure (2.77% on VDD and 2.54% on VSS in the first clean sign-off)
+assumes that the supply reaches the block's M9 straps at feed points on every
+second strap of each rail, 43.2 um apart, in rows 50 um apart, each over about
+14 um of strap. Fed more sparsely, the drop rises: with feed points up to 65 um
+apart it was 3.17% on VDD. The cluster's grid must therefore join the block's M9
+pins at least that densely.

@@ -813,7 +813,7 @@ Every macro has its signal pins on one long edge, on M4. The K and V banks
 therefore stand in mirrored pairs (MY, then R0) that face a shared channel of
 about 12 um, where their capture registers and hold buffers sit. The K store
 starts about 20 um in from the west edge, so that input pins along the whole west
-edge reach the logic. The row then takes about 243 um of the 305 um width
+edge reach the logic. The row then takes about 243 um of the 310.5 um width
 (20 um, eight banks of 16.72 um, four channels of 12 um, the score macro and the
 corner turn), and the rest is left for the channels on the pin sides of the score
 macro and the corner turn.
@@ -906,25 +906,38 @@ channels. These figures rest on the typical-only macro views and are estimates.
 Area and outline
 ~~~~~~~~~~~~~~~~
 
+The plan estimated the area as follows, and the outline was then fixed at RTL
+freeze from the synthesized area.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Estimate
-   * - flops (about 12,500 at 0.36 um2)
-     - 4,500 um2
-   * - logic
-     - 3,000 um2
+     - Plan
+     - At RTL freeze
+   * - registers
+     - about 12,500
+     - 15,152
    * - standard cells
      - 7,500 um2
+     - 7,767.9 um2 (47,030 cells)
    * - macros
      - 14,380 um2
+     - 14,380.0 um2
    * - core at 47% utilization
      - about 46,500 um2
+     - 47,123 um2 needed
    * - 2:1 outline
      - about 305 x 153 um
+     - 310.500 x 155.250 um
 
-The outline is fixed at RTL freeze from the synthesized area.
+RTL freeze is at commit fd71ee7. The core needs (7,767.9 + 14,380.0) / 0.47 =
+47,123 um2. With a 1.08 um margin on every side, a 2:1 die of height h has a
+core of (2h - 2.16) x (h - 2.16), which reaches that area at h = 155.1 um.
+Rounded to whole rows of 0.27 um, the core holds 567 rows, so the die is
+310.500 x 155.250 um and the core 308.34 x 153.09 um (47,204 um2, 46.92%
+utilization). The outline is fixed from then on. Later RTL changes need a reason
+from a report, a review or a failing test.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~

@@ -1,4 +1,3 @@
-#   -rd allow_empty=REGEX -rd top=NAME -r flow/merge_gds.py
 import re
 import sys
 
