@@ -124,3 +124,40 @@ the same way.
      - The abort's error pulse comes after the old layer's last beat and before
        the new layer's first, and ends the unfinished frame.
      - errors
+
+Writing the specification and the first clock tree found three more cases in
+the plan's clocking and reset, which changed the reset synchronizer and the
+wake register. The changes were read against the same cases before the RTL was
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S5
+     - With an asynchronously asserted reset, both resets rise together and a
+       beat handed over at the first edge after ``rst_n`` falls is taken by logic
+       already in reset, which is R10's case again.
+     - medium
+     - A two-flop synchronous synchronizer. The early reset asserts one cycle
+       before the main reset, so the handshake registers are low before any
+       logic enters reset, and both release together.
+     - reset
+   * - S6
+     - The kit has no scan flop with an asynchronous reset, so the synchronizer's
+       flops would stay off the chains against the plan's full scan.
+     - low
+     - The same synchronous synchronizer, whose flops are scan flops.
+     - scan shift check, first full pass
+   * - S7
+     - The wake register samples ``s_axis_tvalid`` on the free clock, a port
+       register at a gating depth other than the rest, which is R6's case.
+     - medium
+     - The wake register sits on the always-enabled west gate with the other
+       west port registers.
+     - first full pass (port skew 12.6 ps at SS)

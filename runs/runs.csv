@@ -6,3 +6,4 @@ route_1,2026-12-25 14:18,working tree,detailed route,11.7,0.0,-25.0,0,2,,figures
 run_1,2026-12-25 14:20,a67c269 + working tree,GDS,30.5,0.0,-3.5,0,0,10361,first routed DEF and GDS; quick sign-off: hold -4.2 ps at FF into kstore wd_in; rst_n without port buffer; 11108 hold buffers
 run_2,2026-12-25 14:37,a67c269 + working tree,GDS,29.9,0.0,10.0,0,0,10031,chains ordered by clock leaf; rst_n buffer; hold repair on extracted wires; 7402 hold buffers; full sign-off 1
 run_3,2026-12-25 15:05,fd71ee7 + working tree,GDS,29.9,0.0,10.0,0,0,9825,scan-enable nets named apart from their buffers; full sign-off 2 and 3 (3: SIGNOFF OPEN, crossings only); sign-off SS setup +30.5 ps, FF hold +9.7 ps; 7402 hold buffers; IR 2.77% with bumps on every second strap
+signoff_final,2026-12-25 16:29,fc486ee,sign-off,30.5,0.0,9.7,0,0,9825,clean rebuild from synthesis on the frozen RTL and the fixed outline; layout identical to run_3; SIGNOFF PASS; scan shift; idle power 1.2%; SLVT 5.8%

@@ -17,8 +17,8 @@ The routed layout is in `doc/layout.png`. Both pictures are written by `make pic
 
 The block is **signed off**: one `make signoff` from a clean build, on the frozen RTL, gave **SIGNOFF PASS**
 (28 checks passed, 6 not applicable), and the project's own checks passed. `signoff/pending` is empty. The
-figures below come from that run (run `signoff_final` in `runs/`), on commit fd71ee7 for the RTL and the
-commit that carries this README for the flow.
+figures below come from that run (run `signoff_final` in `runs/`): the RTL is that of commit fd71ee7 (RTL
+freeze), and the flow and configuration are those of commit fc486ee.
 
 | Target | Limit | Measured |
 |---|---|---|
