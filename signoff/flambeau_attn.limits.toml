@@ -63,3 +63,14 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_row_cycles"
 max = 832
+
+# temporal row: F = 8 keys in one group of 16 lanes
+[[goal]]
+figure = "bench_temporal_row_cycles"
+max = 64
+
+# outline fixed at RTL freeze: 310.500 x 155.250 um, a 2:1 rectangle at 47% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 48205.0
+max = 48205.3
