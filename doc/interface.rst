@@ -381,7 +381,8 @@ both resets are released after edge 3. The earliest transfer on either stream is
 therefore at edge 5. After reset the engine is idle and expects a configuration
 packet. A source may offer its first beat in the first cycle after ``rst_n``
 rises. The beat waits until ``s_axis_tready`` is high, as in Idle and wake, and
-no beat is lost.
+no beat is lost. Edge 4 is the first edge of idle, so such a beat is transferred
+at edge 6 at the latest.
 
 The block has one clock domain, so a reset always resets the whole block.
 

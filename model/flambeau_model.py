@@ -18,6 +18,14 @@ QUERY = 1
 KEY = 2
 VALUE = 3
 
+# error event kinds, as the case files code them
+PARTIAL_TOKEN = 1
+CONFIG_WITHOUT_LAST = 2
+BROKEN_GROUP = 3
+DROPPED_TOKEN = 4
+CONFIG_OUT_OF_RANGE = 5
+ABORT = 6
+
 TILE = 16
 MAX_FRAMES = 8
 MAX_PATCHES = 256
@@ -51,6 +59,13 @@ class OutputBeat:
 
 
 @dataclass
+class Event:
+    beat: int
+    kind: int
+    bounded: bool
+
+
+@dataclass
 class Layer:
     number: int
     config: Config
@@ -68,6 +83,7 @@ class Result:
     errors: int
     dones: int
     layers: list
+    events: list
 
 
 def encode_config(config):
@@ -206,11 +222,31 @@ class Engine:
         self.errors = 0
         self.dones = 0
         self.layers = []
+        self.events = []
         self.current = None
         self.partial = []
+        self.index = 0
+        self.idle()
 
-    def error(self):
+    def idle(self):
+        """Nothing is held: start of the stream, after a reset, or after a pause with no layer active."""
+        self.started = False
+        self.config_held = False
+        self.queries = 0
+        self.buffered = 0
+
+    def may_wait(self):
+        """A token ahead of the current beat can be held, so its judgement can be late.
+
+        A query waits for the prefetch register only behind another query of its layer, and a key or
+        value token waits for the write buffer only once rows can read the stores, which needs a query.
+        A legal configuration packet behind a started layer is held until done or waits for the abort.
+        """
+        return self.config_held or self.queries >= 2 or self.buffered >= 2
+
+    def error(self, kind):
         self.errors += 1
+        self.events.append(Event(self.index, kind, kind != ABORT and not self.may_wait()))
 
     def finish(self, layer, state):
         layer.state = state
@@ -222,11 +258,16 @@ class Engine:
     def config_packet(self, word):
         config = decode_config(word)
         if config is None:
-            self.error()
+            self.error(CONFIG_OUT_OF_RANGE)
             return
         if self.current is not None:
-            self.error()
+            self.error(ABORT)
             self.finish(self.current, "aborted")
+        if self.started:
+            self.config_held = True
+        self.started = True
+        self.queries = 0
+        self.buffered = 0
         layer = Layer(len(self.layers), config, token_sequence(config))
         self.layers.append(layer)
         self.current = layer
@@ -234,13 +275,17 @@ class Engine:
     def token(self, kind, token):
         layer = self.current
         if layer is None:
-            self.error()
+            self.error(DROPPED_TOKEN)
             return
         slot = layer.slots[len(layer.filled)]
         if slot[0] != kind:
-            self.error()
+            self.error(DROPPED_TOKEN)
             return
         layer.filled[slot] = token
+        if kind == QUERY:
+            self.queries += 1
+        elif self.queries > 0:
+            self.buffered += 1
         if layer.complete():
             self.finish(layer, "done")
 
@@ -248,16 +293,17 @@ class Engine:
         if self.current is not None:
             self.finish(self.current, "cut")
         self.partial = []
+        self.idle()
 
     def beat(self, beat):
         if beat.kind == CONFIG:
             if self.partial:
-                self.error()
+                self.error(PARTIAL_TOKEN)
                 self.partial = []
             if beat.last:
                 self.config_packet(beat.data)
             else:
-                self.error()
+                self.error(CONFIG_WITHOUT_LAST)
             return
         self.partial.append(beat)
         if not beat.last:
@@ -265,17 +311,19 @@ class Engine:
         group = self.partial
         self.partial = []
         if len(group) != 2 or group[0].kind != group[1].kind:
-            self.error()
+            self.error(BROKEN_GROUP)
             return
         self.token(beat.kind, beats_token([group[0].data, group[1].data]))
 
 
 def run(beats):
-    """Expected outputs, error count and done count of an input stream.
+    """Expected outputs, error and done counts and error events of an input stream.
 
     A beat marked as a reset point is offered right after a reset of the
     engine. The beat just before a reset point is never offered, so the
-    layer that the reset cuts is never complete.
+    layer that the reset cuts is never complete. Before a beat marked as a
+    pause every started layer has given done, so with no layer active the
+    engine holds nothing.
     """
     engine = Engine()
     for index, beat in enumerate(beats):
@@ -283,8 +331,11 @@ def run(beats):
             continue
         if beat.reset:
             engine.reset()
+        elif beat.pause and engine.current is None:
+            engine.idle()
+        engine.index = index
         engine.beat(beat)
     outputs = []
     for layer in engine.layers:
         outputs += layer_outputs(layer, layer.state != "done")
-    return Result(outputs, engine.errors, engine.dones, engine.layers)
+    return Result(outputs, engine.errors, engine.dones, engine.layers, engine.events)

@@ -134,14 +134,33 @@ def check_unambiguous(name, result):
         index = end
 
 
+def event_marks(events):
+    """Control bits of the beats that complete error events: kinds in [7:5] and [10:8], [11] may wait."""
+    marks = {}
+    for event in events:
+        mark = marks.get(event.beat, 0)
+        if mark & (7 << 5) == 0:
+            mark |= event.kind << 5
+        elif mark & (7 << 8) == 0:
+            mark |= event.kind << 8
+        else:
+            sys.exit(f"beat {event.beat} completes more than two error events")
+        if event.kind != fm.ABORT and not event.bounded:
+            mark |= 1 << 11
+        marks[event.beat] = mark
+    return marks
+
+
 def write_case(name, beats):
     result = fm.run(beats)
     check_unambiguous(name, result)
     assert len(result.layers) < 256
+    marks = event_marks(result.events)
     with open(os.path.join(CASE_DIR, f"{name}.in.hex"), "w") as handle:
         handle.write(HEADER + "\n")
-        for beat in beats:
+        for index, beat in enumerate(beats):
             ctrl = beat.last | (beat.kind << 1) | (int(beat.pause) << 3) | (int(beat.reset) << 4)
+            ctrl |= marks.get(index, 0)
             handle.write(f"{ctrl:04x}{beat.data:064x}\n")
     with open(os.path.join(CASE_DIR, f"{name}.out.hex"), "w") as handle:
         handle.write(HEADER + "\n")
@@ -152,8 +171,10 @@ def write_case(name, beats):
         handle.write(HEADER + "\n")
         handle.write(f"{result.errors:08x}\n{result.dones:08x}\n")
     states = " ".join(f"{layer.number}:{layer.state}" for layer in result.layers)
+    bounded = sum(event.bounded for event in result.events)
+    assert len(result.events) == result.errors
     print(f"{name}: {len(beats)} beats in, {len(result.outputs)} out, "
-          f"{result.errors} errors, {result.dones} done  [{states}]")
+          f"{result.errors} errors ({bounded} bounded), {result.dones} done  [{states}]")
     return result
 
 

@@ -25,6 +25,9 @@ module flambeau_attn_tb;
   localparam int WITHHOLD_LIMIT = 30000;
   localparam int INITIAL_RESET_CYCLES = 8;
   localparam int RESET_CYCLES = 4;
+  localparam int ERROR_EDGES = 16;
+  localparam int FIRST_TAKE_EDGE = 6;
+  localparam int EVENT_ABORT = 6;
 
   typedef enum int {
     DRIVE_IDLE,
@@ -35,6 +38,13 @@ module flambeau_attn_tb;
     DRIVE_RESET,
     DRIVE_FINISHED
   } drive_state_t;
+
+  typedef struct {
+    int beat;
+    int kind;
+    int taken;
+    int deadline;
+  } error_event_t;
 
   // ports
   logic core_clk = 1'b0;
@@ -130,6 +140,7 @@ module flambeau_attn_tb;
   int published_cut_beats = 0;
   int published_valid_wait = 0;
   int watched_layer = -1;
+  int taken_beat = -1;
   bit driver_finished = 1'b0;
 
   // monitor results
@@ -196,6 +207,26 @@ module flambeau_attn_tb;
 
   function automatic bit has_reset(int index);
     return index < in_count && in_beats[index][260];
+  endfunction
+
+  function automatic int event_kind(int index, int slot);
+    return int'(in_beats[index][261 + 3 * slot +: 3]);
+  endfunction
+
+  function automatic bit event_may_wait(int index);
+    return in_beats[index][267];
+  endfunction
+
+  function automatic string event_name(int kind);
+    case (kind)
+      1: return "partial token discarded";
+      2: return "kind-0 beat without TLAST";
+      3: return "broken group";
+      4: return "token dropped";
+      5: return "configuration out of range";
+      EVENT_ABORT: return "abort";
+      default: return $sformatf("event kind %0d", kind);
+    endcase
   endfunction
 
   function automatic int out_layer(int index);
@@ -489,6 +520,7 @@ module flambeau_attn_tb;
 
   always @(posedge core_clk) begin : driver
     bit accepted;
+    taken_beat <= -1;
     if (!setup_done) begin
     end else if (drive_state == DRIVE_IDLE) begin
       // power-on reset, first beat offered in the first cycle after it
@@ -534,6 +566,7 @@ module flambeau_attn_tb;
               fail($sformatf("input beat %0d offered with no layer active was not taken within 2 edges", drive_index));
           end else begin
             wake_watch = 1'b0;
+            taken_beat <= drive_index;
             if (segment >= 0) segment_beats++;
             for (int k = 0; k < point_count; k++) begin
               if (cut_config[k] == drive_index) begin
@@ -616,6 +649,15 @@ module flambeau_attn_tb;
   int valid_wait = 0;
   bit finishing = 1'b0;
   int finish_timer = 0;
+  error_event_t error_events [$];
+  int events_bounded = 0;
+  int events_waiting = 0;
+  int error_latency_max = 0;
+  bit first_take_watch = 1'b0;
+  int first_take_edge = 0;
+  int first_take_latest = 0;
+  int first_takes = 0;
+  string first_take_reset;
 
   function automatic string reset_name();
     return power_on ? "the power-on reset" : $sformatf("reset %0d", resets_seen - 1);
@@ -643,6 +685,35 @@ module flambeau_attn_tb;
       fail($sformatf("aborted layer %0d stopped after %0d beats, inside a token", l, beats_taken[l]));
     if (!reset_cut[l]) abort_pending = 1'b1;
     pointer = layer_last[l] + 1;
+  endtask
+
+  // Pulses cannot be told apart, so each goes to the pending event with the earliest deadline.
+  task automatic match_error_pulse();
+    int best;
+    best = -1;
+    foreach (error_events[i]) begin
+      if (best < 0) best = i;
+      else if (error_events[i].deadline >= 0
+               && (error_events[best].deadline < 0 || error_events[i].deadline < error_events[best].deadline))
+        best = i;
+    end
+    if (best < 0) begin
+      fail("error pulse with no error event pending");
+      return;
+    end
+    if (error_events[best].deadline >= 0 && cycle - error_events[best].taken > error_latency_max)
+      error_latency_max = cycle - error_events[best].taken;
+    error_events.delete(best);
+  endtask
+
+  task automatic check_error_deadlines();
+    foreach (error_events[i]) begin
+      if (error_events[i].deadline >= 0 && cycle >= error_events[i].deadline) begin
+        fail($sformatf("no error pulse within %0d edges of input beat %0d (%s), transferred at cycle %0d",
+                       ERROR_EDGES, error_events[i].beat, event_name(error_events[i].kind), error_events[i].taken));
+        return;
+      end
+    end
   endtask
 
   task automatic take_beat(input logic [255:0] data, input logic last);
@@ -723,6 +794,10 @@ module flambeau_attn_tb;
   endfunction
 
   task automatic final_checks();
+    if (error_events.size() > 0)
+      fail($sformatf("%0d error events gave no pulse, the first at input beat %0d (%s), transferred at cycle %0d",
+                     error_events.size(), error_events[0].beat, event_name(error_events[0].kind),
+                     error_events[0].taken));
     while (pointer < out_count) begin
       if (!out_optional(pointer)) begin
         fail($sformatf("output beat %0d (layer %0d) never arrived", pointer, out_layer(pointer)));
@@ -794,10 +869,27 @@ module flambeau_attn_tb;
         end
       end
 
+      // error events of the beat taken at the previous edge
+      if (taken_beat >= 0) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          error_event_t item;
+          if (event_kind(taken_beat, slot) == 0) continue;
+          item.beat = taken_beat;
+          item.kind = event_kind(taken_beat, slot);
+          item.taken = cycle - 1;
+          // an abort follows the rule of its own section, and a beat behind a held token is judged late
+          item.deadline = item.kind == EVENT_ABORT || event_may_wait(taken_beat) ? -1 : item.taken + ERROR_EDGES;
+          if (item.deadline >= 0) events_bounded++;
+          else events_waiting++;
+          error_events.push_back(item);
+        end
+      end
+
       // done and error
       if (status_low) begin
         previous_done = 1'b0;
         done_pending = 1'b0;
+        error_events.delete();
       end else begin
         if (done) begin
           if (previous_done) fail("done high for more than one cycle");
@@ -821,7 +913,9 @@ module flambeau_attn_tb;
         end else if (error) begin
           errors_seen++;
           errors_since_beat++;
+          match_error_pulse();
         end
+        if (reset_edges == 0) check_error_deadlines();
         previous_done = done;
       end
       if (reset_edges > 0 && !handshake_low && s_axis_tvalid && s_axis_tready) begin
@@ -850,11 +944,27 @@ module flambeau_attn_tb;
     published_cut_beats <= watched_layer >= 0 ? beats_taken[watched_layer] : 0;
     published_valid_wait <= valid_wait;
 
+    // first input transfer after a reset, offered from the cycle in which rst_n rises
+    if (first_take_watch) begin
+      first_take_edge++;
+      if (s_axis_tvalid && s_axis_tready) begin
+        first_take_watch = 1'b0;
+        first_takes++;
+        if (first_take_edge > first_take_latest) first_take_latest = first_take_edge;
+      end else if (first_take_edge >= FIRST_TAKE_EDGE) begin
+        fail($sformatf("input beat %0d not taken by edge %0d after the release of %s (s_axis_tvalid %b, s_axis_tready %b)",
+                       drive_index, FIRST_TAKE_EDGE, first_take_reset, s_axis_tvalid, s_axis_tready));
+      end
+    end
+
     if (release_edges == 4) begin
+      first_take_reset = reset_name();
       reset_edges = 0;
       release_edges = 0;
       window_allowance = 0;
       power_on = 1'b0;
+      first_take_watch = 1'b1;
+      first_take_edge = 4;
     end
 
     // end of run
@@ -873,6 +983,12 @@ module flambeau_attn_tb;
         if (resets_seen > 0)
           $display("run %s: %0d resets after power-on, %0d error pulses from beats taken as they began", test_name,
                    resets_seen, window_errors);
+        $display("run %s: first input transfer after %0d releases of reset at edge %0d at the latest (bound %0d)",
+                 test_name, first_takes, first_take_latest, FIRST_TAKE_EDGE);
+        if (events_bounded + events_waiting > 0)
+          $display("run %s: %0d error events, %0d bounded with the latest pulse %0d edges after its beat (bound %0d), %0d behind a held token or an abort",
+                   test_name, events_bounded + events_waiting, events_bounded, error_latency_max, ERROR_EDGES,
+                   events_waiting);
         $display("BENCH PASS");
         $finish;
       end
