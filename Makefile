@@ -105,21 +105,27 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sha
 
 # hand-off views
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF := $(foreach kind,gds lef v spef sdc,$(HANDOFF_DIR)/$(TOP).$(kind)) $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/$(TOP)_ff.lib
+HANDOFF := $(foreach kind,gds lef v spef,$(HANDOFF_DIR)/$(TOP).$(kind)) $(foreach mode,func shift,$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
+  $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/$(TOP)_ff.lib
 
 handoff: $(HANDOFF)
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 $(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/final.v
 $(HANDOFF_DIR)/$(TOP).spef: $(FLOW_DIR)/final.spef
-$(HANDOFF_DIR)/$(TOP).sdc: $(FLOW_DIR)/final.sdc
-$(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).sdc:
+$(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef:
 	mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/routed.odb flow/views.tcl
 	mkdir -p $(@D)
 	VIEW=lef HANDOFF_FILE=$@ $(call PNR_RUN,4) flow/views.tcl > $(HANDOFF_DIR)/lef.log 2>&1 || (tail -20 $(HANDOFF_DIR)/lef.log; exit 1)
+
+# each mode's constraints as read on the extracted tree, with the reference register of the port budgets
+$(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.spef constraints/%.sdc flow/views.tcl
+	mkdir -p $(@D)
+	VIEW=$* HANDOFF_FILE=$@ $(call PNR_RUN,4) flow/views.tcl > $(HANDOFF_DIR)/$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/$*.log; exit 1)
+	@if grep -E '$(PNR_UNMATCHED)' $(HANDOFF_DIR)/$*.log; then echo "$*: a constraint matches nothing"; rm $@; exit 1; fi
 
 # each corner's model comes from a session of its own, and from constraints without the driving
 # cells, which the model would count into every arc
@@ -132,6 +138,14 @@ $(HANDOFF_DIR)/$(TOP)_ff.lib: VIEW := fast
 $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/$(TOP)_ff.lib: $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/views.sdc flow/views.tcl
 	VIEW=$(VIEW) HANDOFF_FILE=$@ HANDOFF_DIR=$(HANDOFF_DIR) $(call PNR_RUN,4) flow/views.tcl > $(HANDOFF_DIR)/$(VIEW).log 2>&1 \
 	  || (tail -20 $(HANDOFF_DIR)/$(VIEW).log; exit 1)
+
+# committed copies of the views that the top reads
+# Sign-off holds them equal to the built ones, so they are renewed after every final layout.
+.PHONY: views
+
+views: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/$(TOP)_ff.lib
+	mkdir -p views
+	cp $^ views/
 
 # picture of the placed block
 picture: doc/layout_placed.png
@@ -227,8 +241,9 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQ_DIR) $(SIGNOFF_DIR) $(HANDOFF_DIR)
 
 # own sign-off scripts
-# They judge what the sign-off command doesn't measure: scan shift, idle power, the SLVT share and the
-# outline. Each takes the final netlist and parasitics unless CHECK_NETLIST and CHECK_SPEF name others.
+# They judge what the sign-off command doesn't measure: scan shift, idle power, the SLVT share, the
+# outline and the timing models. Each takes the final netlist and parasitics unless CHECK_NETLIST
+# and CHECK_SPEF name others.
 CHECK_NETLIST := $(FLOW_DIR)/final.v
 CHECK_SPEF := $(FLOW_DIR)/final.spef
 SCRIPTS_DIR := $(BUILD)/scripts
@@ -249,4 +264,21 @@ outline: $(FLOW_DIR)/pdn.odb
 	mkdir -p $(BUILD)/xdg
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_DIR)/pdn.def $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
-signoff-scripts: scan-shift idle-power slvt outline
+# timing models against the block
+# The block's side writes its port slacks and the arrival of the register that its budgets count
+# from, and the model's side times the same budgets around the committed views and compares them.
+MODEL_DIR := views
+
+.PHONY: check-model-ss check-model-ff
+
+check-model-ss check-model-ff: check-model-%:
+	mkdir -p $(SCRIPTS_DIR)/check_model
+	CHECK_SIDE=block CHECK_CORNER=$* CHECK_DIR=$(SCRIPTS_DIR)/check_model CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SPEF=$(CHECK_SPEF) \
+	  $(call PNR_RUN,4) scripts/check_model.tcl > $(SCRIPTS_DIR)/check_model/block_$*.log 2>&1 \
+	  || (tail -20 $(SCRIPTS_DIR)/check_model/block_$*.log; exit 1)
+	CHECK_SIDE=model CHECK_CORNER=$* CHECK_DIR=$(SCRIPTS_DIR)/check_model CHECK_LEF=$(MODEL_DIR)/$(TOP).lef \
+	  CHECK_LIB=$(MODEL_DIR)/$(TOP)_$*.lib $(call PNR_RUN,4) scripts/check_model.tcl > $(SCRIPTS_DIR)/check_model/model_$*.log 2>&1; \
+	  status=$$?; grep '^check-model' $(SCRIPTS_DIR)/check_model/model_$*.log || tail -20 $(SCRIPTS_DIR)/check_model/model_$*.log; \
+	  exit $$status
+
+signoff-scripts: scan-shift idle-power slvt outline check-model-ss check-model-ff

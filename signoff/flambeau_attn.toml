@@ -154,3 +154,20 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is an outside pin, synchronized by the two-flop reset_sync before it reaches any other register"
+
+# views that the top reads, committed by make views
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
+# the SS model loses the setup arc of its first constrained input
+[[fault]]
+name = "model_without_setup_arc"
+build = '''python3 -c "import re; p = 'views/flambeau_attn_ss.lib'; text = open(p).read(); arc = re.compile(r'( +)timing\(\) \{\n +related_pin : .core_clk.;\n +timing_type : setup_rising;.*?\n\1\}\n', re.S); open(p, 'w').write(arc.sub('', text, count=1))"'''
+command = "make check-model-ss"
+says = "has no input setup slack in the model"
+needs = ["build/flow/final.v", "build/flow/final.spef"]
