@@ -5,7 +5,11 @@ proc clock_tree_bounds {max_skew max_slew} {
   list -max_skew $max_skew -max_slew $max_slew
 }
 
-# repair on extracted wires after detailed routing, routing again what the repair changed
-proc repair_routed {hold_margin rules} {
-  repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+# repair on extracted wires after detailed routing, routing again what the repair changed; setup is
+# always repaired, hold and the slew and capacitance limits as the list asks
+proc repair_routed {hold_margin rules {repairs {hold limits}}} {
+  set options {}
+  if {"hold" ni $repairs} { lappend options -skip_hold }
+  if {"limits" ni $repairs} { lappend options -skip_design }
+  repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] {*}$options
 }
