@@ -264,6 +264,14 @@ outline: $(FLOW_DIR)/pdn.odb
 	mkdir -p $(BUILD)/xdg
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_DIR)/pdn.def $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
+# hold cells of the routed block by the endpoint that each serves
+.PHONY: hold-classes
+
+hold-classes: $(FLOW_DIR)/final.spef
+	HOLD_DIR=$(FLOW_DIR) HOLD_REPORT=$(FLOW_DIR)/hold_classes.txt $(call PNR_RUN,4) scripts/hold_classes.tcl \
+	  > $(FLOW_DIR)/hold_classes.log 2>&1 || (tail -20 $(FLOW_DIR)/hold_classes.log; exit 1)
+	cat $(FLOW_DIR)/hold_classes.txt
+
 # timing models against the block
 # The block's side writes its port slacks and the arrival of the register that its budgets count
 # from, and the model's side times the same budgets around the committed views and compares them.

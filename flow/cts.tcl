@@ -39,9 +39,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
 # memory clock pins onto the register tree
-# Each memory gets a strong buffer of its own beside its clock pin, for its large pin load, fed from
-# the net that feeds the leaf buffer of its nearest register below the root gate. The memory is then
-# clocked one tree level down, as that register is, and no unit gate stops it.
+# Each memory gets a strong buffer of its own for its large pin load, fed from the tree
+# clock_memory_lead_levels buffers above the leaf of its nearest register below the root gate, so
+# that no unit gate stops it. The memory then samples its inputs ahead of the registers that launch
+# them, against its 50 ps hold time, and its 218 ps clock-to-output keeps its read data clear of hold.
+# The buffer stands beside the tree buffer that it joins on that net: placed at the memory, its stub
+# slowed every sink of the net and doubled the skew.
 proc tree_leaves {net} {
   set leaves {}
   set registers {}
@@ -87,28 +90,60 @@ foreach item $memory_clocks {
       }
     }
   }
-  set leaf_buffer [[$best getFirstOutput] getInst]
-  set feed [[$leaf_buffer findITerm A] getNet]
+  set beside [[$best getFirstOutput] getInst]
+  set feed [[$beside findITerm A] getNet]
+  for {set level 0} {$level < $clock_memory_lead_levels} {incr level} {
+    set driver [[$feed getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set beside $driver
+    set feed [[$driver findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_memory_buffer] "clkbuf_memory_$index"]
   set net [odb::dbNet_create $block "clknet_memory_$index"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  set width [[$buffer getMaster] getWidth]
-  $buffer setLocation [expr {round($x - $width / 2)}] [expr {round($y)}]
+  lassign [$beside getLocation] tap_x tap_y
+  $buffer setLocation $tap_x $tap_y
   $buffer setPlacementStatus PLACED
-  puts [format "clock tree: %s beside %s, fed as %s, whose register is %.1f um away" \
-    [$buffer getName] [[$pin getInst] getName] [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "clock tree: %s for %s beside %s, %.1f um from the memory" \
+    [$buffer getName] [[$pin getInst] getName] [$beside getName] \
+    [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]]
   incr index
 }
+
+# accumulators one buffer later
+# Each PV chunk hands its sums straight to the requant banks, a register-to-register transfer through
+# one inverter, and about a thousand of these bits missed hold at FF by a few picoseconds. A buffer
+# ahead of each chunk gate clocks the accumulators later than the banks that capture them. Their
+# other paths start or end in adders, which have the time to spare.
+foreach pin [get_pins -of_objects [get_cells $clock_delayed_gates] -filter "name == CLK"] {
+  insert_buffer -load_pins $pin -buffer_cell $clock_delay_buffer -buffer_name clkbuf_delay -net_name clknet_delay
+}
 detailed_placement
+
+# port budgets at the mean clock arrival
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # scan chains by clock leaf
 # Placement stitched each chain by location, before the tree, so that neighbours on a chain often
 # hang on different leaf buffers and their shift paths miss hold by the skew between them. Each chain
-# keeps its flops but takes them leaf by leaf, in the order in which it first reached each leaf, so
-# that most shift paths stay within one leaf net.
+# keeps its flops but takes them leaf by leaf, so that most shift paths stay within one leaf net,
+# and its leaves from the latest clock arrival to the earliest. A shift path between two leaves then
+# runs from a later clock to an earlier one, and needs no hold cells.
+proc leaf_latency {net} {
+  set driver [$net getFirstOutput]
+  set pin [sta::db_to_sta_pin $driver]
+  with_output_to_variable text { report_arrival -scene slow $pin }
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrival at [$net getName]"
+  }
+  return $late
+}
 proc chain_output {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -147,7 +182,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach flop $flops {
     dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
   }
-  set order [concat {*}[dict values $groups]]
+  set leaves [lsort -real -decreasing -index 0 [lmap leaf [dict keys $groups] {
+    list [leaf_latency [$block findNet $leaf]] $leaf
+  }]]
+  set order [concat {*}[lmap item $leaves { dict get $groups [lindex $item 1] }]]
   if {$order eq $flops} continue
 
   # each flop takes its shift input straight from the one before; buffers that served the chain
@@ -185,11 +223,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan chains: chain $chain of [llength $order] flops over [dict size $groups] leaf nets, $removed buffers removed"
 }
 puts "scan chains: $moved chains ordered by clock leaf"
-
-# port budgets at the mean clock arrival
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 report_clock_latency
@@ -197,9 +230,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 
-# setup, then hold at both corners
+# setup
+# Hold is repaired once, on the extracted wires of the routed block. On placement estimates the
+# memories' clock wires read far later than they route, and padding them here took thousands of
+# cells that the routed block did not need.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -30,7 +30,21 @@ foreach corner $corners {
 }
 
 # cells as in synthesis, with the RVT library read only for the ports' driving cell
-set_dont_use {*_ASAP7_75t_R DFFHQx4_* DFFLQx4_* *xp*_ASAP7_* *x1p*_ASAP7_* DHL* DLL*}
+set dont_use_cells {*_ASAP7_75t_R DFFHQx4_* DFFLQx4_* *xp*_ASAP7_* *x1p*_ASAP7_* DHL* DLL*}
+set_dont_use $dont_use_cells
+
+# hold repair with the kit's delay cells
+# The delay cells are barred with the other thin cells, so hold repair took chains of BUFx2 and
+# BUFx4 (12 and 17 ps each at FF). For hold repair alone the buffers are barred and HB3 and HB4
+# freed, which give 23 and 30 ps a cell for the area of a BUFx2 and a BUFx4.
+proc with_hold_cells {script} {
+  set buffers {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}
+  set_dont_use $buffers
+  unset_dont_use $::hold_cells
+  uplevel 1 $script
+  unset_dont_use $buffers
+  set_dont_use $::dont_use_cells
+}
 
 # wire values
 source $platform/setRC.tcl

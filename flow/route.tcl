@@ -30,7 +30,6 @@ report_worst_slack -min
 # repair on global routes
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
@@ -48,9 +47,12 @@ detailed_route -output_drc $out/route_drc.rpt -verbose 1
 puts "detailed route: [drt::detailed_route_num_drvs] violations"
 
 # hold and setup on extracted wires
-# The estimates of global routing leave a few memory inputs a few picoseconds short of hold at the
-# fast corner, so the routed block is repaired once more on its extracted wires.
-repair_routed $routed_hold_margin $platform/rcx_patterns.rules
+# All hold repair is done here, with the delay cells. Global-route estimates read hold up to 20 ps
+# worse than extraction, so padding on them left most hold cells with 15 ps or more to spare. Slew
+# and capacitance are repaired in a second round with the buffers back, since a delay cell as a
+# repeater on the scan-enable tree gave a 1.7 ns slew.
+with_hold_cells { repair_routed $routed_hold_margin $platform/rcx_patterns.rules {hold} }
+repair_routed $routed_hold_margin $platform/rcx_patterns.rules {limits}
 puts "detailed route: [drt::detailed_route_num_drvs] violations after repair"
 
 # antennas

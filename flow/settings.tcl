@@ -71,6 +71,9 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_memory_buffer BUFx12_ASAP7_75t_L
+set clock_memory_lead_levels 1
+set clock_delayed_gates {u_pv_array.g_lane*.u_lane.g_chunk*.u_cg_chunk.u_icg}
+set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_max_skew 40
 set clock_max_slew 60
 set clock_cluster_size 24
@@ -78,9 +81,9 @@ set clock_cluster_diameter 30
 
 # repair after the tree
 set setup_margin 10
-set hold_margin 10
-set routed_hold_margin 5
+set routed_hold_margin 10.5
 set port_buffer BUFx2_ASAP7_75t_L
+set hold_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
 set layer_adjustments {M2 0.50 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
