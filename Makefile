@@ -166,7 +166,7 @@ $(BUILD)/layout_picture.sha: $(FLOW_DIR)/final.def flow/picture.tcl FORCE
 
 doc/layout.png: $(BUILD)/layout_picture.sha
 	mkdir -p $(BUILD)/xdg
-	PICTURE_ROUTED=1 PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=640 $(OPENROAD_RUN) -gui flow/picture.tcl \
+	PICTURE_ROUTED=1 PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 $(OPENROAD_RUN) -gui flow/picture.tcl \
 	  > $(FLOW_DIR)/layout_picture.log 2>&1
 	test -s $@
 
