@@ -7,9 +7,10 @@ proc clock_tree_bounds {max_skew max_slew} {
 
 # repair on extracted wires after detailed routing, routing again what the repair changed; setup is
 # always repaired, hold and the slew and capacitance limits as the list asks
-proc repair_routed {hold_margin rules {repairs {hold limits}}} {
+proc repair_routed {setup_margin hold_margin rules {repairs {hold limits}}} {
   set options {}
   if {"hold" ni $repairs} { lappend options -skip_hold }
   if {"limits" ni $repairs} { lappend options -skip_design }
-  repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] {*}$options
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
+    {*}$options
 }
