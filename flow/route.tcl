@@ -51,8 +51,8 @@ puts "detailed route: [drt::detailed_route_num_drvs] violations"
 # worse than extraction, so padding on them left most hold cells with 15 ps or more to spare. Slew
 # and capacitance are repaired in a second round with the buffers back, since a delay cell as a
 # repeater on the scan-enable tree gave a 1.7 ns slew.
-with_hold_cells { repair_routed $routed_hold_margin $platform/rcx_patterns.rules {hold} }
-repair_routed $routed_hold_margin $platform/rcx_patterns.rules {limits}
+with_hold_cells { repair_routed $routed_setup_margin $routed_hold_margin $platform/rcx_patterns.rules {hold} }
+repair_routed $routed_setup_margin $routed_hold_margin $platform/rcx_patterns.rules {limits}
 puts "detailed route: [drt::detailed_route_num_drvs] violations after repair"
 
 # antennas

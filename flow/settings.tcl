@@ -43,8 +43,8 @@ set rail_pitch 0.54
 set m5_strap {0.12 0.072 5.4 0.300}
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.4 21.6 2.0}
-set m8_strap {1.6 1.6 21.6 4.0}
-set m9_strap {1.6 1.6 21.6 4.0}
+set m8_strap {2.0 3.4 10.8 4.0}
+set m9_strap {2.0 3.4 10.8 4.0}
 set macro_m5_strap {0.12 0.072 2.16 0.6}
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
@@ -80,7 +80,9 @@ set clock_cluster_size 24
 set clock_cluster_diameter 30
 
 # repair after the tree
-set setup_margin 10
+# Setup is held to +30.5 ps at SS in sign-off, which reads about 0.6 ps above the flow's extraction.
+set setup_margin 40
+set routed_setup_margin 35
 set routed_hold_margin 10.5
 set port_buffer BUFx2_ASAP7_75t_L
 set hold_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -7,58 +7,53 @@ def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
 # power: the workload's steady load window
-# Static drop is fed at the package bumps, not over every strap. The bumps stand on every second M9
-# strap of their rail (43.2 um apart) in rows 50 um apart, the two rails' rows offset by half a row
-# and by one strap. A bump's 16 um pad touches its strap along 14 um, given as five points.
+# Static drop is fed at the package bumps, not over every strap. Each rail's bumps lie on a 50 um
+# grid, VDD at (25 + 50i, 25 + 50j) and VSS at (50i, 50j) within the die, and each bump is moved to
+# the nearest M9 strap of its rail. A bump's 16 um pad touches its strap along 14 um, given as five
+# points (four in the top row of VSS, which reaches the die's edge).
 [power]
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 sources.VDD = [
-  ["M9", 8.28, 18.00], ["M9", 8.28, 21.50], ["M9", 8.28, 25.00], ["M9", 8.28, 28.50], ["M9", 8.28, 32.00],
-  ["M9", 51.48, 18.00], ["M9", 51.48, 21.50], ["M9", 51.48, 25.00], ["M9", 51.48, 28.50], ["M9", 51.48, 32.00],
-  ["M9", 94.68, 18.00], ["M9", 94.68, 21.50], ["M9", 94.68, 25.00], ["M9", 94.68, 28.50], ["M9", 94.68, 32.00],
-  ["M9", 137.88, 18.00], ["M9", 137.88, 21.50], ["M9", 137.88, 25.00], ["M9", 137.88, 28.50], ["M9", 137.88, 32.00],
-  ["M9", 181.08, 18.00], ["M9", 181.08, 21.50], ["M9", 181.08, 25.00], ["M9", 181.08, 28.50], ["M9", 181.08, 32.00],
-  ["M9", 224.28, 18.00], ["M9", 224.28, 21.50], ["M9", 224.28, 25.00], ["M9", 224.28, 28.50], ["M9", 224.28, 32.00],
-  ["M9", 267.48, 18.00], ["M9", 267.48, 21.50], ["M9", 267.48, 25.00], ["M9", 267.48, 28.50], ["M9", 267.48, 32.00],
-  ["M9", 8.28, 68.00], ["M9", 8.28, 71.50], ["M9", 8.28, 75.00], ["M9", 8.28, 78.50], ["M9", 8.28, 82.00],
-  ["M9", 51.48, 68.00], ["M9", 51.48, 71.50], ["M9", 51.48, 75.00], ["M9", 51.48, 78.50], ["M9", 51.48, 82.00],
-  ["M9", 94.68, 68.00], ["M9", 94.68, 71.50], ["M9", 94.68, 75.00], ["M9", 94.68, 78.50], ["M9", 94.68, 82.00],
-  ["M9", 137.88, 68.00], ["M9", 137.88, 71.50], ["M9", 137.88, 75.00], ["M9", 137.88, 78.50], ["M9", 137.88, 82.00],
-  ["M9", 181.08, 68.00], ["M9", 181.08, 71.50], ["M9", 181.08, 75.00], ["M9", 181.08, 78.50], ["M9", 181.08, 82.00],
-  ["M9", 224.28, 68.00], ["M9", 224.28, 71.50], ["M9", 224.28, 75.00], ["M9", 224.28, 78.50], ["M9", 224.28, 82.00],
-  ["M9", 267.48, 68.00], ["M9", 267.48, 71.50], ["M9", 267.48, 75.00], ["M9", 267.48, 78.50], ["M9", 267.48, 82.00],
-  ["M9", 8.28, 118.00], ["M9", 8.28, 121.50], ["M9", 8.28, 125.00], ["M9", 8.28, 128.50], ["M9", 8.28, 132.00],
-  ["M9", 51.48, 118.00], ["M9", 51.48, 121.50], ["M9", 51.48, 125.00], ["M9", 51.48, 128.50], ["M9", 51.48, 132.00],
-  ["M9", 94.68, 118.00], ["M9", 94.68, 121.50], ["M9", 94.68, 125.00], ["M9", 94.68, 128.50], ["M9", 94.68, 132.00],
-  ["M9", 137.88, 118.00], ["M9", 137.88, 121.50], ["M9", 137.88, 125.00], ["M9", 137.88, 128.50], ["M9", 137.88, 132.00],
-  ["M9", 181.08, 118.00], ["M9", 181.08, 121.50], ["M9", 181.08, 125.00], ["M9", 181.08, 128.50], ["M9", 181.08, 132.00],
-  ["M9", 224.28, 118.00], ["M9", 224.28, 121.50], ["M9", 224.28, 125.00], ["M9", 224.28, 128.50], ["M9", 224.28, 132.00],
-  ["M9", 267.48, 118.00], ["M9", 267.48, 121.50], ["M9", 267.48, 125.00], ["M9", 267.48, 128.50], ["M9", 267.48, 132.00],
+  ["M9", 21.28, 18.00], ["M9", 21.28, 21.50], ["M9", 21.28, 25.00], ["M9", 21.28, 28.50], ["M9", 21.28, 32.00],
+  ["M9", 75.28, 18.00], ["M9", 75.28, 21.50], ["M9", 75.28, 25.00], ["M9", 75.28, 28.50], ["M9", 75.28, 32.00],
+  ["M9", 129.28, 18.00], ["M9", 129.28, 21.50], ["M9", 129.28, 25.00], ["M9", 129.28, 28.50], ["M9", 129.28, 32.00],
+  ["M9", 172.48, 18.00], ["M9", 172.48, 21.50], ["M9", 172.48, 25.00], ["M9", 172.48, 28.50], ["M9", 172.48, 32.00],
+  ["M9", 226.48, 18.00], ["M9", 226.48, 21.50], ["M9", 226.48, 25.00], ["M9", 226.48, 28.50], ["M9", 226.48, 32.00],
+  ["M9", 269.68, 18.00], ["M9", 269.68, 21.50], ["M9", 269.68, 25.00], ["M9", 269.68, 28.50], ["M9", 269.68, 32.00],
+  ["M9", 21.28, 68.00], ["M9", 21.28, 71.50], ["M9", 21.28, 75.00], ["M9", 21.28, 78.50], ["M9", 21.28, 82.00],
+  ["M9", 75.28, 68.00], ["M9", 75.28, 71.50], ["M9", 75.28, 75.00], ["M9", 75.28, 78.50], ["M9", 75.28, 82.00],
+  ["M9", 129.28, 68.00], ["M9", 129.28, 71.50], ["M9", 129.28, 75.00], ["M9", 129.28, 78.50], ["M9", 129.28, 82.00],
+  ["M9", 172.48, 68.00], ["M9", 172.48, 71.50], ["M9", 172.48, 75.00], ["M9", 172.48, 78.50], ["M9", 172.48, 82.00],
+  ["M9", 226.48, 68.00], ["M9", 226.48, 71.50], ["M9", 226.48, 75.00], ["M9", 226.48, 78.50], ["M9", 226.48, 82.00],
+  ["M9", 269.68, 68.00], ["M9", 269.68, 71.50], ["M9", 269.68, 75.00], ["M9", 269.68, 78.50], ["M9", 269.68, 82.00],
+  ["M9", 21.28, 118.00], ["M9", 21.28, 121.50], ["M9", 21.28, 125.00], ["M9", 21.28, 128.50], ["M9", 21.28, 132.00],
+  ["M9", 75.28, 118.00], ["M9", 75.28, 121.50], ["M9", 75.28, 125.00], ["M9", 75.28, 128.50], ["M9", 75.28, 132.00],
+  ["M9", 129.28, 118.00], ["M9", 129.28, 121.50], ["M9", 129.28, 125.00], ["M9", 129.28, 128.50], ["M9", 129.28, 132.00],
+  ["M9", 172.48, 118.00], ["M9", 172.48, 121.50], ["M9", 172.48, 125.00], ["M9", 172.48, 128.50], ["M9", 172.48, 132.00],
+  ["M9", 226.48, 118.00], ["M9", 226.48, 121.50], ["M9", 226.48, 125.00], ["M9", 226.48, 128.50], ["M9", 226.48, 132.00],
+  ["M9", 269.68, 118.00], ["M9", 269.68, 121.50], ["M9", 269.68, 125.00], ["M9", 269.68, 128.50], ["M9", 269.68, 132.00],
 ]
 sources.VSS = [
-  ["M9", 26.68, 43.00], ["M9", 26.68, 46.50], ["M9", 26.68, 50.00], ["M9", 26.68, 53.50], ["M9", 26.68, 57.00],
-  ["M9", 69.88, 43.00], ["M9", 69.88, 46.50], ["M9", 69.88, 50.00], ["M9", 69.88, 53.50], ["M9", 69.88, 57.00],
-  ["M9", 113.08, 43.00], ["M9", 113.08, 46.50], ["M9", 113.08, 50.00], ["M9", 113.08, 53.50], ["M9", 113.08, 57.00],
-  ["M9", 156.28, 43.00], ["M9", 156.28, 46.50], ["M9", 156.28, 50.00], ["M9", 156.28, 53.50], ["M9", 156.28, 57.00],
+  ["M9", 48.28, 43.00], ["M9", 48.28, 46.50], ["M9", 48.28, 50.00], ["M9", 48.28, 53.50], ["M9", 48.28, 57.00],
+  ["M9", 102.28, 43.00], ["M9", 102.28, 46.50], ["M9", 102.28, 50.00], ["M9", 102.28, 53.50], ["M9", 102.28, 57.00],
+  ["M9", 145.48, 43.00], ["M9", 145.48, 46.50], ["M9", 145.48, 50.00], ["M9", 145.48, 53.50], ["M9", 145.48, 57.00],
   ["M9", 199.48, 43.00], ["M9", 199.48, 46.50], ["M9", 199.48, 50.00], ["M9", 199.48, 53.50], ["M9", 199.48, 57.00],
-  ["M9", 242.68, 43.00], ["M9", 242.68, 46.50], ["M9", 242.68, 50.00], ["M9", 242.68, 53.50], ["M9", 242.68, 57.00],
-  ["M9", 285.88, 43.00], ["M9", 285.88, 46.50], ["M9", 285.88, 50.00], ["M9", 285.88, 53.50], ["M9", 285.88, 57.00],
-  ["M9", 26.68, 93.00], ["M9", 26.68, 96.50], ["M9", 26.68, 100.00], ["M9", 26.68, 103.50], ["M9", 26.68, 107.00],
-  ["M9", 69.88, 93.00], ["M9", 69.88, 96.50], ["M9", 69.88, 100.00], ["M9", 69.88, 103.50], ["M9", 69.88, 107.00],
-  ["M9", 113.08, 93.00], ["M9", 113.08, 96.50], ["M9", 113.08, 100.00], ["M9", 113.08, 103.50], ["M9", 113.08, 107.00],
-  ["M9", 156.28, 93.00], ["M9", 156.28, 96.50], ["M9", 156.28, 100.00], ["M9", 156.28, 103.50], ["M9", 156.28, 107.00],
+  ["M9", 253.48, 43.00], ["M9", 253.48, 46.50], ["M9", 253.48, 50.00], ["M9", 253.48, 53.50], ["M9", 253.48, 57.00],
+  ["M9", 296.68, 43.00], ["M9", 296.68, 46.50], ["M9", 296.68, 50.00], ["M9", 296.68, 53.50], ["M9", 296.68, 57.00],
+  ["M9", 48.28, 93.00], ["M9", 48.28, 96.50], ["M9", 48.28, 100.00], ["M9", 48.28, 103.50], ["M9", 48.28, 107.00],
+  ["M9", 102.28, 93.00], ["M9", 102.28, 96.50], ["M9", 102.28, 100.00], ["M9", 102.28, 103.50], ["M9", 102.28, 107.00],
+  ["M9", 145.48, 93.00], ["M9", 145.48, 96.50], ["M9", 145.48, 100.00], ["M9", 145.48, 103.50], ["M9", 145.48, 107.00],
   ["M9", 199.48, 93.00], ["M9", 199.48, 96.50], ["M9", 199.48, 100.00], ["M9", 199.48, 103.50], ["M9", 199.48, 107.00],
-  ["M9", 242.68, 93.00], ["M9", 242.68, 96.50], ["M9", 242.68, 100.00], ["M9", 242.68, 103.50], ["M9", 242.68, 107.00],
-  ["M9", 285.88, 93.00], ["M9", 285.88, 96.50], ["M9", 285.88, 100.00], ["M9", 285.88, 103.50], ["M9", 285.88, 107.00],
-  ["M9", 26.68, 143.00], ["M9", 26.68, 146.50], ["M9", 26.68, 150.00], ["M9", 26.68, 153.50],
-  ["M9", 69.88, 143.00], ["M9", 69.88, 146.50], ["M9", 69.88, 150.00], ["M9", 69.88, 153.50],
-  ["M9", 113.08, 143.00], ["M9", 113.08, 146.50], ["M9", 113.08, 150.00], ["M9", 113.08, 153.50],
-  ["M9", 156.28, 143.00], ["M9", 156.28, 146.50], ["M9", 156.28, 150.00], ["M9", 156.28, 153.50],
+  ["M9", 253.48, 93.00], ["M9", 253.48, 96.50], ["M9", 253.48, 100.00], ["M9", 253.48, 103.50], ["M9", 253.48, 107.00],
+  ["M9", 296.68, 93.00], ["M9", 296.68, 96.50], ["M9", 296.68, 100.00], ["M9", 296.68, 103.50], ["M9", 296.68, 107.00],
+  ["M9", 48.28, 143.00], ["M9", 48.28, 146.50], ["M9", 48.28, 150.00], ["M9", 48.28, 153.50],
+  ["M9", 102.28, 143.00], ["M9", 102.28, 146.50], ["M9", 102.28, 150.00], ["M9", 102.28, 153.50],
+  ["M9", 145.48, 143.00], ["M9", 145.48, 146.50], ["M9", 145.48, 150.00], ["M9", 145.48, 153.50],
   ["M9", 199.48, 143.00], ["M9", 199.48, 146.50], ["M9", 199.48, 150.00], ["M9", 199.48, 153.50],
-  ["M9", 242.68, 143.00], ["M9", 242.68, 146.50], ["M9", 242.68, 150.00], ["M9", 242.68, 153.50],
-  ["M9", 285.88, 143.00], ["M9", 285.88, 146.50], ["M9", 285.88, 150.00], ["M9", 285.88, 153.50],
+  ["M9", 253.48, 143.00], ["M9", 253.48, 146.50], ["M9", 253.48, 150.00], ["M9", 253.48, 153.50],
+  ["M9", 296.68, 143.00], ["M9", 296.68, 146.50], ["M9", 296.68, 150.00], ["M9", 296.68, 153.50],
 ]
 
 [[macro]]
