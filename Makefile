@@ -237,8 +237,19 @@ signoff: handoff doc/layout.png xcheck
 signoff-quick: $(FLOW_DIR)/final.gds
 	signoff run $(CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_DIR)/quick
 
+# release
+# A clean rebuild to GDS and the views, the whole sign-off with the release bars, which leave
+# nothing open, and the project's own checks. runs/signoff.csv is renewed from this run.
+.PHONY: release
+
+release:
+	$(MAKE) clean
+	$(MAKE) handoff doc/layout.png xcheck
+	signoff run $(CONFIG) --release --record --out $(SIGNOFF_DIR)/release; status=$$?; \
+	$(MAKE) -k signoff-scripts || status=1; exit $$status
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQ_DIR) $(SIGNOFF_DIR) $(HANDOFF_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQ_DIR) $(SIGNOFF_DIR) $(HANDOFF_DIR) $(XCHECK_DIR) $(SCRIPTS_DIR)
 
 # own sign-off scripts
 # They judge what the sign-off command doesn't measure: scan shift, idle power, the SLVT share, the
