@@ -161,3 +161,52 @@ changed.
      - The wake register sits on the always-enabled west gate with the other
        west port registers.
      - first full pass (port skew 12.6 ps at SS)
+
+The breakdown of the signed-off layout's 7,402 hold cells by endpoint found
+three cases in the clock plan, and the static drop of the first feed plan found
+one in the power grid. The changes were read against the same cases before the
+layout was rebuilt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S8
+     - Each macro is clocked one tree level down, like its nearest register, and
+       so 25 to 30 ps after the registers that write it. With the 50 ps hold
+       check, its 1,057 inputs took 2,576 hold cells.
+     - medium
+     - Each macro's clock buffer joins the tree one level higher, beside the tree
+       buffer that it joins there. Placed at the macro, its wire slowed every
+       sink of that net and doubled the skew.
+     - hold repair record, attempts 1 and 3
+   * - S9
+     - The PV chunk accumulators pass their sums to the requant banks through one
+       inverter. Below the two groups' common clock point the OCV derates leave
+       these 959 transfers a few picoseconds short of the hold margin at FF.
+     - low
+     - A BUFx4 ahead of each of the 64 chunk gates clocks the accumulators about
+       15 ps after the banks.
+     - hold repair record, attempt 4
+   * - S10
+     - Each scan chain took its clock leaves in the order in which it first
+       reached them, so that a hop between leaves often ran from an early clock
+       to a later one (600 hold cells).
+     - low
+     - Each chain takes its leaves from the latest clock arrival to the
+       earliest.
+     - hold repair record, attempt 1; scan shift check
+   * - S11
+     - With each rail's bumps on a 50 um grid, each moved to the nearest M9
+       strap of its rail, a bump can sit up to 20 um from the nearest crossing
+       M8 strap of its rail, and the 1.6 um M9 strap carries its current that
+       far. The drop at the score memory was 3.17% on VDD and 3.08% on VSS.
+     - medium
+     - M8 and M9 straps 2.0 um wide at 10.8 um per rail, so that an M8 strap of
+       each rail runs under every bump's pad. No change on M5 to M7.
+     - power grid record; ir check of the release run

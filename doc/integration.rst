@@ -12,7 +12,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the final layout and writes it to
-``build/handoff/``.
+``build/handoff/``. The LEF and both Liberty views of the release are also
+committed under ``views/``, and sign-off compares them with the views rebuilt
+from the checkout.
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +47,22 @@ Hand-off views
 
 Each Liberty view is written with one corner loaded and without a driving cell on
 ``core_clk``, so the top's own constraints supply the drivers. The arcs include
-the block's clock insertion delay. Arcs that pass through the SRAM macros rest on
-their typical-only views and are estimates.
+the block's clock insertion delay. The setup and hold arcs already hold the
+block's 5% OCV derates, while the clock-to-output arcs do not, so the top must
+derate the block's instance as it derates its own cells. Arcs that pass through
+the SRAM macros rest on their typical-only views and are estimates.
+
+``make check-model-ss`` and ``make check-model-ff`` read the committed LEF and
+Liberty into an empty top, apply the port budgets of *Flambeau-ATTN Interface*,
+and compare the worst input and output slacks with the routed block's own at the
+same corner. They fail at a difference of more than 5 ps. The outputs differ by
+up to about 4 ps at SS, because the block credits its outputs with the
+pessimism of the clock root that they share with the reference register, which
+a model cannot carry.
+
+The LEF obstructs every layer from M1 to M9 over the whole die, so the top
+routes nothing across the block. The supply pins on M9 lie inside the M9
+obstruction.
 
 Pins and layers
 ---------------
@@ -97,7 +113,7 @@ cluster buffer.
 Scan
 ----
 
-The block has 12 scan chains of about 1,050 flops each, with ``scan_in[11:0]``
+The block has 12 scan chains of 1,262 or 1,263 flops (15,152 in all), with ``scan_in[11:0]``
 and ``scan_out[11:0]`` on the south edge. With ``scan_en`` high the chains shift
 at up to 100 MHz, and every clock gate in the block is held open. Chain order and
 the inversion along each chain are those of the delivered netlist. ``scan_en``
@@ -129,16 +145,21 @@ per event, which the cluster's interrupt logic must latch and count.
 Power and IR drop
 -----------------
 
-The supply pins ``VDD`` and ``VSS`` are on the block's M8 and M9 mesh, with the
-pins on M9. The top joins them from its own grid on M9. The block's static drop
-is held to 3% per rail, measured from its M9 pins with the macro power given in
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's M8 and M9
+mesh. They are 2.0 um wide, with a strap of one rail or the other every 5.4 um.
+The top joins them from its own grid on M9. The block's static drop is
+held to 3% per rail, measured from its M9 pins with the macro power given in
 *Flambeau-ATTN Specification*, section Power grid. The drop of the NPU's grid up
 to those pins adds to it, so the SoC's drop budget must be shared out between the
 levels, and the top's share must leave room for the block's 3%.
 
-The block's figure (2.77% on VDD and 2.54% on VSS in the first clean sign-off)
-assumes that the supply reaches the block's M9 straps at feed points on every
-second strap of each rail, 43.2 um apart, in rows 50 um apart, each over about
-14 um of strap. Fed more sparsely, the drop rises: with feed points up to 65 um
-apart it was 3.17% on VDD. The cluster's grid must therefore join the block's M9
-pins at least that densely.
+The block's figure assumes that each rail is fed at bumps on a 50 um grid, the
+VDD and VSS grids offset by half a pitch in both directions, and that each bump
+sits on the nearest M9 strap of its rail with its pad along about 14 um of that
+strap. *Flambeau-ATTN Specification*, section Power grid, gives the grid and the
+figures (1.39% on VDD and 1.65% on VSS). The bumps need no alignment to the
+straps. A bump of either rail is never more than 5.4 um from a strap of its
+rail, and an M8 strap of that rail crosses under every pad, so a 50 um grid feeds
+the mesh in the same way wherever it falls over the block. The specification
+gives the drop for a grid moved by 5 um as well. A sparser feed has not been
+analysed.

@@ -682,7 +682,20 @@ Clock and modes
 Timing uses 5% OCV derates, early and late, on cells and nets, and 10% on the
 macros, which have only a typical view. ``core_clk`` enters at the middle of the
 south edge, where the root gate and the root of the tree sit. The macro clock
-pins hang on the register tree, not on a tree of their own.
+pins hang on the register tree, not on a tree of their own. Each macro has its
+own clock buffer, which joins the tree one level above the leaf of the nearest
+register below the root gate and stands beside the tree buffer that it joins
+there. The macros therefore sample their inputs 10 to 18 ps ahead of the
+registers at FF, against their 50 ps hold check, while the 218 ps clock-to-output
+keeps their read data clear of hold at the registers.
+
+Two groups are clocked apart from the balanced tree on purpose, because their
+paths are short by design. The PV chunk accumulators hand their sums to the
+requant banks through one inverter, so each of the 64 chunk gates has a BUFx4
+ahead of its clock pin, which clocks the accumulators about 15 ps after the
+banks. Each scan chain takes its clock leaves from the latest arrival to the
+earliest, so that a shift path between two leaves runs from a later clock to an
+earlier one. Neither group holds a port register.
 
 Reset
 ~~~~~
@@ -760,10 +773,11 @@ from the testbench.
 Scan
 ----
 
-Every flop is a scan flop on one of 12 chains. With about 12,500 flops the chains
-hold about 1,050 flops each and are balanced to within one flop. The chains are
-stitched by location after a first global placement, with ``scan_in`` and
-``scan_out`` on the south edge. No chain ends on the first stage of the reset
+Every flop is a scan flop on one of 12 chains. The 15,152 flops give chains of
+1,262 and 1,263 flops. The chains are stitched by location after a first global
+placement, with ``scan_in`` and ``scan_out`` on the south edge, and each chain
+then takes its flops clock leaf by clock leaf, as described under Clock and
+modes. No chain ends on the first stage of the reset
 synchronizer. ``scan_en`` is buffered by a tree of its own and drives the SE pin
 of every scan flop and every clock gate, so the gates are open during shift.
 Chains may invert, since the kit's scan flop has only an inverted output.
@@ -841,14 +855,55 @@ registered once per four lanes.
 Power grid
 ----------
 
-Signals use M1 to M7, and M8 and M9 carry the power mesh and the block's supply
-pins (``VDD``, ``VSS``), which are on M9. Standard-cell rails run on M1 along the
-rows, with M5 and M6 straps between them and the mesh. The macros' supply pins
-on M4 are joined by M5 straps over each macro.
+Signals use M1 to M7, and M8 and M9 carry only the power mesh and the block's
+supply pins (``VDD``, ``VSS``), which are the M9 straps. Standard-cell rails run
+on M1 along the rows and are doubled on M2, and M5 and M6 straps join them to
+M7 and the mesh. The macros' supply pins on M4 are joined by M5 straps over each
+macro. The two rails alternate on every strap layer, and each rail has the pitch
+below.
 
-Static IR drop must be at most 3% on each rail, fed from the M9 supply pins. The
-analysis adds the macro power below to the standard-cell power of the
-testbench's workload.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch per rail
+   * - M1 and M2 rails
+     - horizontal
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+   * - M5 over a macro
+     - vertical
+     - 0.12 um
+     - 2.16 um
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - vertical
+     - 0.544 um
+     - 21.6 um
+   * - M8
+     - horizontal
+     - 2.0 um
+     - 10.8 um
+   * - M9
+     - vertical
+     - 2.0 um
+     - 10.8 um
+
+On M8 and M9 a strap of one rail or the other lies every 5.4 um. Measured from
+the die's lower left corner, the VSS straps are centred at 5.08 um plus multiples
+of 10.8 um and the VDD straps at 10.48 um plus multiples of 10.8 um.
+
+Static IR drop must be at most 3% on each rail. The analysis adds the macro
+power below to the standard-cell power of the testbench's workload.
 
 .. list-table::
    :header-rows: 1
@@ -873,6 +928,27 @@ testbench's workload.
      -
      - 10
      - 30.7 mW
+
+The drop is analysed with each rail fed at the package bumps, not over every
+strap, because a strap that is fed along its whole length hides the drop in M9.
+The bumps of each rail lie on a 50 um grid, VDD at (25 + 50i, 25 + 50j) um for i
+from 0 to 5 and j from 0 to 2, and VSS at (50i, 50j) um for i from 1 to 6 and j
+from 1 to 3. Each bump is moved to the nearest M9 strap of its rail. A bump's
+16 um pad touches that strap along 14 um, which the analysis gives as five
+points 3.5 um apart (four in the top row of VSS, which reaches the die's edge).
+
+The mesh is sized for this feed. M9 has 0.4 ohm a square, and a bump's current
+runs along its own strap until it meets an M8 strap of its rail, so the largest
+part of the drop arises there. The M8 pitch of 10.8 um per rail is shorter than
+the 14 um of a pad's contact, so an M8 strap of the pad's rail always crosses
+under the pad. The M9 pitch is the same, so no bump moves more than 5.4 um to
+reach its strap and the bump grid needs no alignment to the straps. Both layers
+use 2.0 um, the widest strap that the kit allows on them, which takes 37% of each
+layer and no signal track. With this feed the static drop is 1.39% on VDD and
+1.65% on VSS, against 3.17% and 3.08% with the earlier mesh of 1.6 um straps at
+21.6 um per rail. With the bump grid moved 5 um east and 5 um south it is 1.49%
+on VDD and 1.83% on VSS. These figures come from the ir check alone, on the
+routed layout with its mesh rebuilt.
 
 Budgets
 -------
@@ -899,9 +975,15 @@ Macros
 
 A macro read costs 240 ps (218 ps plus 10%) before any wire, so macro outputs are
 registered next to the macro. Every macro input has a 50 ps hold check (55 ps
-with the derate) at every corner. With 1,412 macro inputs and about three hold
-buffers each, 4,200 hold buffers are budgeted, with row space for them in the
-channels. These figures rest on the typical-only macro views and are estimates.
+with the derate) at every corner, which the macros' early clock covers for most
+inputs. The plan budgeted 4,200 hold buffers for the 1,412 macro inputs, with
+row space for them in the channels. These figures rest on the typical-only macro
+views and are estimates.
+
+Hold is repaired once, on the extracted wires of the routed block, to a margin
+of 10.5 ps at both corners, with the kit's delay cells HB3 and HB4 (23 and 30 ps
+at FF) in place of buffers. Sign-off reads hold about 0.3 ps below the flow's
+extraction, so the margin keeps at least 10 ps at FF.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
