@@ -239,13 +239,15 @@ signoff-quick: $(FLOW_DIR)/final.gds
 
 # release
 # A clean rebuild to GDS and the views, the whole sign-off with the release bars, which leave
-# nothing open, and the project's own checks. runs/signoff.csv is renewed from this run.
+# nothing open, and the project's own checks. A release run compares its figures with
+# runs/signoff.csv and can't write it, so the record comes from a whole run of its own before
+# (make signoff SIGNOFF_FLAGS=--record).
 .PHONY: release
 
 release:
 	$(MAKE) clean
 	$(MAKE) handoff doc/layout.png xcheck
-	signoff run $(CONFIG) --release --record --out $(SIGNOFF_DIR)/release; status=$$?; \
+	signoff run $(CONFIG) --release --out $(SIGNOFF_DIR)/release; status=$$?; \
 	$(MAKE) -k signoff-scripts || status=1; exit $$status
 
 clean:
