@@ -11,10 +11,14 @@ set dbu [$block getDbUnitsPerMicron]
 
 # a buffer at the reset pin
 # The reset pin drove the synchronizer directly, and every switching port needs a buffer behind it.
+# The buffer is kept from repair, which otherwise takes it out of the bounded reset path.
 set reset_pin [$block findBTerm rst_n]
 set reset_box [[lindex [$reset_pin getBPins] 0] getBBox]
 insert_buffer -net [[$reset_pin getNet] getName] -buffer_cell $port_buffer -buffer_name rst_n_buffer \
   -net_name rst_n_buffered -location [list [expr {[$reset_box xCenter] / double($dbu)}] 1.5]
+foreach inst [$block getInsts] {
+  if {[string match rst_n_buffer* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 
 # clock wires
 # The platform prices clock wires at the resistance of the lower layers; the tree is routed on M5.

@@ -85,3 +85,37 @@ gate's enable), and the memory tap two levels up beside the tree buffer (3,054 c
 The margin of 10.5 ps on extracted wires is what the bar of +9.7 ps at FF needs: sign-off reads hold
 0.3 ps below the flow's extraction. The routed repair now inserts every hold cell, on a layout whose
 first detailed route has hold misses of up to 50 ps and no setup miss. It routed without violations.
+
+A quick sign-off of attempt 4 (slack, electrical and clocks) failed the slew limit at 17 pins of the
+scan-enable tree (1.67 ns at SS against 0.32 ns). With the buffers barred, the routed repair had
+put a delay cell on that tree as a repeater. The routed repair now runs twice: hold with the delay
+cells, then setup and the slew and capacitance limits with the buffers and without hold. That run
+passed slack (+63.4 ps setup at SS, +12.1 ps hold at FF), electrical and clocks.
+
+Final layout
+------------
+
+The new power grid (``runs/power_grid.rst``) moved the global routes and left setup at +29.0 ps at SS
+in the flow, under the bar of +30.5 ps. The repair after the tree now aims at 40 ps of setup and the
+routed repair at 35 ps, in place of 10 and 0. The clean rebuild of the release commit gave, in the
+flow's extraction, setup +71.3 ps at SS, hold +13.0 ps at FF and register skew 48.5 ps at SS
+(26.4 ps at FF), with the port registers at most 26.3 ps from their mean. Its hold cells::
+
+  class                                 cells endpoints  min slack     median
+  data input from a port                  777       262       18.0       50.1
+  functional data input                  1030      1022       19.4       40.7
+  memory input                            528       455       26.8       37.2
+  output port                              78        78       52.4       54.2
+  scan input across clock leaves          297       295       18.8       42.7
+  scan input from a port                   32        12       44.3       51.8
+  scan input within one clock leaf         35        35       34.6       38.9
+  total                                  2777
+    BUFx2_ASAP7_75t_L                      80
+    BUFx4_ASAP7_75t_L                      52
+    HB3xp67_ASAP7_75t_L                  2434
+    HB4xp67_ASAP7_75t_L                   211
+
+The largest class left is the port inputs, at about three delay cells a port. The minimum input
+delay of 0 at the mean register's early arrival is the interface's budget, so these cells stay.
+Clocking the west port registers earlier would move the same need onto their paths into the K/V
+write buffer and the score array.
