@@ -190,6 +190,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     list [leaf_latency [$block findNet $leaf]] $leaf
   }]]
   set order [concat {*}[lmap item $leaves { dict get $groups [lindex $item 1] }]]
+
+  # the chain keeps its last flop, which placement chose off the reset synchronizer's first stage
+  set last [lindex $flops end]
+  set order [concat [lsearch -all -inline -not -exact $order $last] [list $last]]
   if {$order eq $flops} continue
 
   # each flop takes its shift input straight from the one before; buffers that served the chain
