@@ -9,15 +9,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# a buffer at the reset pin
-# The reset pin drove the synchronizer directly, and every switching port needs a buffer behind it.
-# The buffer is kept from repair, which otherwise takes it out of the bounded reset path.
-set reset_pin [$block findBTerm rst_n]
-set reset_box [[lindex [$reset_pin getBPins] 0] getBBox]
-insert_buffer -net [[$reset_pin getNet] getName] -buffer_cell $port_buffer -buffer_name rst_n_buffer \
-  -net_name rst_n_buffered -location [list [expr {[$reset_box xCenter] / double($dbu)}] 1.5]
-foreach inst [$block getInsts] {
-  if {[string match rst_n_buffer* [$inst getName]]} { $inst setDoNotTouch 1 }
+# a buffer at every input pin
+# Sign-off wants a buffer behind every switching port. Most inputs got one from hold repair, but an
+# input that meets hold alone (m_axis_tready) did not, and repair took the one at rst_n out of its
+# bounded path. Each input now gets a buffer here, kept from repair.
+buffer_ports -inputs -buffer_cell $port_buffer
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} continue
+  foreach iterm [[$port getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { [$iterm getInst] setDoNotTouch 1 }
+  }
 }
 
 # clock wires
@@ -196,10 +197,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set order [concat [lsearch -all -inline -not -exact $order $last] [list $last]]
   if {$order eq $flops} continue
 
-  # each flop takes its shift input straight from the one before; buffers that served the chain
-  # alone are left without load and go
+  # each flop takes its shift input straight from the one before, the first from the port's buffer;
+  # buffers that served the chain alone are left without load and go
   set old_nets [lmap flop $flops { [$flop findITerm SI] getNet }]
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net [lindex $old_nets 0]
   foreach flop $order {
     set input [$flop findITerm SI]
     $input disconnect
