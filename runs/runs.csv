@@ -7,3 +7,9 @@ run_1,2026-12-25 14:20,a67c269 + working tree,GDS,30.5,0.0,-3.5,0,0,10361,first 
 run_2,2026-12-25 14:37,a67c269 + working tree,GDS,29.9,0.0,10.0,0,0,10031,chains ordered by clock leaf; rst_n buffer; hold repair on extracted wires; 7402 hold buffers; full sign-off 1
 run_3,2026-12-25 15:05,fd71ee7 + working tree,GDS,29.9,0.0,10.0,0,0,9825,scan-enable nets named apart from their buffers; full sign-off 2 and 3 (3: SIGNOFF OPEN, crossings only); sign-off SS setup +30.5 ps, FF hold +9.7 ps; 7402 hold buffers; IR 2.77% with bumps on every second strap
 signoff_final,2026-12-25 16:29,fc486ee,sign-off,30.5,0.0,9.7,0,0,9825,clean rebuild from synthesis on the frozen RTL and the fixed outline; layout identical to run_3; SIGNOFF PASS; scan shift; idle power 1.2%; SLVT 5.8%
+hold_1,2026-12-25 18:20,working tree,GDS,29.7,0.0,8.9,0,0,9758,delay cells for hold; memory tap two levels up beside the memory; chains by leaf latency; 3487 hold cells; skew 73 ps at SS
+hold_2,2026-12-25 18:55,working tree,GDS,36.0,0.0,12.1,0,0,9707,hold repaired on extracted wires only with delay cells; 2887 hold cells; skew 73.5 ps at SS
+hold_3,2026-12-25 19:10,working tree,GDS,94.0,0.0,11.7,0,0,9745,memory clock buffer beside the tree buffer one level up; skew 40.6 ps; 3029 hold cells
+hold_4,2026-12-25 19:15,68be910,GDS,58.7,0.0,12.4,0,0,9729,PV chunk gates one BUFx4 later; 2866 hold cells; quick sign-off failed slew on the scan-enable tree (delay cell as repeater)
+grid_1,2026-12-25 20:20,73a4e77,ir check,,,,,,,M8/M9 2.0 um at 10.8 um per rail on the routed layout; first bump plan; drop 1.39% VDD and 1.65% VSS
+record_1,2026-12-25 20:40,ae358b9,sign-off,,,,0,0,,clean rebuild; SIGNOFF FAIL: rst_n buffer removed by repair (electrical) and chain 6 ending on the reset synchronizer (crossings)

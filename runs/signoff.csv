@@ -9,16 +9,16 @@ flambeau_attn,bench_short_row_cycles,64
 flambeau_attn,bench_short_row_cycles_frame1,64
 flambeau_attn,bench_short_temporal_row_cycles,64
 flambeau_attn,bench_temporal_row_cycles,64
-flambeau_attn,cell_area_um2,9825.21
+flambeau_attn,cell_area_um2,9529.95
 flambeau_attn,core_area_um2,47203.8
 flambeau_attn,die_area_um2,48205.1
 flambeau_attn,excepted_endpoints,4
 flambeau_attn,exceptions,6
-flambeau_attn,hold_slack_ns,0.009667
+flambeau_attn,hold_slack_ns,0.011753
 flambeau_attn,max_delays_ns,0.889
 flambeau_attn,period_ns,0.889
-flambeau_attn,power_mw,89.5951
-flambeau_attn,setup_slack_ns,0.030539
+flambeau_attn,power_mw,89.9114
+flambeau_attn,setup_slack_ns,0.071439
 flambeau_attn,synth_cells,47030
 flambeau_attn,timed_endpoints,64162
-flambeau_attn,wire_length_um,515909
+flambeau_attn,wire_length_um,533499
