@@ -190,8 +190,8 @@ layout was rebuilt.
        inverter. Below the two groups' common clock point the OCV derates leave
        these 959 transfers a few picoseconds short of the hold margin at FF.
      - low
-     - A BUFx4 ahead of each of the 64 chunk gates clocks the accumulators about
-       15 ps after the banks.
+     - A BUFx4 ahead of each of the 64 chunk gates clocks the accumulators one
+       buffer later than the banks.
      - hold repair record, attempt 4
    * - S10
      - Each scan chain took its clock leaves in the order in which it first

@@ -104,7 +104,33 @@ Clock
 ``core_clk`` is the block's only clock, at 1.125 GHz (889 ps) in functional
 operation and 100 MHz in scan shift. The block's clock tree starts at the pin,
 where its root clock gate sits, so the top's tree ends at the pin and is
-balanced to the insertion delay that the Liberty views give. The port budgets of
+balanced to the insertion delay that the Liberty views give. The release run
+(``runs/release_1_0.rst``) measured these arrivals from the pin to the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean insertion delay
+     - Skew over the registers
+     - Port registers from their mean
+   * - SS
+     - 295.8 ps
+     - 47.4 ps
+     - at most 16.6 ps
+   * - TT
+     - 215.6 ps
+     - not reported
+     - at most 14.4 ps
+   * - FF
+     - 170.5 ps
+     - 26.3 ps
+     - at most 12.6 ps
+
+The skew at FF is that of the flow's own clock report on the same layout. The
+skew includes the PV chunk accumulators, which are clocked one buffer late on
+purpose, and leaves out the memories, which are clocked 3 to 18 ps ahead of the
+mean at FF. The port budgets of
 *Flambeau-ATTN Interface*, section Ports, count from the mean clock arrival at
 the block's port registers. The input budget assumes that the projection engine
 abuts the west edge, and the output budget allows for the longer way to the
@@ -157,7 +183,7 @@ The block's figure assumes that each rail is fed at bumps on a 50 um grid, the
 VDD and VSS grids offset by half a pitch in both directions, and that each bump
 sits on the nearest M9 strap of its rail with its pad along about 14 um of that
 strap. *Flambeau-ATTN Specification*, section Power grid, gives the grid and the
-figures (1.39% on VDD and 1.65% on VSS). The bumps need no alignment to the
+figures (1.79% on VDD and 1.92% on VSS in the release run). The bumps need no alignment to the
 straps. A bump of either rail is never more than 5.4 um from a strap of its
 rail, and an M8 strap of that rail crosses under every pad, so a 50 um grid feeds
 the mesh in the same way wherever it falls over the block. The specification

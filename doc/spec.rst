@@ -685,17 +685,18 @@ south edge, where the root gate and the root of the tree sit. The macro clock
 pins hang on the register tree, not on a tree of their own. Each macro has its
 own clock buffer, which joins the tree one level above the leaf of the nearest
 register below the root gate and stands beside the tree buffer that it joins
-there. The macros therefore sample their inputs 10 to 18 ps ahead of the
-registers at FF, against their 50 ps hold check, while the 218 ps clock-to-output
-keeps their read data clear of hold at the registers.
+there. The macros therefore sample their inputs 3 to 18 ps ahead of the
+registers' mean arrival at FF (release run), against their 50 ps hold check,
+while the 218 ps clock-to-output keeps their read data clear of hold at the
+registers.
 
-Two groups are clocked apart from the balanced tree on purpose, because their
-paths are short by design. The PV chunk accumulators hand their sums to the
-requant banks through one inverter, so each of the 64 chunk gates has a BUFx4
-ahead of its clock pin, which clocks the accumulators about 15 ps after the
-banks. Each scan chain takes its clock leaves from the latest arrival to the
-earliest, so that a shift path between two leaves runs from a later clock to an
-earlier one. Neither group holds a port register.
+The PV chunk accumulators are clocked apart from the balanced tree on purpose.
+They hand their sums to the requant banks through one inverter, so each of the
+64 chunk gates has a BUFx4 ahead of its clock pin, which clocks the accumulators
+one buffer later than the banks. They hold no port register. The scan chains
+follow the tree: each chain takes its clock leaves from the latest arrival to
+the earliest, so that a shift path between two leaves runs from a later clock to
+an earlier one.
 
 Reset
 ~~~~~
@@ -944,11 +945,12 @@ the 14 um of a pad's contact, so an M8 strap of the pad's rail always crosses
 under the pad. The M9 pitch is the same, so no bump moves more than 5.4 um to
 reach its strap and the bump grid needs no alignment to the straps. Both layers
 use 2.0 um, the widest strap that the kit allows on them, which takes 37% of each
-layer and no signal track. With this feed the static drop is 1.39% on VDD and
-1.65% on VSS, against 3.17% and 3.08% with the earlier mesh of 1.6 um straps at
-21.6 um per rail. With the bump grid moved 5 um east and 5 um south it is 1.49%
-on VDD and 1.83% on VSS. These figures come from the ir check alone, on the
-routed layout with its mesh rebuilt.
+layer and no signal track. On the layout of the earlier mesh, with only the mesh
+rebuilt, this feed gives 1.39% on VDD and 1.65% on VSS, against 3.17% and 3.08%
+with the earlier mesh of 1.6 um straps at 21.6 um per rail, and 1.49% and 1.83%
+with the bump grid moved 5 um east and 5 um south. The release run, on the
+rebuilt layout, gives 1.79% on VDD and 1.92% on VSS, both at two clock buffers
+side by side in the channel below the V store.
 
 Budgets
 -------

@@ -75,7 +75,7 @@ Slacks and skews are in ps, from the flow's own extraction (sign-off figures bel
    was 3,029. Buffers placed at the driver of a net two levels up put 140 to 160 um of wire before
    the memories, which then missed hold by up to 77 ps.
 4. The 959 accumulator-to-bank transfers left in attempt 3 were the largest group. A BUFx4 ahead of
-   each of the 64 chunk gates clocks the accumulators about 15 ps later than the banks that capture
+   each of the 64 chunk gates clocks the accumulators one buffer later than the banks that capture
    them. Their other paths run through adders. This brought the count to 2,866.
 
 Also tried and not kept: a tree skew bound of 20 ps in place of 40 (3,479 cells), HB4 alone as the
@@ -97,25 +97,40 @@ Final layout
 
 The new power grid (``runs/power_grid.rst``) moved the global routes and left setup at +29.0 ps at SS
 in the flow, under the bar of +30.5 ps. The repair after the tree now aims at 40 ps of setup and the
-routed repair at 35 ps, in place of 10 and 0. The clean rebuild of the release commit gave, in the
-flow's extraction, setup +71.3 ps at SS, hold +13.0 ps at FF and register skew 48.5 ps at SS
-(26.4 ps at FF), with the port registers at most 26.3 ps from their mean. Its hold cells::
+routed repair at 35 ps, in place of 10 and 0. The first clean sign-off then failed on the reset pin's
+buffer, which that repair took out, and on a chain that ended on the reset synchronizer
+(``runs/signoff_closure.rst``). With a kept buffer at every input and each chain keeping its last flop,
+the release layout gave, in the flow's extraction, setup +65.7 ps at SS and hold +13.1 ps at FF, and
+in sign-off +71.4 ps and +11.8 ps. Its hold cells (``make hold-classes``)::
 
   class                                 cells endpoints  min slack     median
-  data input from a port                  777       262       18.0       50.1
-  functional data input                  1030      1022       19.4       40.7
-  memory input                            528       455       26.8       37.2
-  output port                              78        78       52.4       54.2
-  scan input across clock leaves          297       295       18.8       42.7
-  scan input from a port                   32        12       44.3       51.8
-  scan input within one clock leaf         35        35       34.6       38.9
-  total                                  2777
-    BUFx2_ASAP7_75t_L                      80
-    BUFx4_ASAP7_75t_L                      52
-    HB3xp67_ASAP7_75t_L                  2434
-    HB4xp67_ASAP7_75t_L                   211
+  data input from a port                  693       260       15.6       50.3
+  functional data input                  1069      1049       19.4       41.0
+  memory input                            532       461       26.2       37.1
+  output port                              45        45       47.6       54.7
+  scan input across clock leaves          301       296       27.1       42.9
+  scan input from a port                   27        11       27.5       58.1
+  scan input within one clock leaf         24        24       36.9       39.3
+  total                                  2691
+    BUFx2_ASAP7_75t_L                     115
+    BUFx4_ASAP7_75t_L                      74
+    HB3xp67_ASAP7_75t_L                  2483
+    HB4xp67_ASAP7_75t_L                    19
 
-The largest class left is the port inputs, at about three delay cells a port. The minimum input
-delay of 0 at the mean register's early arrival is the interface's budget, so these cells stay.
-Clocking the west port registers earlier would move the same need onto their paths into the K/V
-write buffer and the score array.
+The 270 input buffers serve sign-off's rule of a buffer at every switching port and are not counted
+as hold cells, though each also gives its port path about 12 ps at FF. The port inputs' cells fell
+from 777 to 693 with them, so the count without that help would be about 2,800. The largest class left is the port inputs, at about 2.7 delay cells
+a port. The minimum input delay of 0 at the mean register's early arrival is the interface's budget,
+so these cells stay. Clocking the west port registers earlier would move the same need onto their
+paths into the K/V write buffer and the score array.
+
+==========================  ===================  ===================
+Figure (sign-off)           ``signoff_final``    ``release_1_0``
+==========================  ===================  ===================
+Hold cells                  7,402                2,691
+Standard-cell area          9,825.2 um2          9,530.0 um2
+Total power (TT)            89.6 mW              89.9 mW
+Leakage (TT)                1.40 mW              1.40 mW
+Setup, SS / FF              +30.5 / +214.8 ps    +71.4 / +234.0 ps
+Hold, FF / SS               +9.7 / +25.6 ps      +11.8 / +29.3 ps
+==========================  ===================  ===================

@@ -13,3 +13,5 @@ hold_3,2026-12-25 19:10,working tree,GDS,94.0,0.0,11.7,0,0,9745,memory clock buf
 hold_4,2026-12-25 19:15,68be910,GDS,58.7,0.0,12.4,0,0,9729,PV chunk gates one BUFx4 later; 2866 hold cells; quick sign-off failed slew on the scan-enable tree (delay cell as repeater)
 grid_1,2026-12-25 20:20,73a4e77,ir check,,,,,,,M8/M9 2.0 um at 10.8 um per rail on the routed layout; first bump plan; drop 1.39% VDD and 1.65% VSS
 record_1,2026-12-25 20:40,ae358b9,sign-off,,,,0,0,,clean rebuild; SIGNOFF FAIL: rst_n buffer removed by repair (electrical) and chain 6 ending on the reset synchronizer (crossings)
+record_2,2026-12-25 21:20,b10ccf0,sign-off,71.4,0.0,11.8,0,0,9530,clean rebuild; SIGNOFF PASS (30 passed); runs/signoff.csv renewed; 2691 hold cells; IR 1.79% VDD and 1.92% VSS on the first bump plan; own checks pass
+release_1_0,2026-12-25 21:45,6a0c554,release,71.4,0.0,11.8,0,0,9530,clean checkout; make release; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass; 2112 s
