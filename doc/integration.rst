@@ -94,7 +94,10 @@ The block uses M1 to M7 for signals and M8 and M9 for its power mesh, so the top
 routes no signal across it. The north half of the east edge is taken by the
 corner turn macro and has no pins.
 
-The block's timing assumes that every input is driven by ``BUFx4_ASAP7_75t_R``,
+Every input pin drives one buffer or delay cell beside the pin, and ``core_clk``
+the root buffer of the clock tree. ``scan_en`` drives the three BUFx6f at the
+root of its own tree. The block's timing assumes that every input is driven by
+``BUFx4_ASAP7_75t_R``,
 that ``s_axis_tready`` drives 4 fF, and that every east output drives 10 fF. The
 top must stay within these, or the block's budgets no longer hold.
 
