@@ -2,6 +2,7 @@
 SYNTH := gatesyn
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 SYNTH_SUMMARY = grep -h "FLOW-040\|PROOF-001"
+SYNTH_SDC_UNREAD := SDC-002\] [^ ]+\.sdc:
 
 # place and route
 PNR := laypnr
