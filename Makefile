@@ -1,18 +1,40 @@
 TOP := flambeau_attn
+
+# speed grades
+# GRADE=1g125 (the default) is the 1.125 GHz block, GRADE=1g25 the 1.25 GHz one. Each has its own
+# sign-off name, design description, period and budgets, build folder and views, and both share the
+# RTL, the constraint sources and the layout scripts. A target with the suffix -1g25 is the same
+# target for the 1.25 GHz grade.
+GRADE ?= 1g125
+ifeq ($(GRADE),1g125)
+SUFFIX :=
 BUILD := build
+MODEL_DIR := views
+else ifeq ($(GRADE),1g25)
+SUFFIX := _1g25
+BUILD := build/1g25
+MODEL_DIR := views/1g25
+else
+$(error GRADE is 1g125 or 1g25, not $(GRADE))
+endif
+NAME := $(TOP)$(SUFFIX)
+DESIGN := design$(SUFFIX).json
+GRADE_SDC := constraints/grade_$(GRADE).sdc
+CONFIG := signoff/$(NAME).toml
+
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 EQ_DIR := $(BUILD)/equivalence
 SIGNOFF_DIR := $(BUILD)/signoff
-CONFIG := signoff/$(TOP).toml
 
 export FLOW_HOME ?= /opt/orfs/flow
-export SYNTH_DIR FLOW_DIR
+export SYNTH_DIR FLOW_DIR GRADE GRADE_SDC
 
 include tools/tools.mk
 
-RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/tools.mk tools/pnr_hooks.tcl
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
+SDC_FUNC := $(GRADE_SDC) constraints/func.sdc
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/tools.mk tools/pnr_hooks.tcl $(GRADE_SDC)
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIBERTY := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(foreach memory,fakeram_256x128 fakeram7_256x32 fakeram7_256x256,$(LIB_DIR)/$(memory).lib)
@@ -35,13 +57,17 @@ endef
 # synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/inputs.sha: $(RTL) tools/synth.tcl constraints/func.sdc tools/tools.mk FORCE
+$(SYNTH_DIR)/inputs.sha: $(RTL) tools/synth.tcl $(SDC_FUNC) tools/tools.mk FORCE
 	$(stamp)
 
+# The synthesis tool reads each SDC file apart, so the grade's figures go ahead of the mode's
+# constraints in one file, and a line that it can't read stops the build.
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages
-	$(SYNTH_RUN) $(SYNTH_DIR) constraints/func.sdc $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	cat $(SDC_FUNC) > $(SYNTH_DIR)/func.sdc
+	$(SYNTH_RUN) $(SYNTH_DIR) $(SYNTH_DIR)/func.sdc $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
+	@if grep -E '$(SYNTH_SDC_UNREAD)' $(SYNTH_DIR)/synth.log; then echo "synthesis: a constraint was not read"; rm $@; exit 1; fi
 
 # layout stages
 # Each stage reads the checkpoint of the one before and writes its own, as an ODB for the next
@@ -55,13 +81,13 @@ $(FLOW_DIR)/$(3).odb: $(FLOW_DIR)/$(1).sha
 	@if grep -E '$$(PNR_UNMATCHED)' $(FLOW_DIR)/$(1).log; then echo "$(1): a constraint matches nothing"; rm $$@; exit 1; fi
 endef
 
-$(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/$(TOP).v constraints/func.sdc,floorplan,4))
+$(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/$(TOP).v $(SDC_FUNC),floorplan,4))
 $(eval $(call layout_stage,pdn,$(FLOW_DIR)/floorplan.odb,pdn,4))
 $(eval $(call layout_stage,scan_swap,$(FLOW_DIR)/pdn.odb,scan,4))
-$(eval $(call layout_stage,place,$(FLOW_DIR)/scan.odb constraints/func.sdc,placed,8))
+$(eval $(call layout_stage,place,$(FLOW_DIR)/scan.odb $(SDC_FUNC),placed,8))
 
-$(eval $(call layout_stage,cts,$(FLOW_DIR)/placed.odb constraints/func.sdc scripts/clock_report.tcl,cts,8))
-$(eval $(call layout_stage,route,$(FLOW_DIR)/cts.odb constraints/func.sdc,routed,8))
+$(eval $(call layout_stage,cts,$(FLOW_DIR)/placed.odb $(SDC_FUNC) scripts/clock_report.tcl,cts,8))
+$(eval $(call layout_stage,route,$(FLOW_DIR)/cts.odb $(SDC_FUNC),routed,8))
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
@@ -76,7 +102,7 @@ $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/routed.odb ;
 # extraction, constraints and timing of the routed block at both corners
 finish: $(FLOW_DIR)/final.spef
 
-$(FLOW_DIR)/finish.sha: $(FLOW_DIR)/routed.odb flow/finish.tcl constraints/func.sdc scripts/clock_report.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/finish.sha: $(FLOW_DIR)/routed.odb flow/finish.tcl $(SDC_FUNC) scripts/clock_report.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/final.spef: $(FLOW_DIR)/finish.sha
@@ -106,7 +132,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sha
 # hand-off views
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF := $(foreach kind,gds lef v spef,$(HANDOFF_DIR)/$(TOP).$(kind)) $(foreach mode,func shift,$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
-  $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/$(TOP)_ff.lib
+  $(HANDOFF_DIR)/$(NAME)_ss.lib $(HANDOFF_DIR)/$(NAME)_ff.lib
 
 handoff: $(HANDOFF)
 
@@ -122,20 +148,20 @@ $(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/routed.odb flow/views.tcl
 	VIEW=lef HANDOFF_FILE=$@ $(call PNR_RUN,4) flow/views.tcl > $(HANDOFF_DIR)/lef.log 2>&1 || (tail -20 $(HANDOFF_DIR)/lef.log; exit 1)
 
 # each mode's constraints as read on the extracted tree, with the reference register of the port budgets
-$(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.spef constraints/%.sdc flow/views.tcl
+$(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.spef $(GRADE_SDC) constraints/%.sdc flow/views.tcl
 	mkdir -p $(@D)
 	VIEW=$* HANDOFF_FILE=$@ $(call PNR_RUN,4) flow/views.tcl > $(HANDOFF_DIR)/$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/$*.log; exit 1)
 	@if grep -E '$(PNR_UNMATCHED)' $(HANDOFF_DIR)/$*.log; then echo "$*: a constraint matches nothing"; rm $@; exit 1; fi
 
 # each corner's model comes from a session of its own, and from constraints without the driving
 # cells, which the model would count into every arc
-$(HANDOFF_DIR)/views.sdc: constraints/func.sdc
+$(HANDOFF_DIR)/views.sdc: $(SDC_FUNC)
 	mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
+	cat $^ | grep -v set_driving_cell > $@
 
-$(HANDOFF_DIR)/$(TOP)_ss.lib: VIEW := slow
-$(HANDOFF_DIR)/$(TOP)_ff.lib: VIEW := fast
-$(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/$(TOP)_ff.lib: $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/views.sdc flow/views.tcl
+$(HANDOFF_DIR)/$(NAME)_ss.lib: VIEW := slow
+$(HANDOFF_DIR)/$(NAME)_ff.lib: VIEW := fast
+$(HANDOFF_DIR)/$(NAME)_ss.lib $(HANDOFF_DIR)/$(NAME)_ff.lib: $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/views.sdc flow/views.tcl
 	VIEW=$(VIEW) HANDOFF_FILE=$@ HANDOFF_DIR=$(HANDOFF_DIR) $(call PNR_RUN,4) flow/views.tcl > $(HANDOFF_DIR)/$(VIEW).log 2>&1 \
 	  || (tail -20 $(HANDOFF_DIR)/$(VIEW).log; exit 1)
 
@@ -143,28 +169,28 @@ $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/$(TOP)_ff.lib: $(FLOW_DIR)/final.spe
 # Sign-off holds them equal to the built ones, so they are renewed after every final layout.
 .PHONY: views
 
-views: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/$(TOP)_ff.lib
-	mkdir -p views
-	cp $^ views/
+views: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(NAME)_ss.lib $(HANDOFF_DIR)/$(NAME)_ff.lib
+	mkdir -p $(MODEL_DIR)
+	cp $^ $(MODEL_DIR)/
 
 # picture of the placed block
-picture: doc/layout_placed.png
+picture: doc/layout_placed$(SUFFIX).png
 
 $(BUILD)/picture.sha: $(FLOW_DIR)/placed.odb flow/picture.tcl FORCE
 	$(stamp)
 
-doc/layout_placed.png: $(BUILD)/picture.sha
+doc/layout_placed$(SUFFIX).png: $(BUILD)/picture.sha
 	mkdir -p $(BUILD)/xdg
 	PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$@ PICTURE_WIDTH=640 $(OPENROAD_RUN) -gui flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	test -s $@
 
 # picture of the routed block
-layout-picture: doc/layout.png
+layout-picture: doc/layout$(SUFFIX).png
 
 $(BUILD)/layout_picture.sha: $(FLOW_DIR)/final.def flow/picture.tcl FORCE
 	$(stamp)
 
-doc/layout.png: $(BUILD)/layout_picture.sha
+doc/layout$(SUFFIX).png: $(BUILD)/layout_picture.sha
 	mkdir -p $(BUILD)/xdg
 	PICTURE_ROUTED=1 PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 $(OPENROAD_RUN) -gui flow/picture.tcl \
 	  > $(FLOW_DIR)/layout_picture.log 2>&1
@@ -207,14 +233,15 @@ early: $(FLOW_DIR)/placed.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_DIR)/early
 
 ci: lock bench place equivalence early check-floorplan
+	$(MAKE) GRADE=1g25 place early check-floorplan
 
 # four-state simulation
 # The reset and idle runs start from unknown registers, and the testbench fails on any control
 # output that is still unknown once reset has acted.
 XCHECK_DIR := $(BUILD)/xcheck
-BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
-BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('$(DESIGN)'))['bench']['top'])")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['bench']['files']))")
+PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('$(DESIGN)'))['clocks'][0]['period_ns'])")
 
 xcheck:
 	mkdir -p $(XCHECK_DIR)
@@ -230,7 +257,7 @@ xcheck:
 # changes.
 # The project's own checks run after the sign-off command whatever its verdict, and either failing
 # fails the target.
-signoff: handoff doc/layout.png xcheck
+signoff: handoff doc/layout$(SUFFIX).png xcheck
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full; status=$$?; \
 	$(MAKE) -k signoff-scripts || status=1; exit $$status
 
@@ -246,7 +273,7 @@ signoff-quick: $(FLOW_DIR)/final.gds
 
 release:
 	$(MAKE) clean
-	$(MAKE) handoff doc/layout.png xcheck
+	$(MAKE) handoff doc/layout$(SUFFIX).png xcheck
 	signoff run $(CONFIG) --release --out $(SIGNOFF_DIR)/release; status=$$?; \
 	$(MAKE) -k signoff-scripts || status=1; exit $$status
 
@@ -267,7 +294,7 @@ scan-shift: $(CHECK_NETLIST)
 	python3 scripts/scan_shift.py $(CHECK_NETLIST) --build $(SCRIPTS_DIR)/scan_shift
 
 idle-power: $(CHECK_NETLIST) $(CHECK_SPEF)
-	python3 scripts/idle_power.py $(CHECK_NETLIST) --spef $(CHECK_SPEF) --build $(SCRIPTS_DIR)/idle_power
+	python3 scripts/idle_power.py $(CHECK_NETLIST) --spef $(CHECK_SPEF) --design $(DESIGN) --build $(SCRIPTS_DIR)/idle_power
 
 slvt: $(CHECK_NETLIST)
 	python3 scripts/slvt_share.py $(CHECK_NETLIST)
@@ -285,11 +312,19 @@ hold-classes: $(FLOW_DIR)/final.spef
 	  > $(FLOW_DIR)/hold_classes.log 2>&1 || (tail -20 $(FLOW_DIR)/hold_classes.log; exit 1)
 	cat $(FLOW_DIR)/hold_classes.txt
 
+# worst setup path at SS of each path class, on the placed, tree or routed database
+.PHONY: path-classes
+
+CLASS_STAGE := routed
+path-classes:
+	CLASS_STAGE=$(CLASS_STAGE) CLASS_DIR=$(FLOW_DIR) CLASS_REPORT=$(FLOW_DIR)/path_classes_$(CLASS_STAGE).txt \
+	  $(call PNR_RUN,4) scripts/path_classes.tcl > $(FLOW_DIR)/path_classes_$(CLASS_STAGE).log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/path_classes_$(CLASS_STAGE).log; exit 1)
+	cat $(FLOW_DIR)/path_classes_$(CLASS_STAGE).txt
+
 # timing models against the block
 # The block's side writes its port slacks and the arrival of the register that its budgets count
 # from, and the model's side times the same budgets around the committed views and compares them.
-MODEL_DIR := views
-
 .PHONY: check-model-ss check-model-ff
 
 check-model-ss check-model-ff: check-model-%:
@@ -298,8 +333,19 @@ check-model-ss check-model-ff: check-model-%:
 	  $(call PNR_RUN,4) scripts/check_model.tcl > $(SCRIPTS_DIR)/check_model/block_$*.log 2>&1 \
 	  || (tail -20 $(SCRIPTS_DIR)/check_model/block_$*.log; exit 1)
 	CHECK_SIDE=model CHECK_CORNER=$* CHECK_DIR=$(SCRIPTS_DIR)/check_model CHECK_LEF=$(MODEL_DIR)/$(TOP).lef \
-	  CHECK_LIB=$(MODEL_DIR)/$(TOP)_$*.lib $(call PNR_RUN,4) scripts/check_model.tcl > $(SCRIPTS_DIR)/check_model/model_$*.log 2>&1; \
+	  CHECK_LIB=$(MODEL_DIR)/$(NAME)_$*.lib $(call PNR_RUN,4) scripts/check_model.tcl > $(SCRIPTS_DIR)/check_model/model_$*.log 2>&1; \
 	  status=$$?; grep '^check-model' $(SCRIPTS_DIR)/check_model/model_$*.log || tail -20 $(SCRIPTS_DIR)/check_model/model_$*.log; \
 	  exit $$status
 
-signoff-scripts: scan-shift idle-power slvt outline check-model-ss check-model-ff
+# the same footprint and pins as the 1.125 GHz block
+.PHONY: check-footprint
+
+check-footprint:
+	python3 scripts/check_footprint.py views/$(TOP).lef $(MODEL_DIR)/$(TOP).lef
+
+signoff-scripts: scan-shift idle-power slvt outline check-model-ss check-model-ff $(if $(SUFFIX),check-footprint)
+
+# targets of the 1.25 GHz grade
+# Any target with the suffix -1g25 is made for that grade, in its own build folder.
+%-1g25:
+	$(MAKE) GRADE=1g25 $*

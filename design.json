@@ -71,6 +71,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
+      "constraints/grade_1g125.sdc",
       "constraints/func.sdc"
     ]
   },

@@ -1,5 +1,5 @@
 # core clock
-create_clock -name core_clk -period 889 [get_ports core_clk]
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -31,20 +31,21 @@ set outside [at_mean_arrival core_clk]
 
 # input stream, west edge
 set west_in [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast}]
-set_input_delay {*}$outside -max 355 $west_in
+set_input_delay {*}$outside -max $west_outside $west_in
 set_input_delay {*}$outside -min 0 $west_in
-set_output_delay {*}$outside -max 355 [get_ports s_axis_tready]
+set_output_delay {*}$outside -max $west_outside [get_ports s_axis_tready]
 set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
 
 # output stream and status, east edge
 set east_out [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tlast done error}]
-set_output_delay {*}$outside -max 445 $east_out
+set_output_delay {*}$outside -max $east_outside $east_out
 set_output_delay {*}$outside -min 0 $east_out
-set_input_delay {*}$outside -max 445 [get_ports m_axis_tready]
+set_input_delay {*}$outside -max $east_outside [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 
 # scan chain ends
-# The first and last flops of each chain are timed in every mode, as in the shift mode.
+# The first and last flops of each chain are timed in every mode, as in the shift mode. Their
+# budgets are their own and stay the same in both grades.
 set_input_delay {*}$outside -max 355 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 445 [get_ports scan_out*]
@@ -54,5 +55,5 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_input_delay {*}$outside 0 [get_ports rst_n]
 # rst_n asserts asynchronously and is released through the reset synchronizer, so it is
 # bounded to one period from the pin instead of being timed to the clock, and has no hold check.
-set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

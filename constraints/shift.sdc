@@ -40,19 +40,20 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # stream ports
 # The stream ports keep their functional budgets, so that no path is left untimed while shifting.
 set west_in [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast}]
-set_input_delay {*}$outside -max 355 $west_in
+set_input_delay {*}$outside -max $west_outside $west_in
 set_input_delay {*}$outside -min 0 $west_in
-set_output_delay {*}$outside -max 355 [get_ports s_axis_tready]
+set_output_delay {*}$outside -max $west_outside [get_ports s_axis_tready]
 set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
 set east_out [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tlast done error}]
-set_output_delay {*}$outside -max 445 $east_out
+set_output_delay {*}$outside -max $east_outside $east_out
 set_output_delay {*}$outside -min 0 $east_out
-set_input_delay {*}$outside -max 445 [get_ports m_axis_tready]
+set_input_delay {*}$outside -max $east_outside [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 
 # reset
 set_input_delay {*}$outside 0 [get_ports rst_n]
 # rst_n asserts asynchronously and is released through the reset synchronizer, so it is
-# bounded from the pin instead of being timed to the clock, and has no hold check.
-set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n]
+# bounded to one functional period from the pin instead of being timed to the clock, and has no
+# hold check.
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -3,7 +3,7 @@ source flow/settings.tcl
 source flow/libraries.tcl
 source $::env(PNR_HOOKS)
 read_db $out/placed.odb
-read_sdc constraints/func.sdc
+read_constraints func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
@@ -130,7 +130,7 @@ detailed_placement
 
 # port budgets at the mean clock arrival
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_constraints func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -3,7 +3,7 @@ source flow/settings.tcl
 source flow/libraries.tcl
 read_db $out/routed.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_constraints func
 set_propagated_clock [all_clocks]
 
 # parasitics
@@ -15,7 +15,7 @@ foreach corner $corners {
 }
 
 # constraints again on the extracted wires, which move the mean clock arrival
-read_sdc constraints/func.sdc
+read_constraints func
 set_propagated_clock [all_clocks]
 write_sdc $out/final.sdc
 

@@ -3,7 +3,7 @@ source flow/libraries.tcl
 
 read_verilog $::env(SYNTH_DIR)/$design.v
 link_design $design
-read_sdc constraints/func.sdc
+read_constraints func
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

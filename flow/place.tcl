@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 read_db $out/scan.odb
-read_sdc constraints/func.sdc
+read_constraints func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]

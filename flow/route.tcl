@@ -4,7 +4,7 @@ source flow/libraries.tcl
 source $::env(PNR_HOOKS)
 read_db $out/cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_constraints func
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers

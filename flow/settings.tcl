@@ -2,6 +2,12 @@ set design flambeau_attn
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out $::env(FLOW_DIR)
 
+# constraints of a mode, after the period and port budgets of the speed grade
+proc read_constraints {mode} {
+  read_sdc $::env(GRADE_SDC)
+  read_sdc constraints/$mode.sdc
+}
+
 # libraries
 set vt_flavours {L SL}
 set memories {fakeram_256x128 fakeram7_256x32 fakeram7_256x256}

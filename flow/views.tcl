@@ -44,7 +44,7 @@ if {$view in {func shift}} {
     read_spef -corner $corner $out/final.spef
   }
   set ::clock_tree_built 1
-  read_sdc constraints/$view.sdc
+  read_constraints $view
   set_propagated_clock [all_clocks]
   write_sdc $file
 }

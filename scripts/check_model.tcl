@@ -33,7 +33,7 @@ if {$::env(CHECK_SIDE) eq "block"} {
   link_design $design
   read_spef $::env(CHECK_SPEF)
   set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
+  read_constraints func
   set_propagated_clock [all_clocks]
 
   # arrival of the register that the port budgets count from

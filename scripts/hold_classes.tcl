@@ -7,10 +7,10 @@ source flow/libraries.tcl
 set dir $::env(HOLD_DIR)
 read_db $dir/routed.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_constraints func
 set_propagated_clock [all_clocks]
 read_spef $dir/final.spef
-read_sdc constraints/func.sdc
+read_constraints func
 set_propagated_clock [all_clocks]
 
 proc clock_net {cell} {

@@ -119,6 +119,7 @@ def main():
     layout = parser.add_mutually_exclusive_group(required=True)
     layout.add_argument("--spef", help="extracted parasitics of the netlist")
     layout.add_argument("--def", dest="def_file", help="placed layout of the netlist, for estimated parasitics")
+    parser.add_argument("--design", default="design.json", help="design description, whose clock period the bench runs at")
     parser.add_argument("--build", default="build/idle_power")
     args = parser.parse_args()
     for path in [args.netlist, args.spef or args.def_file]:
@@ -127,7 +128,7 @@ def main():
     os.makedirs(args.build, exist_ok=True)
 
     # gate-level bench
-    design = json.load(open("design.json"))
+    design = json.load(open(args.design))
     bench = design["bench"]
     clock = design["clocks"][0]
     instances = liberty_models.read_netlist(args.netlist)

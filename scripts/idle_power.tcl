@@ -25,10 +25,10 @@ if {$::env(POWER_SPEF) ne ""} {
   link_design $design
   read_spef $::env(POWER_SPEF)
   set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
+  read_constraints func
 } else {
   read_def $::env(POWER_DEF)
-  read_sdc constraints/func.sdc
+  read_constraints func
   source $platform/setRC.tcl
   estimate_parasitics -placement
 }

@@ -70,11 +70,11 @@ model = ["tb/models/fakeram7_256x256.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/grade_1g125.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/grade_1g125.sdc", "constraints/shift.sdc"]
 
 # ports beside the locked stream budgets
 [[timing.port]]
