@@ -175,6 +175,20 @@ proc chain_next {net} {
   }
   return {}
 }
+# a flop whose clock comes through one of the delayed gates, across the tree's buffers
+proc behind_delayed_gate {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {1} {
+    if {[$net getFirstOutput] eq "NULL"} { return 0 }
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  foreach pattern $::clock_delayed_gates {
+    if {[string match $pattern [$driver getName]]} { return 1 }
+  }
+  return 0
+}
 set moved 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -192,8 +206,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }]]
   set order [concat {*}[lmap item $leaves { dict get $groups [lindex $item 1] }]]
 
-  # the chain keeps its last flop, which placement chose off the reset synchronizer's first stage
+  # The first and last flops are port registers in the functional mode, through scan_in and
+  # scan_out, and must not hang behind a delayed gate, whose registers are clocked one buffer late.
+  # A chain that would start there starts on its first flop off those gates instead. It keeps its
+  # last flop, which placement chose off the reset synchronizer's first stage, unless that one is
+  # behind a delayed gate too; it then ends on the last flop of its earliest leaf.
+  set first [lindex [lmap flop $order { expr {[behind_delayed_gate $flop] ? [continue] : $flop} }] 0]
+  set order [concat [list $first] [lsearch -all -inline -not -exact $order $first]]
   set last [lindex $flops end]
+  if {[behind_delayed_gate $last]} {
+    set last [lindex [lmap flop $order {
+      expr {[behind_delayed_gate $flop] || [string match {u_reset_sync.sync\[0\]*} [$flop getName]] ? [continue] : $flop}
+    }] end]
+    puts "scan chains: chain $chain ends on [$last getName], off the delayed gates"
+  }
   set order [concat [lsearch -all -inline -not -exact $order $last] [list $last]]
   if {$order eq $flops} continue
 

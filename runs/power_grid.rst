@@ -59,9 +59,10 @@ Each candidate rebuilt the grid on a copy of the routed database with the laying
 ``pdngen``), wrote the DEF, and ran the ir check alone with the first plan's feed, snapped to the
 candidate's own M9 straps. Rebuilding with the old settings gave the routed DEF byte for byte, and in
 every candidate the M1 to M7 straps and the V1 to V6 vias were those of the routed layout. The power
-check inside each run gave 89.6 mW. The runs' folders are kept under
-``/var/cache/flambeau_ir_build/signoff/``, each with the DEF and configuration it read beside it under
-``cand/``.
+check inside each run gave 89.6 mW. Each run kept its DEF, its configuration and the ir check's
+report in a build folder, which is not committed. The chosen grid is rebuilt by make from
+``flow/pdn.tcl`` with the ``m8_strap`` and ``m9_strap`` values of ``flow/settings.tcl``, and each other
+candidate by setting its width and pitch in those two values.
 
 =================================  =====  ======  ======  =============================  =====================
 M8 and M9 straps                   fill   VDD     VSS     worst pins                     run
