@@ -210,3 +210,84 @@ layout was rebuilt.
      - M8 and M9 straps 2.0 um wide at 10.8 um per rail, so that an M8 strap of
        each rail runs under every bump's pad. No change on M5 to M7.
      - power grid record; ir check of the release run
+
+The plan's section on the 1.25 GHz speed grade, both limits files and the
+records of release 1.0 were read in one more round, against the budgets and at
+mode changes. No fault was found in the grade's limits. The plan was fixed as
+listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - At 800 ps the V store read into a PV lane's product register misses by
+       17.6 ps in sign-off. Its launch and capture clocks are a few picoseconds
+       apart before derate; the 34 ps between them in the report is the 5%
+       derate on 140 ps of tree below their common buffer, so a tree change
+       gains about 5 ps.
+     - high
+     - The cycle at 800 ps is derived (about 700 ps after uncertainty and
+       derates). The multiplier stage must give up about 25 ps plus the margin
+       that repair needs, so the grade is synthesized and repaired at 800 ps
+       and tree changes are judged after the tree is built.
+     - path classes at placement, after the tree and routed
+       (``make path-classes``, speed grade record); sign-off setup at SS
+   * - G2
+     - The 1.0 layout already misses the grade's input budget, by about 1 ps,
+       through the east gate's enable from ``m_axis_tready``, while the outputs
+       keep about 44 ps. The minimum input delay of 0 still needs about 45 ps
+       of hold delay at FF, so removing hold cells is no fix.
+     - high
+     - The port shares are derived (418 ps in, 328 ps out before derate) and
+       the port class is named as a known failing class. Synthesized at
+       800 ps, the enable takes four cells from the pin instead of seven.
+     - sign-off port setup and hold at SS and FF; ``make check-model-ss`` and
+       ``check-model-ff`` on the grade
+   * - G3
+     - The cluster's tree is balanced to 1.0's insertion (296 ps at SS, 170 ps
+       at FF). A grade with 36 ps less at SS loses 36 ps of input setup in that
+       top, and the cluster buffer's hold on the east outputs about 20 ps at FF,
+       while a LEF comparison passes.
+     - medium
+     - The grade claims the same footprint and pins only. The integration notes
+       give per grade the insertion and port timing that the top balances to,
+       with that grade's Liberty.
+     - ``make check-footprint`` on the grade, seen to fail on a moved pin;
+       model checks at SS and FF
+   * - G4
+     - Budgets stated by direction ("355 ps in, 445 ps out") put
+       ``m_axis_tready``, an east input, at 355 ps, which sign-off's sdc check
+       rejects against the locked 445 ps, and take 90 ps from
+       ``s_axis_tready``, a west output.
+     - medium
+     - Every stream and status port keeps its edge's time outside the block, for
+       inputs and outputs alike, and the scan ports keep their own budgets in
+       each mode. One constraint file per grade holds these times.
+     - sign-off's sdc and constrained checks on the grade
+
+The first sign-off of the 1.25 GHz grade found one more case, in the scan
+chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G5
+     - Ordered from the latest clock leaf to the earliest, a chain can start on a
+       PV chunk accumulator, which the delayed chunk gates clock one buffer
+       late. Through ``scan_in`` that flop is a port register in the functional
+       mode, and at 800 ps it was 41.1 ps from the mean at SS, against 40.0 ps.
+     - medium
+     - A chain starts and ends on flops off the delayed gates.
+     - sign-off port skew of both grades; scan shift check

@@ -29,7 +29,7 @@ port registers. The minimum external delay is 0 ps on every port.
      - in
      - 1
      - south
-     - 889 ps (func), 10 ns (shift)
+     - 889 ps (func), 10 ns (shift); 800 ps (func) in the 1.25 GHz grade
      - The only clock.
    * - ``rst_n``
      - in

@@ -6,7 +6,9 @@ NPU. It takes query, key and value tokens (INT8, head dimension 64) from the
 projection engine on a 256-bit AXI4-Stream and returns INT8 attention outputs on
 a second 256-bit stream. The block is one hard macro on ASAP7, clocked by
 ``core_clk`` at 1.125 GHz (889 ps) and signed off at SS (0.63 V, 100 C). The NPU
-carries two instances, one per cluster.
+carries two instances, one per cluster. A second speed grade of the same block
+closes at 1.25 GHz (800 ps) in the same outline and with the same pins (section
+Speed grades).
 
 The design level, its top module and its sign-off configuration are all named
 ``flambeau_attn``. The block is hardened flat, with no partition of its own, so
@@ -669,7 +671,7 @@ Clock and modes
      - Hold uncertainty
      - Condition
    * - ``func``
-     - 889 ps
+     - 889 ps, or 800 ps in the 1.25 GHz grade
      - 27 ps
      - 8 ps
      - ``scan_en`` at 0
@@ -693,10 +695,11 @@ registers.
 The PV chunk accumulators are clocked apart from the balanced tree on purpose.
 They hand their sums to the requant banks through one inverter, so each of the
 64 chunk gates has a BUFx4 ahead of its clock pin, which clocks the accumulators
-one buffer later than the banks. They hold no port register. The scan chains
-follow the tree: each chain takes its clock leaves from the latest arrival to
-the earliest, so that a shift path between two leaves runs from a later clock to
-an earlier one.
+one buffer later than the banks. The scan chains follow the tree: each chain
+takes its clock leaves from the latest arrival to the earliest, so that a shift
+path between two leaves runs from a later clock to an earlier one. A chain's
+first and last flops are port registers in the functional mode, through
+``scan_in`` and ``scan_out``, so no chain starts or ends on a chunk accumulator.
 
 Reset
 ~~~~~
@@ -1028,3 +1031,74 @@ Threshold voltage
 
 LVT is the base for flops, clock buffers and logic. SLVT is used only on paths
 that need it and stays at most 25% of cells, with less than 15% planned.
+
+Speed grades
+------------
+
+The block is built in two grades from one RTL, one set of constraint sources and
+one flow. They differ in the period and in what follows from it: synthesis, the
+tree, repair, and the timing at the boundary. The outline, the pins and the
+supply pins are those of release 1.0 in both, so the cluster can place either
+GDS in the same footprint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``func`` period at SS
+     - Sign-off name
+     - Design description
+     - Constraints
+     - Views
+   * - 1.125 GHz
+     - 889 ps
+     - ``flambeau_attn``
+     - ``design.json``
+     - ``constraints/grade_1g125.sdc``
+     - ``views/``
+   * - 1.25 GHz
+     - 800 ps
+     - ``flambeau_attn_1g25``
+     - ``design_1g25.json``
+     - ``constraints/grade_1g25.sdc``
+     - ``views/1g25/``
+
+Each grade's constraint file gives the period and the time that the neighbours
+take outside each edge, and ``func.sdc`` and ``shift.sdc`` take every budget and
+the reset's bound from it. The neighbours keep their 1.125 GHz share in both
+grades, 355 ps outside the west edge and 445 ps outside the east edge for inputs
+and outputs alike, so ``m_axis_tready`` is an input at 445 ps and
+``s_axis_tready`` an output at 355 ps. The scan ports keep their own budgets in
+each mode, and scan shift stays at 100 MHz. The cycle counts, 832 for a 196-key
+row and 64 for a temporal row, and the testbench are the same in both grades.
+
+Cycle at 800 ps
+~~~~~~~~~~~~~~~
+
+Of 800 ps, 27 ps go to setup uncertainty, about 30 ps to the 5% derate on the
+unshared part of the clock tree (some 300 ps of insertion, less the part shared
+by launch and capture) and about 35 ps to the 5% derate on the data path. About
+700 ps are left for clock-to-Q, logic, wire and setup. The 1.125 GHz layout
+retimed at 800 ps misses by about 20 ps, on a V store read through a PV lane's
+multiplier into its product register, whose launch and capture clocks are a few
+picoseconds apart before derate. The 1.25 GHz grade is therefore synthesized and
+repaired at 800 ps, not retimed. The tree earns back little (about 1 ps for each
+10 ps of insertion removed), so its changes are judged after it is built.
+
+Ports at 800 ps
+~~~~~~~~~~~~~~~
+
+An input has 800 - 355 - 27 = 418 ps to its first flop and an output
+800 - 445 - 27 = 328 ps from its last flop, before derate and before the spread
+of the port registers' arrivals, 89 ps less than at 1.125 GHz on each. Port
+registers must be clocked within 5% of the period (40 ps) of their mean arrival.
+The minimum external delay stays 0 ps, so every input still needs its hold
+delay at FF.
+
+Macro power
+~~~~~~~~~~~
+
+The static drop of the 1.25 GHz grade is analysed with the macro power scaled by
+1.25 / 1.125 and rounded up: 3.4 mW for each 256x128 macro, 6.2 mW for the
+256x256 and 1.4 mW for the 256x32. The grid, the bump plan and the 3% limit per
+rail are those of section Power grid.

@@ -15,3 +15,7 @@ grid_1,2026-12-25 20:20,73a4e77,ir check,,,,,,,M8/M9 2.0 um at 10.8 um per rail 
 record_1,2026-12-25 20:40,ae358b9,sign-off,,,,0,0,,clean rebuild; SIGNOFF FAIL: rst_n buffer removed by repair (electrical) and chain 6 ending on the reset synchronizer (crossings)
 record_2,2026-12-25 21:20,b10ccf0,sign-off,71.4,0.0,11.8,0,0,9530,clean rebuild; SIGNOFF PASS (30 passed); runs/signoff.csv renewed; 2691 hold cells; IR 1.79% VDD and 1.92% VSS on the first bump plan; own checks pass
 release_1_0,2026-12-25 21:45,6a0c554,release,71.4,0.0,11.8,0,0,9530,clean checkout; make release; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass; 2112 s
+release10_at_800,2026-12-25 23:45,187d9bd,routed timing,-23.3,,,,,9530,release 1.0 layout timed at 800 ps in the flow (make path-classes with the grade's constraints); misses in PV multiplier score lanes softmax exp2 requant PV accumulators and the input ports (-1.1)
+grade_1,2026-12-25 23:50,187d9bd,sign-off (slack electrical clocks),57.6,0.0,11.6,0,0,,1.25 GHz grade synthesized and repaired at 800 ps; placed +17.8 ps; SIGNOFF FAIL on port skew at SS: 41.1 ps against 40.0 on a chain head behind a delayed PV chunk gate
+grade_2,2026-12-26 00:30,83e040f,sign-off,63.5,0.0,9.7,0,0,9637,chains start and end off the delayed gates; SIGNOFF PASS (30 passed) with --record; port skew 18.8 ps; IR 2.10% VDD 2.00% VSS; 3206 hold cells; own checks pass
+record_3,2026-12-26 01:00,83e040f,sign-off,66.3,0.0,12.7,0,0,9535,1.125 GHz grade with the new chain ends; SIGNOFF PASS (30 passed) with --record; port skew 19.3 ps; 2730 hold cells; own checks pass
