@@ -8,13 +8,23 @@ hard macro. They share no signal, and each has its own clock, reset and scan
 ports. The ports, stream formats and timing at the pins are specified in
 *Flambeau-ATTN Interface*, and the design in *Flambeau-ATTN Specification*.
 
+The block comes in two speed grades, 1.125 GHz (889 ps at SS) and 1.25 GHz
+(800 ps at SS), with the same function, outline, pins and supply pins, so either
+GDS fits the same footprint. Their timing at the boundary differs. A top that
+takes one grade times its ports and balances its clock tree with that grade's
+own Liberty and insertion delay, and a top that changes grade is timed again.
+
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final layout and writes it to
-``build/handoff/``. The LEF and both Liberty views of the release are also
-committed under ``views/``, and sign-off compares them with the views rebuilt
-from the checkout.
+``make handoff`` builds every view of the 1.125 GHz grade from its final layout
+and writes it to ``build/handoff/``, and ``make handoff-1g25`` those of the
+1.25 GHz grade to ``build/1g25/handoff/``. The LEF and both Liberty views of the
+release are also committed, under ``views/`` and ``views/1g25/``, and each
+grade's sign-off compares them with the views rebuilt from the checkout. The
+files are named as below in both grades, but for the Liberty of the 1.25 GHz
+grade (``flambeau_attn_1g25_ss.lib`` and ``flambeau_attn_1g25_ff.lib``, libraries
+of the same names). The cell is ``flambeau_attn`` in both.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +72,9 @@ a model cannot carry.
 
 The LEF obstructs every layer from M1 to M9 over the whole die, so the top
 routes nothing across the block. The supply pins on M9 lie inside the M9
-obstruction.
+obstruction. ``make check-footprint-1g25`` compares the 1.25 GHz grade's LEF with
+``views/flambeau_attn.lef``: outline, origin and every pin with its direction,
+use, layers and shapes, the supply pins included. Obstructions are not compared.
 
 Pins and layers
 ---------------
@@ -104,40 +116,92 @@ top must stay within these, or the block's budgets no longer hold.
 Clock
 -----
 
-``core_clk`` is the block's only clock, at 1.125 GHz (889 ps) in functional
-operation and 100 MHz in scan shift. The block's clock tree starts at the pin,
-where its root clock gate sits, so the top's tree ends at the pin and is
-balanced to the insertion delay that the Liberty views give. The release run
-(``runs/release_1_0.rst``) measured these arrivals from the pin to the registers:
+``core_clk`` is the block's only clock. In functional operation it runs at
+889 ps in the 1.125 GHz grade and at 800 ps in the 1.25 GHz grade, and in scan
+shift at 100 MHz in both. The block's clock tree starts at the pin, where its root clock
+gate sits, so the top's tree ends at the pin and is balanced to the insertion
+delay of the grade that it takes, which its Liberty views give. The release
+runs (``runs/release_1_1.rst``) measured these arrivals from the pin to the
+registers:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Grade
+     - Corner
      - Mean insertion delay
      - Skew over the registers
      - Port registers from their mean
-   * - SS
-     - 295.8 ps
-     - 47.4 ps
-     - at most 16.6 ps
-   * - TT
-     - 215.6 ps
+   * - 1.125 GHz
+     - SS
+     - 296.2 ps
+     - 47.8 ps
+     - at most 19.3 ps
+   * - 1.125 GHz
+     - TT
+     - 215.9 ps
      - not reported
-     - at most 14.4 ps
-   * - FF
-     - 170.5 ps
-     - 26.3 ps
-     - at most 12.6 ps
+     - at most 16.0 ps
+   * - 1.125 GHz
+     - FF
+     - 170.8 ps
+     - 26.8 ps
+     - at most 13.9 ps
+   * - 1.25 GHz
+     - SS
+     - 293.0 ps
+     - 59.1 ps
+     - at most 18.8 ps
+   * - 1.25 GHz
+     - TT
+     - 215.2 ps
+     - not reported
+     - at most 14.0 ps
+   * - 1.25 GHz
+     - FF
+     - 171.5 ps
+     - 37.4 ps
+     - at most 12.4 ps
 
-The skew at FF is that of the flow's own clock report on the same layout. The
-skew includes the PV chunk accumulators, which are clocked one buffer late on
-purpose, and leaves out the memories, which are clocked 3 to 18 ps ahead of the
-mean at FF. The port budgets of
-*Flambeau-ATTN Interface*, section Ports, count from the mean clock arrival at
-the block's port registers. The input budget assumes that the projection engine
+Skew at SS is sign-off's and at FF that of the flow's own clock report on the
+same layout. It includes the PV chunk accumulators, which are clocked one buffer
+late on purpose, and leaves out the memories. The two grades' insertion differs
+by a few picoseconds, but a top balanced to one grade and fitted with the other
+is not timed until it is timed again with the other grade's Liberty, and each
+picosecond of insertion that its tree does not match comes off the input setup
+or the output hold at the boundary.
+
+The port budgets of *Flambeau-ATTN Interface*, section Ports, count from the
+mean clock arrival at the block's port registers, and are the same in both
+grades: 355 ps outside the west edge and 445 ps outside the east edge, for
+inputs and outputs alike. The input budget assumes that the projection engine
 abuts the west edge, and the output budget allows for the longer way to the
-cluster buffer.
+cluster buffer. With these budgets each grade leaves the following worst
+slacks at its ports, as the model checks (``make check-model-ss``,
+``check-model-ff`` and their ``-1g25`` twins) read them on the routed block. The
+committed views give the same within 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Input setup, SS
+     - Output setup, SS
+     - Input hold, FF
+     - Output hold, FF
+   * - 1.125 GHz
+     - +86.1 ps
+     - +143.8 ps
+     - +15.8 ps
+     - +19.9 ps
+   * - 1.25 GHz
+     - +64.2 ps
+     - +115.0 ps
+     - +18.1 ps
+     - +22.4 ps
+
+A top that keeps the budgets keeps these slacks. The hold figures count the
+minimum external delay of 0 ps, which the top must not undercut.
 
 Scan
 ----
@@ -185,8 +249,9 @@ levels, and the top's share must leave room for the block's 3%.
 The block's figure assumes that each rail is fed at bumps on a 50 um grid, the
 VDD and VSS grids offset by half a pitch in both directions, and that each bump
 sits on the nearest M9 strap of its rail with its pad along about 14 um of that
-strap. *Flambeau-ATTN Specification*, section Power grid, gives the grid and the
-figures (1.79% on VDD and 1.92% on VSS in the release run). The bumps need no alignment to the
+strap. *Flambeau-ATTN Specification*, section Power grid, gives the grid. The
+release runs give 1.79% on VDD and 1.93% on VSS in the 1.125 GHz grade and 2.10% on VDD and 2.00% on VSS in the
+1.25 GHz grade, whose macro power is scaled to its clock. The bumps need no alignment to the
 straps. A bump of either rail is never more than 5.4 um from a strap of its
 rail, and an M8 strap of that rail crosses under every pad, so a 50 um grid feeds
 the mesh in the same way wherever it falls over the block. The specification

@@ -688,7 +688,8 @@ pins hang on the register tree, not on a tree of their own. Each macro has its
 own clock buffer, which joins the tree one level above the leaf of the nearest
 register below the root gate and stands beside the tree buffer that it joins
 there. The macros therefore sample their inputs 3 to 18 ps ahead of the
-registers' mean arrival at FF (release run), against their 50 ps hold check,
+registers' mean arrival at FF in the 1.125 GHz grade, and from 12 ps ahead to
+5 ps after it in the 1.25 GHz grade (release 1.1), against their 50 ps hold check,
 while the 218 ps clock-to-output keeps their read data clear of hold at the
 registers.
 
@@ -951,9 +952,11 @@ use 2.0 um, the widest strap that the kit allows on them, which takes 37% of eac
 layer and no signal track. On the layout of the earlier mesh, with only the mesh
 rebuilt, this feed gives 1.39% on VDD and 1.65% on VSS, against 3.17% and 3.08%
 with the earlier mesh of 1.6 um straps at 21.6 um per rail, and 1.49% and 1.83%
-with the bump grid moved 5 um east and 5 um south. The release run, on the
-rebuilt layout, gives 1.79% on VDD and 1.92% on VSS, both at two clock buffers
-side by side in the channel below the V store.
+with the bump grid moved 5 um east and 5 um south. The release 1.1 runs give
+1.79% on VDD and 1.93% on VSS in the 1.125 GHz grade, at two clock buffers side
+by side in the channel below the V store, and 2.10% and 2.00% in the 1.25 GHz
+grade, at one clock buffer in the pin channel between the K store and the score
+memory.
 
 Budgets
 -------

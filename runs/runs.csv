@@ -19,3 +19,5 @@ release10_at_800,2026-12-25 23:45,187d9bd,routed timing,-23.3,,,,,9530,release 1
 grade_1,2026-12-25 23:50,187d9bd,sign-off (slack electrical clocks),57.6,0.0,11.6,0,0,,1.25 GHz grade synthesized and repaired at 800 ps; placed +17.8 ps; SIGNOFF FAIL on port skew at SS: 41.1 ps against 40.0 on a chain head behind a delayed PV chunk gate
 grade_2,2026-12-26 00:30,83e040f,sign-off,63.5,0.0,9.7,0,0,9637,chains start and end off the delayed gates; SIGNOFF PASS (30 passed) with --record; port skew 18.8 ps; IR 2.10% VDD 2.00% VSS; 3206 hold cells; own checks pass
 record_3,2026-12-26 01:00,83e040f,sign-off,66.3,0.0,12.7,0,0,9535,1.125 GHz grade with the new chain ends; SIGNOFF PASS (30 passed) with --record; port skew 19.3 ps; 2730 hold cells; own checks pass
+release_1_1,2026-12-26 02:05,69cb198,release,66.3,0.0,12.7,0,0,9535,1.125 GHz grade; clean checkout; make release; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass; 2786 s
+release_1_1_1g25,2026-12-26 02:27,69cb198,release,63.5,0.0,9.7,0,0,9637,1.25 GHz grade; clean checkout; make release-1g25; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass; an earlier run at 6878eec apart from the lock folder gave the same with lock not applicable

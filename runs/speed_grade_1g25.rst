@@ -126,8 +126,9 @@ Static drop, VDD / VSS                 1.79% / 1.92%   2.10% / 2.00%
 
 Skew at SS is sign-off's, at FF the flow's clock report. Power and drop are taken at each grade's own clock (1.125 and 1.25 GHz) and macro power (3.0, 5.5 and
 1.2 mW, against 3.4, 6.2 and 1.4 mW). Both rest on the typical-only memory views and are estimates.
-The drop's worst pins are two clock buffers side by side in the channel below the V store
-(``clkbuf_5_7__f__4180_``, 14.7 mV on VDD).
+The grade's worst pins on both rails are those of one clock buffer (``clkbuf_5_7__f__4180_``, 14.7 mV
+on VDD) at x = 113 um, y = 141 um, in the pin channel between the K store and the score memory. In
+release 1.0 they were two clock buffers side by side in the channel below the V store.
 
 Hold cells by class, at FF on the extracted wires:
 
