@@ -55,29 +55,38 @@ Attempt 2: chains off the delayed gates (grade_2)
 ``flow/cts.tcl`` now starts each chain on its first flop off the delayed gates, and ends it off them
 too. The worst port register at SS is then 18.8 ps from the mean in sign-off (``u_axis_in.tok_data``).
 The change applies to both grades. Nothing else changed, and the whole sign-off with ``--record``
-gave SIGNOFF PASS (30 passed, N/A frozen, antenna, levels, record).
+gave SIGNOFF PASS (30 passed, N/A frozen, antenna, levels, record)::
 
-Path classes at 800 ps, worst setup slack in ps from the flow's timing at SS:
+  setup/func/SS pass 0.063487 ns (at least 0), u_score_array.u_q_buffer.query_byte[25]$_DFF_P_/QN
+    to u_score_array.g_lane[2].u_lane.score[12]$_DFF_P_/D
+  hold/func/FF pass 0.009724 ns (at least 0), u_kv_wbuf.wr_data[385]$_DFF_P_/QN
+    to u_kstore.g_bank[3].u_sram.u_macro/wd_in[1]
+  port_skew/func/SS/core_clk pass 0.018811 ns (at most 0.04), u_axis_in.tok_data[210]$_DFFE_PP_/CLK
+    at 0.3118, mean 0.293; 0 of 807 port registers over
 
-================================  ===========  ========  ==========  ========
-Class                             1.0 layout   placed    after tree  routed
-================================  ===========  ========  ==========  ========
-memory read to capture             +338.9      +317.8    +288.0      +294.7
-memory inputs                      +323.0      +391.4    +335.9      +339.3
-key rows to transpose              +176.0      +235.3    +202.8      +193.6
-query broadcast                     +88.5      +138.4    +146.4      +145.4
-score lanes                         -15.0       +60.9     +46.5       +55.5
-PV multiplier                       -23.3       +27.0     +51.9       +74.0
-PV accumulators                      -4.7       +83.3     +59.6       +72.0
-softmax convert and scale           +16.9       +75.1     +81.5       +78.3
-softmax row max                     +70.4      +202.1    +116.9      +128.9
-softmax exp2 and interpolation      -14.2       +90.4     +57.6       +67.2
-softmax FP32 row sum                +32.2      +177.7     +77.0       +71.2
-requant                             -20.8       +24.0     +46.3       +58.2
-input stream ports                   -1.1       +85.6     +53.5       +64.2
-output stream ports                 +44.0      +147.4     +83.9      +115.0
-control                             +36.6       +17.8     +62.2       +74.9
-================================  ===========  ========  ==========  ========
+Path classes at 800 ps, worst setup slack in ps from the flow's timing at SS. The placed, tree and
+routed columns are attempt 2, whose placement is that of attempt 1; the last column is attempt 1
+routed.
+
+================================  ===========  ========  ==========  ========  ========
+Class                             1.0 layout   placed    after tree  routed    attempt 1
+================================  ===========  ========  ==========  ========  ========
+memory read to capture             +338.9      +317.8    +288.0      +294.7     +299.5
+memory inputs                      +323.0      +391.4    +335.9      +339.3     +322.9
+key rows to transpose              +176.0      +235.3    +202.8      +193.6     +187.1
+query broadcast                     +88.5      +138.4    +146.4      +145.4     +150.8
+score lanes                         -15.0       +60.9     +46.5       +55.5     +53.7
+PV multiplier                       -23.3       +27.0     +51.9       +74.0     +64.2
+PV accumulators                      -4.7       +83.3     +59.6       +72.0     +70.2
+softmax convert and scale           +16.9       +75.1     +81.5       +78.3     +54.2
+softmax row max                     +70.4      +202.1    +116.9      +128.9     +129.0
+softmax exp2 and interpolation      -14.2       +90.4     +57.6       +67.2     +61.5
+softmax FP32 row sum                +32.2      +177.7     +77.0       +71.2     +74.8
+requant                             -20.8       +24.0     +46.3       +58.2     +49.1
+input stream ports                   -1.1       +85.6     +53.5       +64.2     +69.7
+output stream ports                 +44.0      +147.4     +83.9      +115.0     +116.6
+control                             +36.6       +17.8     +62.2       +74.9     +76.9
+================================  ===========  ========  ==========  ========  ========
 
 Placement has ideal clocks, so its control class (``u_layer_ctrl.flush`` to ``idle``, +17.8 ps) is
 the worst there and is repaired after the tree. Before that repair the tree stage read -78.0 ps.
