@@ -259,7 +259,7 @@ xcheck:
 # fails the target.
 signoff: handoff doc/layout$(SUFFIX).png xcheck
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full; status=$$?; \
-	$(MAKE) -k signoff-scripts || status=1; exit $$status
+	$(MAKE) -k -j4 signoff-scripts || status=1; exit $$status
 
 signoff-quick: $(FLOW_DIR)/final.gds
 	signoff run $(CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_DIR)/quick
@@ -275,7 +275,7 @@ release:
 	$(MAKE) clean
 	$(MAKE) handoff doc/layout$(SUFFIX).png xcheck
 	signoff run $(CONFIG) --release --out $(SIGNOFF_DIR)/release; status=$$?; \
-	$(MAKE) -k signoff-scripts || status=1; exit $$status
+	$(MAKE) -k -j4 signoff-scripts || status=1; exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQ_DIR) $(SIGNOFF_DIR) $(HANDOFF_DIR) $(XCHECK_DIR) $(SCRIPTS_DIR)
@@ -343,7 +343,17 @@ check-model-ss check-model-ff: check-model-%:
 check-footprint:
 	python3 scripts/check_footprint.py views/$(TOP).lef $(MODEL_DIR)/$(TOP).lef
 
-signoff-scripts: scan-shift idle-power slvt outline check-model-ss check-model-ff $(if $(SUFFIX),check-footprint)
+# spare groups within reach of every register, and their share of the standard-cell area
+.PHONY: check-spares
+
+CHECK_DEF := $(FLOW_DIR)/final.def
+CELL_LEFS := $(foreach vt,L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach memory,fakeram_256x128 fakeram7_256x32 fakeram7_256x256,$(PLATFORM)/lef/$(memory).lef)
+
+check-spares:
+	python3 scripts/check_spares.py $(CHECK_DEF) --lef $(CELL_LEFS)
+
+signoff-scripts: scan-shift idle-power slvt outline check-model-ss check-model-ff check-spares $(if $(SUFFIX),check-footprint)
 
 # targets of the 1.25 GHz grade
 # Any target with the suffix -1g25 is made for that grade, in its own build folder.

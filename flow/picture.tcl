@@ -60,14 +60,19 @@ if {[info exists ::env(PICTURE_ROUTED)]} {
     gui::set_display_controls "Layers/$layer" color $color
   }
 
-  # memories and logic
-  # The gui draws highlight group 7 in blue and group 1 in yellow.
+  # memories, logic and spare groups
+  # The gui draws highlight group 7 in blue, group 1 in yellow and group 0 in green.
   set memory_group 7
   set cell_group 1
+  set spare_group 0
+  set spare_boxes {}
   set unit_labels {u_kstore K u_vstore V u_softmax score u_corner_turn {corner turn}}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE"} {
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
+      gui::highlight_inst [$inst getName] $spare_group
+      dict lappend spare_boxes $group [$inst getBBox]
+    } elseif {[$master getType] eq "CORE"} {
       gui::highlight_inst [$inst getName] $cell_group
     } elseif {[$master isBlock]} {
       gui::highlight_inst [$inst getName] $memory_group
@@ -83,15 +88,23 @@ if {[info exists ::env(PICTURE_ROUTED)]} {
     }
   }
 
+  # A group is one row high, under a pixel here, so a mark is drawn on each.
+  dict for {group boxes} $spare_boxes {
+    set x [expr {([tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] + [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]) / 2.0 / $dbu}]
+    set y [expr {([tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] + [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]) / 2.0 / $dbu}]
+    add_label -position [list $x $y] -color "#00ff00" -size 12 "+"
+  }
+
   # legend above the die, where no pins are placed
   set legend_y [expr {$die_y + 6.0}]
   set legend {
     0.02 "#5070ff" memories
-    0.20 yellow "standard cells"
-    0.42 "#ff3030" "M9"
-    0.48 "#ff7a50" "M8"
-    0.54 "#ff70d0" "M7 supply straps"
-    0.80 white "pins"
+    0.15 yellow "standard cells"
+    0.31 "#00ff00" "spare groups"
+    0.46 "#ff3030" "M9"
+    0.52 "#ff7a50" "M8"
+    0.58 "#ff70d0" "M7 supply straps"
+    0.84 white "pins"
   }
   foreach {fraction color text} $legend {
     add_label -position [list [expr {$fraction * $die_x}] $legend_y] -anchor "left center" -color $color -size 10 $text

@@ -170,6 +170,101 @@ while {[llength $loads] > $scan_fanout} {
 }
 puts "scan enable tree: $level levels"
 
+# spare cells
+# Rows of groups at the grid pitch cover the core. Along each row, every stretch that the memories
+# leave open gets groups at the same pitch, so a pin channel, narrower than the pitch, gets one at
+# its centre. A stretch narrower than a group is left out.
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set row_count [expr {int(ceil(($core_y1 - $core_y0) / $spare_pitch))}]
+set row_pitch [expr {($core_y1 - $core_y0) / $row_count}]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+
+set spare_masters {}
+set group_width 0.0
+foreach {kind name count tie} $spare_cells {
+  set master [[ord::get_db] findMaster $name]
+  lappend spare_masters $kind $master $count $tie
+  set group_width [expr {$group_width + $count * [um [$master getWidth]]}]
+}
+set tie_high [[ord::get_db] findMaster $spare_tie_high]
+set tie_low [[ord::get_db] findMaster $spare_tie_low]
+set group_width [expr {$group_width + [um [$tie_high getWidth]] + [um [$tie_low getWidth]]}]
+
+proc spare_row {y} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $y && $y < [$box yMax]} { return $row }
+  }
+  error "no row at [um $y]"
+}
+proc place_spare {master name x y orient} {
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set groups 0
+for {set row 0} {$row < $row_count} {incr row} {
+  set y [expr {$core_y0 + ($row + 0.5) * $row_pitch}]
+  set cuts {}
+  foreach box $macros {
+    if {[um [$box yMin]] - $macro_halo <= $y && $y <= [um [$box yMax]] + $macro_halo} {
+      lappend cuts [list [expr {[um [$box xMin]] - $macro_halo}] [expr {[um [$box xMax]] + $macro_halo}]]
+    }
+  }
+  set stretches {}
+  set start $core_x0
+  foreach cut [lsort -real -index 0 $cuts] {
+    lassign $cut cut_x0 cut_x1
+    if {$cut_x0 > $start} { lappend stretches [list $start $cut_x0] }
+    set start [expr {max($start, $cut_x1)}]
+  }
+  if {$core_x1 > $start} { lappend stretches [list $start $core_x1] }
+
+  foreach stretch $stretches {
+    lassign $stretch x0 x1
+    set width [expr {$x1 - $x0}]
+    if {$width < $spare_min_stretch} continue
+    set count [expr {int(ceil($width / $spare_pitch))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set centre [expr {$x0 + ($index + 0.5) * $width / $count}]
+      set site_row [spare_row [expr {round($y * $dbu)}]]
+      set row_y [[$site_row getBBox] yMin]
+      set orient [$site_row getOrient]
+      set site [expr {round($site_width * $dbu)}]
+      set x [expr {round(($centre - $group_width / 2) * $dbu / $site) * $site}]
+
+      set prefix "spare_$groups"
+      set high [odb::dbNet_create $block "${prefix}_high"]
+      set low [odb::dbNet_create $block "${prefix}_low"]
+      set inst [place_spare $tie_high "${prefix}_tiehi" $x $row_y $orient]
+      [$inst findITerm H] connect $high
+      incr x [$tie_high getWidth]
+      foreach {kind master number tie} $spare_masters {
+        for {set copy 0} {$copy < $number} {incr copy} {
+          set inst [place_spare $master "${prefix}_${kind}_$copy" $x $row_y $orient]
+          foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { $iterm connect [set $tie] }
+          }
+          incr x [$master getWidth]
+        }
+      }
+      set inst [place_spare $tie_low "${prefix}_tielo" $x $row_y $orient]
+      [$inst findITerm L] connect $low
+      incr groups
+    }
+  }
+}
+set_dont_touch [get_cells spare_*]
+set_dont_touch [get_nets spare_*]
+puts "spare cells: $groups groups of [format %.2f $group_width] um on a pitch of $spare_pitch um"
+
 # electrical repair
 estimate_parasitics -placement
 repair_design
@@ -178,6 +273,11 @@ global_connect
 # legal placement
 detailed_placement
 check_placement -verbose
+
+# the spares keep their legal places through every later repair and legalization
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 
 # checks
 foreach net {VDD VSS} {

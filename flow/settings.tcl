@@ -72,6 +72,25 @@ set scan_fanout 32
 # placement
 set place_density 0.60
 
+# spare cells
+# A group holds the gates that a change of control logic needs, with a buffer to repeat a long wire,
+# delay cells for hold and its own tie cells. The gates' inputs are tied so that both tie cells have
+# loads. There is no spare flop.
+set spare_pitch 21.6
+set spare_min_stretch 8.0
+set spare_cells {
+  inv INVx2_ASAP7_75t_L 2 low
+  nand2 NAND2x1_ASAP7_75t_L 3 high
+  nor2 NOR2x1_ASAP7_75t_L 3 low
+  aoi21 AOI21x1_ASAP7_75t_L 2 high
+  oai21 OAI21x1_ASAP7_75t_L 2 high
+  xor2 XOR2x1_ASAP7_75t_L 1 low
+  buf BUFx2_ASAP7_75t_L 2 low
+  delay HB3xp67_ASAP7_75t_L 2 low
+}
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_tie_low TIELOx1_ASAP7_75t_L
+
 # clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

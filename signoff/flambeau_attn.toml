@@ -166,3 +166,11 @@ build = '''python3 -c "import re; p = 'views/flambeau_attn_ss.lib'; text = open(
 command = "make check-model-ss"
 says = "has no input setup slack in the model"
 needs = ["build/flow/final.v", "build/flow/final.spef"]
+
+# one spare group is taken out of the final layout
+[[fault]]
+name = "spare_group_removed"
+build = "sed -i '/^ *- spare_87_/d' build/flow/final.def"
+command = "make check-spares"
+says = "beyond 25 um"
+needs = ["build/flow/final.def"]

@@ -174,3 +174,11 @@ name = "footprint_pin_moved"
 build = '''python3 -c "import re; p = 'views/1g25/flambeau_attn.lef'; text = open(p).read(); open(p, 'w').write(re.sub(r'(PIN m_axis_tready\n.*?RECT\s+)([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+)', lambda m: m.group(1) + ' '.join([m.group(2), '%.3f' % (float(m.group(3)) + 0.216), m.group(4), '%.3f' % (float(m.group(5)) + 0.216)]), text, count=1, flags=re.S))"'''
 command = "make check-footprint-1g25"
 says = "differs from the 1.125 GHz block"
+
+# one spare group is taken out of the final layout
+[[fault]]
+name = "spare_group_removed"
+build = "sed -i '/^ *- spare_87_/d' build/1g25/flow/final.def"
+command = "make check-spares-1g25"
+says = "beyond 25 um"
+needs = ["build/1g25/flow/final.def"]
