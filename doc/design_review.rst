@@ -291,3 +291,66 @@ chains.
      - medium
      - A chain starts and ends on flops off the delayed gates.
      - sign-off port skew of both grades; scan shift check
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+The plan's spare cells (release 1.2) and its first metal-only change (release
+1.3, ``done`` at the end of an abort) were reviewed in the same way, against the
+requirements, the rest of the plan and the implemented RTL, flow and scan checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A spare flop with a tied clock pin is an unclocked register, which the
+       placement stage stops on, and one on no chain fails the scan shift. Put
+       on a chain before stitching, it finds no clock arrival when the chains
+       are ordered after the tree, and a dont_touch flop stops the tree builder.
+     - high
+     - Release 1.2 carries no spare flop. A change that needs a new register
+       is a respin, and the README says so. The planned change needs none.
+     - CI's placement and floorplan checks and the scan shift check on release
+       1.2; sign-off's ``frozen`` on both ECO levels
+   * - E2
+     - Spatial, F = 1, P = 196, and the producer sends 195 keys. The token
+       order never completes and no configuration packet follows, so neither a
+       last output beat nor an abort comes, and a sequencer that waits for
+       ``done`` hangs.
+     - medium
+     - The guarantee is a ``done`` at the layer's last output beat or when the
+       next legal configuration packet aborts it. The integration notes require
+       a sequencer time-out that sends a configuration packet or asserts reset.
+     - patched bench, case with a lost token and no packet, then a packet
+   * - E3
+     - The abort's ``done`` is given one edge after the abort ends, while its
+       error event is queued behind pending events, so its pulse comes at least
+       two cycles later and up to about 31 more. A handler that reads the error
+       latch on ``done`` takes a cut layer for a whole one.
+     - medium
+     - The interface document gives the order and its bound: the pulse at least
+       2 and at most 2 + N edges after ``done``, with N error pulses still due.
+     - patched bench, for every abort of every run
+   * - E4
+     - The ``layer_ctrl`` registers lie where their fan-out pulls them, not
+       beside ``done``. At SS a NAND2x1 reaches the slew limit near 27 fF, about
+       150 um of wire, and a delay cell near 18 fF, so a patch of gates alone
+       can fail the slew check.
+     - medium
+     - Each spare group holds a BUFx2 besides the delay cells, the patch takes
+       the spares nearest both ends and repeats any wire longer than 80 um.
+     - sign-off's electrical and slack checks on both ECO levels;
+       ``runs/eco_done_on_abort.rst``
+   * - E5
+     - Joining a spare flop to the nearest clock leaf can land it on the east
+       data gate's leaf, which is enabled only on a load.
+     - low
+     - Moot while release 1.2 has no spare flop. A later design that adds them
+       names a free leaf under the root gate and keeps the chains balanced.
+     - none needed in release 1.2

@@ -1105,3 +1105,79 @@ The static drop of the 1.25 GHz grade is analysed with the macro power scaled by
 1.25 / 1.125 and rounded up: 3.4 mW for each 256x128 macro, 6.2 mW for the
 256x256 and 1.4 mW for the 256x32. The grid, the bump plan and the 3% limit per
 rail are those of section Power grid.
+
+Spare cells
+-----------
+
+From release 1.2 both grades carry spare cells, so that a late change of control
+logic can be made in the metal layers alone, with every cell of the base layers
+left in its place. The spares are placed in groups after global placement, on a
+regular grid over the standard-cell area. The core's 153.1 um height is cut into
+8 rows of groups, 19.1 um apart. Along each row, every stretch that the memories
+and their 1 um halo leave open gets groups at a pitch of at most 21.6 um, so the
+four rows below the memories hold 15 groups each, 20.6 um apart, and the four
+rows beside them one group in each pin channel, the west strip and the stretch
+right of the score store, and two in each wider stretch (under the score store
+and between V3 and the corner turn). That gives 96 groups, and every register
+lies within 25 um of the centre of one, since no point of the standard-cell area
+is more than half a pitch from a group in either direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count in a group
+     - Inputs tied to
+     - Use
+   * - ``INVx2``
+     - 2
+     - low
+     - inversion, a small repeater
+   * - ``NAND2x1``
+     - 3
+     - high
+     - decode
+   * - ``NOR2x1``
+     - 3
+     - low
+     - decode
+   * - ``AOI21x1``
+     - 2
+     - high
+     - AND-OR terms
+   * - ``OAI21x1``
+     - 2
+     - high
+     - OR-AND terms
+   * - ``XOR2x1``
+     - 1
+     - low
+     - compare, parity
+   * - ``BUFx2``
+     - 2
+     - low
+     - repeater for a long wire
+   * - ``HB3xp67``
+     - 2
+     - low
+     - delay for hold
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - none
+     - the group's tie nets
+
+A group is 19 cells, 6.26 um long in one row before legalization, and takes
+1.69 um2, so the 96 groups take 162.4 um2, 1.7% of the standard-cell area in
+both grades (the limits are 1% and 3%). All spares are of the LVT flavour. The
+cells are named ``spare_G_KIND_N`` (group, kind, copy), their inputs are tied to
+their own group's tie nets and their outputs are open. They and their tie nets
+are dont_touch, and they are set firm after the first legalization, so that no
+later repair, legalization or fill moves, resizes or uses them. ``make
+check-spares`` measures, on the final layout, the distance from every register
+to the nearest group's centre and the spares' share of the standard-cell area.
+
+There is no spare flop. Every flop of the block is a scan flop on one of the
+twelve chains and a sink of the clock tree, so a spare flop off the tree and the
+chains would be an unclocked and unscanned register, and one on them would
+change the tree and the chains that a metal-only change must keep. A change that
+needs a new register is therefore a respin.

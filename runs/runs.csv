@@ -21,3 +21,5 @@ grade_2,2026-12-26 00:30,83e040f,sign-off,63.5,0.0,9.7,0,0,9637,chains start and
 record_3,2026-12-26 01:00,83e040f,sign-off,66.3,0.0,12.7,0,0,9535,1.125 GHz grade with the new chain ends; SIGNOFF PASS (30 passed) with --record; port skew 19.3 ps; 2730 hold cells; own checks pass
 release_1_1,2026-12-26 02:05,69cb198,release,66.3,0.0,12.7,0,0,9535,1.125 GHz grade; clean checkout; make release; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass; 2786 s
 release_1_1_1g25,2026-12-26 02:27,69cb198,release,63.5,0.0,9.7,0,0,9637,1.25 GHz grade; clean checkout; make release-1g25; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass; an earlier run at 6878eec apart from the lock folder gave the same with lock not applicable
+record_12,2026-12-26 03:20,c88d679,sign-off,93.0,0.0,10.1,0,0,9779,release 1.2 spares (96 groups; 1.66% of cell area; registers within 14.0 um); SIGNOFF PASS (30 passed) with --record; 3340 hold cells; own checks pass incl. check-spares
+record_12_1g25,2026-12-26 04:08,c88d679,sign-off,56.5,0.0,10.7,0,0,9846,release 1.2 spares in the 1.25 GHz grade (1.65%; 14.1 um); SIGNOFF PASS (30 passed) with --record; faults 3 of 3 incl. spare_group_removed

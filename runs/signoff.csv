@@ -9,19 +9,19 @@ flambeau_attn,bench_short_row_cycles,64
 flambeau_attn,bench_short_row_cycles_frame1,64
 flambeau_attn,bench_short_temporal_row_cycles,64
 flambeau_attn,bench_temporal_row_cycles,64
-flambeau_attn,cell_area_um2,9534.69
+flambeau_attn,cell_area_um2,9778.95
 flambeau_attn,core_area_um2,47203.8
 flambeau_attn,die_area_um2,48205.1
 flambeau_attn,excepted_endpoints,4
 flambeau_attn,exceptions,6
-flambeau_attn,hold_slack_ns,0.012739
+flambeau_attn,hold_slack_ns,0.010083
 flambeau_attn,max_delays_ns,0.889
 flambeau_attn,period_ns,0.889
-flambeau_attn,power_mw,89.9047
-flambeau_attn,setup_slack_ns,0.066266
+flambeau_attn,power_mw,90.3856
+flambeau_attn,setup_slack_ns,0.093049
 flambeau_attn,synth_cells,47030
 flambeau_attn,timed_endpoints,64162
-flambeau_attn,wire_length_um,533553
+flambeau_attn,wire_length_um,536058
 flambeau_attn_1g25,bench_idle_end_ns,265048
 flambeau_attn_1g25,bench_idle_start_ns,263448
 flambeau_attn_1g25,bench_load_end_ns,131843
@@ -32,16 +32,16 @@ flambeau_attn_1g25,bench_short_row_cycles,64
 flambeau_attn_1g25,bench_short_row_cycles_frame1,64
 flambeau_attn_1g25,bench_short_temporal_row_cycles,64
 flambeau_attn_1g25,bench_temporal_row_cycles,64
-flambeau_attn_1g25,cell_area_um2,9637.16
+flambeau_attn_1g25,cell_area_um2,9845.71
 flambeau_attn_1g25,core_area_um2,47203.8
 flambeau_attn_1g25,die_area_um2,48205.1
 flambeau_attn_1g25,excepted_endpoints,4
 flambeau_attn_1g25,exceptions,6
-flambeau_attn_1g25,hold_slack_ns,0.009724
+flambeau_attn_1g25,hold_slack_ns,0.010699
 flambeau_attn_1g25,max_delays_ns,0.8
 flambeau_attn_1g25,period_ns,0.8
-flambeau_attn_1g25,power_mw,101.398
-flambeau_attn_1g25,setup_slack_ns,0.063487
+flambeau_attn_1g25,power_mw,101.283
+flambeau_attn_1g25,setup_slack_ns,0.056546
 flambeau_attn_1g25,synth_cells,47392
 flambeau_attn_1g25,timed_endpoints,64162
-flambeau_attn_1g25,wire_length_um,538364
+flambeau_attn_1g25,wire_length_um,538119

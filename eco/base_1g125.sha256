@@ -1,0 +1,1 @@
+a7aa720193a1c7ec64875544081c448c89c0bc6d09cafaff4557d8598080e0ed

@@ -1,0 +1,1 @@
+706da9c60ff0a3b52b0af4851ec937780e38ad3b9d2d2475ceb75c11d5029f01

@@ -17,6 +17,11 @@ The routed layout, with the memories, the logic band, the pins and the power mes
 
 ## Status
 
+**Release 1.2 (spare cells), in progress.** Both grades now carry 96 spare groups
+(`runs/spares.rst`). Whole sign-off runs with `--record` at commit c88d679 (`record_12`,
+`record_12_1g25`) gave SIGNOFF PASS in both grades, and the project checks passed. The release runs
+from a clean checkout follow, and the figures below are still those of release 1.1.
+
 **Release 1.1.** Both grades are signed off. In a clean checkout of commit 69cb198, `make release` (the
 1.125 GHz grade) and `make release-1g25` (the 1.25 GHz grade) each rebuilt the block to GDS and the
 hand-off views and gave **SIGNOFF PASS** with the release bars (runs `release_1_1` and
