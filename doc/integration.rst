@@ -224,6 +224,28 @@ beat may be offered in the first cycle after ``rst_n`` rises and is accepted onc
 ``s_axis_tready`` rises. The exact cycles are given in *Flambeau-ATTN
 Interface*, section Reset.
 
+Layer end and the sequencer
+---------------------------
+
+In release 1.3, in both grades, every layer that ends gives one ``done`` pulse:
+at its last output beat, or one edge after an abort ends when the next legal
+configuration packet aborts it. The abort's ``done`` comes after the aborted
+layer's last output beat and before the new layer's first one. Its error pulse
+follows at least two cycles later, and later still behind error events that are
+queued, so an interrupt handler that reads the error latch on ``done`` must wait
+for the pulses still due. The bounds are given in *Flambeau-ATTN Interface*,
+sections Done and Layers and abort. The change is made in the metal layers of
+release 1.2 alone, so the views, pins and port timing of each grade's release
+1.3 level are those that its sign-off gives, and its footprint is that of
+release 1.2.
+
+A layer whose token order never completes (a lost token, say) and that no
+configuration packet follows gives no ``done`` in any release. A sequencer that
+waits for ``done`` must therefore have a time-out, longer than the layer's
+longest run, after which it sends a configuration packet, which aborts the layer
+and gives its ``done``, or asserts reset. Release 1.2 gives no ``done`` for an
+aborted layer at all, and there the abort's error pulse alone marks its end.
+
 Idle
 ----
 

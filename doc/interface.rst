@@ -96,7 +96,7 @@ port registers. The minimum external delay is 0 ps on every port.
      - 1
      - east
      - 445 ps
-     - One-cycle pulse at the end of a layer.
+     - One-cycle pulse at the end of a layer, completed or aborted.
    * - ``error``
      - out
      - 1
@@ -283,10 +283,20 @@ TVALID may be low between any two beats, including the two beats of one token.
 Done
 ----
 
-``done`` is high for exactly one cycle per completed layer. It is sampled high at
-one rising edge, which lies 1 to 4 edges after the edge that transferred the
-layer's last output beat. A layer that is aborted or cut by reset gives no
-``done``.
+``done`` is high for exactly one cycle per layer that ends, whether the layer
+completes or is aborted. For a completed layer it is sampled high at one rising
+edge, which lies 1 to 4 edges after the edge that transferred the layer's last
+output beat. For an aborted layer it is sampled high at the edge after the abort
+ends, as given in Layers and abort. A layer that is cut by reset gives no
+``done``, and neither does an abort that reset cuts before its ``done`` is given.
+
+A layer whose token order never completes (a lost token, say) and that no
+configuration packet follows does not end, so it gives no ``done``. The cluster's
+sequencer must therefore give up on a layer after a time-out of its own, and then
+send a configuration packet or assert reset.
+
+Release 1.2 gave no ``done`` for an aborted layer, and marked the end of an abort
+with its error pulse alone.
 
 Errors
 ------
@@ -341,13 +351,27 @@ order is incomplete aborts that layer. This holds even if the layer has received
 no token yet, so two configuration packets in a row give one abort. The abort
 flushes every pending row and queued output, with one exception. A token whose
 first beat has been offered on ``m_axis`` is finished, because TVALID is never
-withdrawn, and its second beat follows. Then exactly one error pulse is given for
-the abort, and only after that does the new layer start. The abort's pulse comes
-after the old layer's last output beat has been transferred and before the new
-layer's first output beat is offered, so it marks the boundary between the two
-layers' output. The frame that the abort cuts ends without TLAST. The aborted
-layer's output is a prefix of its full output in whole tokens, and its length is
-not specified.
+withdrawn, and its second beat follows. Exactly one error pulse is given for the
+abort. The new layer starts when the abort ends, and the abort's error pulse still
+comes before the new layer's first output beat is offered.
+
+The abort ends at the first edge at which its flush is complete and the output
+register and its skid slice are both empty, so after the aborted layer's last
+output beat has been transferred. ``done`` is sampled high at the next edge (edge
+D). That is at least 2 edges after the edge that transferred the aborted layer's
+last output beat, and before the new layer's first output beat is offered, so
+``done`` marks the boundary between the two layers' output for an abort as for a
+completed layer. The abort's error pulse is sampled at least 2 edges after edge D,
+so a handler that reads the error latch on ``done`` must wait for it. Error events
+completed earlier keep their pulses, one per cycle, and the abort's pulse may
+follow them. With N error pulses still due at edge D, that is, events completed
+before edge D whose pulses had not been sampled by then, the abort's pulse is
+sampled at the latest at edge D + 2 + N. The frame that the abort cuts ends
+without TLAST. The aborted layer's output is a prefix of its full output in whole
+tokens, and its length is not specified.
+
+In release 1.2 the abort ended in the same way but gave no ``done``, and its error
+pulse alone marked the boundary between the two layers' output.
 
 Reset
 -----
@@ -492,7 +516,8 @@ no stall ever reaches the middle of a row. Store addresses are given in
        is complete.
    * - Abort
      - flush against an output token whose first beat has been offered
-     - The token is finished, and the abort's error pulse follows its last beat.
+     - The token is finished, and the abort's ``done`` and error pulse follow its
+       last beat.
    * - Abort
      - flush against buffered tokens, the query prefetch, started rows and
        queued results
@@ -503,7 +528,8 @@ no stall ever reaches the middle of a row. Store addresses are given in
        free, since they cannot be told apart at the port.
    * - ``done`` and ``error``
      - both due in one cycle
-     - They are independent and may be high in the same cycle.
+     - They are independent and may be high in the same cycle, except that the
+       abort's own error pulse comes at least 2 cycles after the abort's ``done``.
    * - Root clock gate
      - gate closing against a beat arriving
      - ``s_axis_tready`` is low while the gate is closed, and the beat is taken

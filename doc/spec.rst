@@ -1181,3 +1181,46 @@ twelve chains and a sink of the clock tree, so a spare flop off the tree and the
 chains would be an unclocked and unscanned register, and one on them would
 change the tree and the chains that a metal-only change must keep. A change that
 needs a new register is therefore a respin.
+
+Metal-only ECO
+--------------
+
+Release 1.3 changes the function of release 1.2 in the metal layers only: an
+aborted layer ends with ``done`` too (*Flambeau-ATTN Interface*, sections Done
+and Layers and abort). The done register's next state becomes
+``!rst & (layer_done | abort end)``, where the abort's end is the condition that
+also counts the abort's error event and starts the new layer: ``state`` at
+``LAYER_ABORT``, ``abort_wait`` at zero and both output slices empty. No register
+is added and no port changes.
+
+The RTL, testbench, constraints and flow scripts of release 1.2 stay as they are,
+so that make rebuilds its final layout in each grade. ``make eco`` (and
+``make eco-1g25``) compares the rebuilt layout with the digest of release 1.2's
+(``eco/base_1g125.sha256``, ``eco/base_1g25.sha256``) and stops on a difference.
+The RTL, model, testbench and case changes are patches in ``eco/``, which make
+applies to a copy of the sources in ``build/eco/src``. The copy is synthesized
+for the equivalence proof, and the patch itself is a script on the routed
+database (``flow/eco.tcl``). It decodes the abort state and the wait count from
+spares next to those registers, the two slices from a spare next to them, and
+the OR with ``layer_done`` from spares next to the done register's input gate,
+repeats every wire longer than 80 um with a spare buffer, and reroutes only the
+nets whose pins changed. Each grade's ECO level has its own sign-off
+configuration, with the grade's limits and a ``[frozen]`` table that keeps the
+ports, pins, pin order, outline, clock tree, base layers and the supply layers
+M8 and M9 of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ECO level
+     - Design description
+     - Views
+   * - 1.125 GHz
+     - ``flambeau_attn_eco``
+     - ``design_eco.json``
+     - ``views/eco/``
+   * - 1.25 GHz
+     - ``flambeau_attn_1g25_eco``
+     - ``design_1g25_eco.json``
+     - ``views/1g25/eco/``

@@ -1,4 +1,4 @@
-# CHECK_STAGE=floorplan|placed CHECK_DEF=FILE openroad -exit scripts/check_floorplan.tcl
+# CHECK_STAGE=floorplan|placed|routed CHECK_DEF=FILE openroad -exit scripts/check_floorplan.tcl
 source flow/settings.tcl
 set stage $::env(CHECK_STAGE)
 set def $::env(CHECK_DEF)
@@ -143,17 +143,25 @@ lassign [split $signal_layers -] low high
 if {[string range $high 1 end] > 7} { fault "signals may route up to $high" }
 lassign [split $clock_layers -] low high
 if {[string range $high 1 end] > 7} { fault "clocks may route up to $high" }
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [odb::getWireShapes $wire] {
-    if {[[$shape getTechLayer] getRoutingLevel] > 7} { fault "net [$net getName] is routed on [[$shape getTechLayer] getName]"; break }
+# signal and clock wires of a routed DEF, read from its NETS section
+set file [open $def]
+set section ""
+while {[gets $file line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set section nets
+  } elseif {[regexp {^END NETS} $line]} {
+    set section ""
+  } elseif {$section eq "nets"} {
+    regexp {^\s*- (\S+)} $line -> net
+    if {[regexp {(?:ROUTED|NEW) M([0-9]+)} $line -> level] && $level > 7} { fault "net $net is routed on M$level" }
   }
 }
+close $file
 
 # scan chains
-if {$stage eq "placed"} {
+# The routed stage judges the final layout of an ECO, on which the repairs after placement have
+# changed the fanout of the scan enable tree but nothing else that is checked here.
+if {$stage in {placed routed}} {
 # Each chain is followed from its scan_in port through the SI pins, across any buffers that
 # repair put on the way, to its scan_out port.
 proc loads_of {net} {
@@ -224,7 +232,7 @@ while {$nets ne {}} {
   set next {}
   foreach net $nets {
     set loads [loads_of $net]
-    if {[llength $loads] > $scan_fanout} { fault "scan enable net [$net getName] drives [llength $loads] pins" }
+    if {$stage eq "placed" && [llength $loads] > $scan_fanout} { fault "scan enable net [$net getName] drives [llength $loads] pins" }
     foreach iterm $loads {
       set inst [$iterm getInst]
       if {[string match BUF* [[$inst getMaster] getName]]} {
