@@ -108,8 +108,11 @@ else
 BASE_FLOW := $(BASE_BUILD)/flow
 export ECO_BASE := $(BASE_FLOW)
 
-$(BASE_FLOW)/routed.odb $(BASE_FLOW)/final.def: FORCE
+# One target runs the base's make, so that parallel targets never run it twice at once.
+$(BASE_FLOW)/routed.odb: FORCE
 	$(MAKE) ECO= route
+
+$(BASE_FLOW)/final.def: $(BASE_FLOW)/routed.odb ;
 
 $(FLOW_DIR)/eco.sha: $(BASE_FLOW)/routed.odb $(SYNTH_DIR)/$(TOP).v flow/eco.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -225,6 +228,18 @@ doc/layout$(SUFFIX).png: $(BUILD)/layout_picture.sha
 	  > $(FLOW_DIR)/layout_picture.log 2>&1
 	test -s $@
 
+# picture of an ECO level: the spares and nets of the patch on its final layout
+ifeq ($(ECO),1)
+$(BUILD)/eco_picture.sha: $(FLOW_DIR)/final.def flow/eco_picture.tcl FORCE
+	$(stamp)
+
+doc/layout_eco$(SUFFIX).png: $(BUILD)/eco_picture.sha
+	mkdir -p $(BUILD)/xdg
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 $(OPENROAD_RUN) -gui flow/eco_picture.tcl \
+	  > $(FLOW_DIR)/eco_picture.log 2>&1
+	test -s $@
+endif
+
 # floorplan and scan targets
 # The outline is judged on the grid stage, before scan and placement add cells; the rest on the
 # placed design.
@@ -292,7 +307,7 @@ xcheck: $(RTL) $(BENCH_FILES)
 # changes.
 # The project's own checks run after the sign-off command whatever its verdict, and either failing
 # fails the target.
-PICTURE := $(if $(ECO),,doc/layout$(SUFFIX).png)
+PICTURE := $(if $(ECO),doc/layout_eco$(SUFFIX).png,doc/layout$(SUFFIX).png)
 
 .PHONY: signoff-level release-level
 
