@@ -24,7 +24,12 @@ release are also committed, under ``views/`` and ``views/1g25/``, and each
 grade's sign-off compares them with the views rebuilt from the checkout. The
 files are named as below in both grades, but for the Liberty of the 1.25 GHz
 grade (``flambeau_attn_1g25_ss.lib`` and ``flambeau_attn_1g25_ff.lib``, libraries
-of the same names). The cell is ``flambeau_attn`` in both.
+of the same names). The cell is ``flambeau_attn`` in both. These are the views of
+release 1.2. Release 1.3 changes only the metal layers, and its views are built
+by ``make handoff-eco`` and ``make handoff-eco-1g25`` into ``build/eco/handoff/``
+and ``build/1g25/eco/handoff/`` and committed under ``views/eco/`` and
+``views/1g25/eco/``, with the Liberty named ``flambeau_attn_eco_*.lib`` and
+``flambeau_attn_1g25_eco_*.lib``. Their LEF equals that of release 1.2.
 
 .. list-table::
    :header-rows: 1

@@ -23,3 +23,7 @@ release_1_1,2026-12-26 02:05,69cb198,release,66.3,0.0,12.7,0,0,9535,1.125 GHz gr
 release_1_1_1g25,2026-12-26 02:27,69cb198,release,63.5,0.0,9.7,0,0,9637,1.25 GHz grade; clean checkout; make release-1g25; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass; an earlier run at 6878eec apart from the lock folder gave the same with lock not applicable
 record_12,2026-12-26 03:20,c88d679,sign-off,93.0,0.0,10.1,0,0,9779,release 1.2 spares (96 groups; 1.66% of cell area; registers within 14.0 um); SIGNOFF PASS (30 passed) with --record; 3340 hold cells; own checks pass incl. check-spares
 record_12_1g25,2026-12-26 04:08,c88d679,sign-off,56.5,0.0,10.7,0,0,9846,release 1.2 spares in the 1.25 GHz grade (1.65%; 14.1 um); SIGNOFF PASS (30 passed) with --record; faults 3 of 3 incl. spare_group_removed
+release_1_2,2026-12-26 04:48,f3c0616,release,93.0,0.0,10.1,0,0,9779,1.125 GHz grade; clean checkout; make release; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass; rebuilt DEF has the digest of eco/base_1g125.sha256; 2892 s
+eco_record,2026-12-26 05:13,bc79484,sign-off,92.1,0.0,10.1,0,0,9779,ECO level flambeau_attn_eco; SIGNOFF PASS (31 passed) with --record; frozen 10 of 10 (0 cells added/removed/resized/moved; 24 nets rerouted); faults 4 of 4; patch setup +452.4 ps SS and hold +71.9 ps FF
+release_1_2_1g25,2026-12-26 05:39,f3c0616,release,56.5,0.0,10.7,0,0,9846,1.25 GHz grade; clean checkout; make release-1g25; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass; rebuilt DEF has the digest of eco/base_1g25.sha256; 2927 s
+eco_record_1g25,2026-12-26 06:04,5da6d35,sign-off,56.5,0.0,10.7,0,0,9846,ECO level flambeau_attn_1g25_eco; SIGNOFF PASS (31 passed) with --record; frozen 10 of 10 (0 cells added/removed/resized/moved; 25 nets rerouted); faults 4 of 4; patch setup +280.5 ps SS and hold +48.7 ps FF
