@@ -27,3 +27,6 @@ release_1_2,2026-12-26 04:48,f3c0616,release,93.0,0.0,10.1,0,0,9779,1.125 GHz gr
 eco_record,2026-12-26 05:13,bc79484,sign-off,92.1,0.0,10.1,0,0,9779,ECO level flambeau_attn_eco; SIGNOFF PASS (31 passed) with --record; frozen 10 of 10 (0 cells added/removed/resized/moved; 24 nets rerouted); faults 4 of 4; patch setup +452.4 ps SS and hold +71.9 ps FF
 release_1_2_1g25,2026-12-26 05:39,f3c0616,release,56.5,0.0,10.7,0,0,9846,1.25 GHz grade; clean checkout; make release-1g25; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass; rebuilt DEF has the digest of eco/base_1g25.sha256; 2927 s
 eco_record_1g25,2026-12-26 06:04,5da6d35,sign-off,56.5,0.0,10.7,0,0,9846,ECO level flambeau_attn_1g25_eco; SIGNOFF PASS (31 passed) with --record; frozen 10 of 10 (0 cells added/removed/resized/moved; 25 nets rerouted); faults 4 of 4; patch setup +280.5 ps SS and hold +48.7 ps FF
+release_1_3,2026-12-26 06:31,9aefe4a,release,92.1,0.0,10.1,0,0,9779,ECO level flambeau_attn_eco; clean checkout; make ECO=1 release (rebuilds release 1.2's layout and matches its digest); SIGNOFF PASS with the release bars (32 passed incl. frozen; record 25 of 25); own checks pass; 2796 s
+release_1_3_1g25,2026-12-26 07:00,9aefe4a,release,56.5,0.0,10.7,0,0,9846,ECO level flambeau_attn_1g25_eco; clean checkout; make ECO=1 release-1g25 (rebuilds release 1.2's layout and matches its digest); SIGNOFF PASS with the release bars (32 passed incl. frozen; record 25 of 25); own checks pass; 2720 s
+ci_14,2026-12-26 07:24,935c510,ci,,,,,,,local .ci/run in a fresh clone with an empty HOME; passed in 601 s, with the patched bench of release 1.3
