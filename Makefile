@@ -21,19 +21,7 @@ NAME := $(TOP)$(SUFFIX)
 DESIGN := design$(SUFFIX).json
 GRADE_SDC := constraints/grade_$(GRADE).sdc
 
-# metal-only ECO level
-# ECO=1 makes a target for the grade's ECO level (release 1.3), with its own build folder, design
-# description, sign-off name and views, on the grade's rebuilt final layout of release 1.2.
-ECO ?=
-BASE_BUILD := $(BUILD)
-ifeq ($(ECO),1)
-BUILD := $(BUILD)/eco
-NAME := $(NAME)_eco
-DESIGN := design$(SUFFIX)_eco.json
-MODEL_DIR := $(MODEL_DIR)/eco
-endif
 CONFIG := signoff/$(NAME).toml
-ECO_SRC := build/eco/src
 
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
@@ -94,7 +82,6 @@ $(FLOW_DIR)/$(3).odb: $(FLOW_DIR)/$(1).sha
 	@if grep -E '$$(PNR_UNMATCHED)' $(FLOW_DIR)/$(1).log; then echo "$(1): a constraint matches nothing"; rm $$@; exit 1; fi
 endef
 
-ifneq ($(ECO),1)
 $(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/$(TOP).v $(SDC_FUNC),floorplan,4))
 $(eval $(call layout_stage,pdn,$(FLOW_DIR)/floorplan.odb,pdn,4))
 $(eval $(call layout_stage,scan_swap,$(FLOW_DIR)/pdn.odb,scan,4))
@@ -102,24 +89,6 @@ $(eval $(call layout_stage,place,$(FLOW_DIR)/scan.odb $(SDC_FUNC),placed,8))
 
 $(eval $(call layout_stage,cts,$(FLOW_DIR)/placed.odb $(SDC_FUNC) scripts/clock_report.tcl,cts,8))
 $(eval $(call layout_stage,route,$(FLOW_DIR)/cts.odb $(SDC_FUNC),routed,8))
-else
-# The ECO level's routed database is the base's final one with the patch. The base is rebuilt
-# by the grade's own targets and must be release 1.2's layout, byte for byte.
-BASE_FLOW := $(BASE_BUILD)/flow
-export ECO_BASE := $(BASE_FLOW)
-
-# One target runs the base's make, so that parallel targets never run it twice at once.
-$(BASE_FLOW)/routed.odb: FORCE
-	$(MAKE) ECO= route
-
-$(BASE_FLOW)/final.def: $(BASE_FLOW)/routed.odb ;
-
-$(FLOW_DIR)/eco.sha: $(BASE_FLOW)/routed.odb $(SYNTH_DIR)/$(TOP).v flow/eco.tcl $(FLOW_COMMON) FORCE
-	$(stamp)
-
-$(FLOW_DIR)/routed.odb: $(FLOW_DIR)/eco.sha | eco-base
-	$(call PNR_RUN,4) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -30 $(FLOW_DIR)/eco.log; exit 1)
-endif
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
@@ -228,17 +197,6 @@ doc/layout$(SUFFIX).png: $(BUILD)/layout_picture.sha
 	  > $(FLOW_DIR)/layout_picture.log 2>&1
 	test -s $@
 
-# picture of an ECO level: the spares and nets of the patch on its final layout
-ifeq ($(ECO),1)
-$(BUILD)/eco_picture.sha: $(FLOW_DIR)/final.def flow/eco_picture.tcl FORCE
-	$(stamp)
-
-doc/layout_eco$(SUFFIX).png: $(BUILD)/eco_picture.sha
-	mkdir -p $(BUILD)/xdg
-	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 $(OPENROAD_RUN) -gui flow/eco_picture.tcl \
-	  > $(FLOW_DIR)/eco_picture.log 2>&1
-	test -s $@
-endif
 
 # floorplan and scan targets
 # The outline is judged on the grid stage, before scan and placement add cells; the rest on the
@@ -276,13 +234,7 @@ bench:
 early: $(FLOW_DIR)/placed.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_DIR)/early
 
-# the testbench of release 1.3 on the patched sources
-.PHONY: bench-eco
-
-bench-eco: $(ECO_SRC)/applied
-	signoff run signoff/$(TOP)$(SUFFIX)_eco.toml --only lock,design,bench --out $(BASE_BUILD)/eco/signoff/ci-function
-
-ci: lock bench bench-eco place equivalence early check-floorplan
+ci: lock bench place equivalence early check-floorplan
 	$(MAKE) GRADE=1g25 place early check-floorplan
 
 # four-state simulation
@@ -307,7 +259,7 @@ xcheck: $(RTL) $(BENCH_FILES)
 # changes.
 # The project's own checks run after the sign-off command whatever its verdict, and either failing
 # fails the target.
-PICTURE := $(if $(ECO),doc/layout_eco$(SUFFIX).png,doc/layout$(SUFFIX).png)
+PICTURE := doc/layout$(SUFFIX).png
 
 .PHONY: signoff-level release-level
 
@@ -331,17 +283,8 @@ release-level:
 	signoff run $(CONFIG) --release --out $(SIGNOFF_DIR)/release; status=$$?; \
 	$(MAKE) -k -j4 signoff-scripts || status=1; exit $$status
 
-# both levels of the grade: the layout of release 1.2, then its ECO (release 1.3)
-ifeq ($(ECO),1)
 signoff: signoff-level
 release: release-level
-else
-signoff:
-	$(MAKE) signoff-level; status=$$?; $(MAKE) ECO=1 signoff-level || status=1; exit $$status
-
-release:
-	$(MAKE) release-level; status=$$?; $(MAKE) ECO=1 release-level || status=1; exit $$status
-endif
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQ_DIR) $(SIGNOFF_DIR) $(HANDOFF_DIR) $(XCHECK_DIR) $(SCRIPTS_DIR)
@@ -365,17 +308,10 @@ idle-power: $(CHECK_NETLIST) $(CHECK_SPEF)
 slvt: $(CHECK_NETLIST)
 	python3 scripts/slvt_share.py $(CHECK_NETLIST)
 
-# The floorplan check judges the outline on the grid stage, before scan and placement add cells,
-# and an ECO level's on its final layout.
-ifneq ($(ECO),1)
+# The floorplan check judges the outline on the grid stage, before scan and placement add cells.
 outline: $(FLOW_DIR)/pdn.odb
 	mkdir -p $(BUILD)/xdg
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_DIR)/pdn.def $(OPENROAD_RUN) scripts/check_floorplan.tcl
-else
-outline: $(FLOW_DIR)/final.def
-	mkdir -p $(BUILD)/xdg
-	CHECK_STAGE=routed CHECK_DEF=$(FLOW_DIR)/final.def $(OPENROAD_RUN) scripts/check_floorplan.tcl
-endif
 
 # hold cells of the routed block by the endpoint that each serves
 .PHONY: hold-classes
@@ -426,65 +362,27 @@ CELL_LEFS := $(foreach vt,L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.l
 check-spares:
 	python3 scripts/check_spares.py $(CHECK_DEF) --lef $(CELL_LEFS)
 
-signoff-scripts: scan-shift idle-power slvt outline check-model-ss check-model-ff check-spares $(if $(SUFFIX)$(ECO),check-footprint) \
-  $(if $(ECO),eco-timing)
+signoff-scripts: scan-shift idle-power slvt outline check-model-ss check-model-ff check-spares $(if $(SUFFIX),check-footprint) \
+  layout-digest
 
 # targets of the 1.25 GHz grade
 # Any target with the suffix -1g25 is made for that grade, in its own build folder.
 %-1g25:
 	$(MAKE) GRADE=1g25 $*
 
-# metal-only ECO of release 1.3
-# The design of release 1.2 stays as committed. Its RTL, testbench, model and cases are copied to
-# build/eco/src, and the patches in eco/ are applied to the copy in name order.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_BASE_FILES := $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py tests/cases/*)
+# digest of the final layout
+# eco/layout_GRADE.sha256 holds the digest of the grade's final DEF of the current release, so that a
+# metal-only change starts from that layout rebuilt byte for byte from the committed files.
+# layout-digest fails on any other layout; make layout-digest-write renews it after a new release.
+.PHONY: layout-digest layout-digest-write
 
-.PHONY: eco-src
+LAYOUT_DIGEST := eco/layout_$(GRADE).sha256
 
-eco-src: $(ECO_SRC)/applied
+layout-digest: $(FLOW_DIR)/final.def
+	@digest=$$(sha256sum < $(FLOW_DIR)/final.def | cut -d' ' -f1); \
+	if [ "$$digest" != "$$(cat $(LAYOUT_DIGEST))" ]; then \
+	  echo "layout-digest: $(FLOW_DIR)/final.def ($$digest) is not the released layout ($(LAYOUT_DIGEST))"; exit 1; \
+	fi; echo "layout-digest: $(FLOW_DIR)/final.def is the released layout"
 
-build/eco/src.sha: $(ECO_BASE_FILES) $(ECO_PATCHES) FORCE
-	$(stamp)
-
-$(ECO_SRC)/applied: build/eco/src.sha
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb model tests $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	touch $@
-
-$(filter $(ECO_SRC)/%,$(RTL) $(BENCH_FILES)): $(ECO_SRC)/applied ;
-
-# the ECO as a stage of the grade: the patched layout, its GDS, and its hand-off views
-.PHONY: eco handoff-eco
-
-eco:
-	$(MAKE) ECO=1 finish gds eco-timing
-
-handoff-eco:
-	$(MAKE) ECO=1 handoff
-
-# the case files of release 1.3, as a patch written by the patched case generator
-.PHONY: eco-cases
-
-eco-cases:
-	python3 eco/write_cases_patch.py
-
-# the rebuilt base against the digest of release 1.2's final layout
-.PHONY: eco-base eco-digest eco-timing
-
-BASE_DIGEST := eco/base_$(GRADE).sha256
-
-eco-base: $(BASE_FLOW)/final.def
-	$(MAKE) eco-digest
-
-eco-digest:
-	@digest=$$(sha256sum < $(BASE_FLOW)/final.def | cut -d' ' -f1); \
-	if [ "$$digest" != "$$(cat $(BASE_DIGEST))" ]; then \
-	  echo "eco: the rebuilt $(BASE_FLOW)/final.def ($$digest) is not release 1.2's layout ($(BASE_DIGEST))"; exit 1; \
-	fi; echo "eco: the rebuilt base is release 1.2's layout"
-
-# setup at SS and hold at FF through every net of the patch
-eco-timing: $(FLOW_DIR)/final.spef
-	$(call PNR_RUN,4) flow/eco_timing.tcl > $(FLOW_DIR)/eco_timing.log 2>&1 || (tail -20 $(FLOW_DIR)/eco_timing.log; exit 1)
-	head -20 $(FLOW_DIR)/eco_timing.txt
+layout-digest-write: $(FLOW_DIR)/final.def
+	sha256sum < $(FLOW_DIR)/final.def | cut -d' ' -f1 > $(LAYOUT_DIGEST)

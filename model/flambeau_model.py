@@ -3,7 +3,8 @@
 The model takes the input stream as a list of beats and returns the output
 beats that the engine must give, with the number of error and done pulses.
 Outputs of a layer that is aborted or cut by reset are marked optional: the
-engine may give any prefix of them.
+engine may give any prefix of them. A layer gives done when it completes and
+when a configuration packet aborts it, but not when reset cuts it.
 """
 
 from dataclasses import dataclass, field
@@ -250,7 +251,7 @@ class Engine:
 
     def finish(self, layer, state):
         layer.state = state
-        if state == "done":
+        if state in ("done", "aborted"):
             self.dones += 1
         if self.current is layer:
             self.current = None

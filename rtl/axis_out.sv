@@ -7,6 +7,7 @@ module axis_out
   input  logic              rst,
   input  logic              rst_early,
   input  logic              flush,
+  input  logic              abort_end,
 
   input  logic              ct_valid,
   input  logic [BEAT_W-1:0] ct_data,
@@ -92,7 +93,7 @@ module axis_out
       done <= 1'b0;
       error <= 1'b0;
     end else begin
-      done <= layer_done;
+      done <= layer_done | abort_end;
       error <= err_req;
     end
   end

@@ -153,6 +153,7 @@ module flambeau_attn
   logic [8:0]          cfg_patches;
   logic                flush;
   logic                layer_start;
+  logic                abort_end;
   logic                ct_room;
   logic                ct_reserve;
   logic                layer_done;
@@ -192,6 +193,7 @@ module flambeau_attn
     .cfg_patches     (cfg_patches),
     .flush           (flush),
     .layer_start     (layer_start),
+    .abort_end       (abort_end),
     .ct_room         (ct_room),
     .ct_reserve      (ct_reserve),
     .layer_done      (layer_done),
@@ -428,6 +430,7 @@ module flambeau_attn
     .rst           (rst),
     .rst_early     (rst_early),
     .flush         (flush),
+    .abort_end     (abort_end),
     .ct_valid      (ct_valid),
     .ct_data       (ct_data),
     .ct_beat       (ct_beat),

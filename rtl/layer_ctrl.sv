@@ -40,6 +40,7 @@ module layer_ctrl
 
   output logic         flush,
   output logic         layer_start,
+  output logic         abort_end,
   input  logic         ct_room,
   output logic         ct_reserve,
 
@@ -185,6 +186,7 @@ module layer_ctrl
   assign act_kv = eval & expected & (tok_kind != KIND_QUERY);
   assign abort_done = (state == LAYER_ABORT) & (abort_wait == 3'd0) & !out_m_full & !out_s_full;
   assign act_start = act_start_idle | abort_done;
+  assign abort_end = abort_done;
 
   // layer state
   always_ff @(posedge clk) begin

@@ -45,49 +45,3 @@ flambeau_attn_1g25,setup_slack_ns,0.056546
 flambeau_attn_1g25,synth_cells,47392
 flambeau_attn_1g25,timed_endpoints,64162
 flambeau_attn_1g25,wire_length_um,538119
-flambeau_attn_1g25_eco,bench_idle_end_ns,265048
-flambeau_attn_1g25_eco,bench_idle_start_ns,263448
-flambeau_attn_1g25_eco,bench_load_end_ns,131843
-flambeau_attn_1g25_eco,bench_load_start_ns,2051
-flambeau_attn_1g25_eco,bench_row_cycles,832
-flambeau_attn_1g25_eco,bench_row_cycles_frame1,832
-flambeau_attn_1g25_eco,bench_short_row_cycles,64
-flambeau_attn_1g25_eco,bench_short_row_cycles_frame1,64
-flambeau_attn_1g25_eco,bench_short_temporal_row_cycles,64
-flambeau_attn_1g25_eco,bench_temporal_row_cycles,64
-flambeau_attn_1g25_eco,cell_area_um2,9845.71
-flambeau_attn_1g25_eco,core_area_um2,47203.8
-flambeau_attn_1g25_eco,die_area_um2,48205.1
-flambeau_attn_1g25_eco,excepted_endpoints,4
-flambeau_attn_1g25_eco,exceptions,6
-flambeau_attn_1g25_eco,hold_slack_ns,0.010703
-flambeau_attn_1g25_eco,max_delays_ns,0.8
-flambeau_attn_1g25_eco,period_ns,0.8
-flambeau_attn_1g25_eco,power_mw,101.283
-flambeau_attn_1g25_eco,setup_slack_ns,0.056546
-flambeau_attn_1g25_eco,synth_cells,47314
-flambeau_attn_1g25_eco,timed_endpoints,64162
-flambeau_attn_1g25_eco,wire_length_um,538439
-flambeau_attn_eco,bench_idle_end_ns,294535
-flambeau_attn_eco,bench_idle_start_ns,292757
-flambeau_attn_eco,bench_load_end_ns,146510
-flambeau_attn_eco,bench_load_start_ns,2279
-flambeau_attn_eco,bench_row_cycles,832
-flambeau_attn_eco,bench_row_cycles_frame1,832
-flambeau_attn_eco,bench_short_row_cycles,64
-flambeau_attn_eco,bench_short_row_cycles_frame1,64
-flambeau_attn_eco,bench_short_temporal_row_cycles,64
-flambeau_attn_eco,bench_temporal_row_cycles,64
-flambeau_attn_eco,cell_area_um2,9778.95
-flambeau_attn_eco,core_area_um2,47203.8
-flambeau_attn_eco,die_area_um2,48205.1
-flambeau_attn_eco,excepted_endpoints,4
-flambeau_attn_eco,exceptions,6
-flambeau_attn_eco,hold_slack_ns,0.010082
-flambeau_attn_eco,max_delays_ns,0.889
-flambeau_attn_eco,period_ns,0.889
-flambeau_attn_eco,power_mw,90.3858
-flambeau_attn_eco,setup_slack_ns,0.092122
-flambeau_attn_eco,synth_cells,47001
-flambeau_attn_eco,timed_endpoints,64162
-flambeau_attn_eco,wire_length_um,536290

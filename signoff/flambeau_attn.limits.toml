@@ -74,3 +74,9 @@ max = 64
 figure = "die_area_um2"
 min = 48205.0
 max = 48205.3
+
+# power budget from release 1.4: total power at TT on the workload, with at least 10% less
+# standard-cell power than release 1.2 (90.39 mW in all, 28.13 mW of it in standard cells)
+[[goal]]
+figure = "power_mw"
+max = 87.5

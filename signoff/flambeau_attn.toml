@@ -174,3 +174,11 @@ build = "sed -i '/^ *- spare_87_/d' build/flow/final.def"
 command = "make check-spares"
 says = "beyond 25 um"
 needs = ["build/flow/final.def"]
+
+# the released layout's digest is changed, as if the rebuilt layout were another
+[[fault]]
+name = "layout_digest_changed"
+build = "echo 0000000000000000000000000000000000000000000000000000000000000000 > eco/layout_1g125.sha256"
+command = "make layout-digest"
+says = "is not the released layout"
+needs = ["build/flow/final.def"]

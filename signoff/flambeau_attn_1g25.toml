@@ -182,3 +182,11 @@ build = "sed -i '/^ *- spare_87_/d' build/1g25/flow/final.def"
 command = "make check-spares-1g25"
 says = "beyond 25 um"
 needs = ["build/1g25/flow/final.def"]
+
+# the released layout's digest is changed, as if the rebuilt layout were another
+[[fault]]
+name = "layout_digest_changed"
+build = "echo 0000000000000000000000000000000000000000000000000000000000000000 > eco/layout_1g25.sha256"
+command = "make layout-digest-1g25"
+says = "is not the released layout"
+needs = ["build/1g25/flow/final.def"]
