@@ -24,12 +24,10 @@ release are also committed, under ``views/`` and ``views/1g25/``, and each
 grade's sign-off compares them with the views rebuilt from the checkout. The
 files are named as below in both grades, but for the Liberty of the 1.25 GHz
 grade (``flambeau_attn_1g25_ss.lib`` and ``flambeau_attn_1g25_ff.lib``, libraries
-of the same names). The cell is ``flambeau_attn`` in both. These are the views of
-release 1.2. Release 1.3 changes only the metal layers, and its views are built
-by ``make handoff-eco`` and ``make handoff-eco-1g25`` into ``build/eco/handoff/``
-and ``build/1g25/eco/handoff/`` and committed under ``views/eco/`` and
-``views/1g25/eco/``, with the Liberty named ``flambeau_attn_eco_*.lib`` and
-``flambeau_attn_1g25_eco_*.lib``. Their LEF equals that of release 1.2.
+of the same names). The cell is ``flambeau_attn`` in both. Release 1.3 was made
+in the metal layers of release 1.2 and had views of its own, which stay at its
+commit (see the README). From release 1.4 its change is in the source, and the
+views under ``views/`` and ``views/1g25/`` are those of the current release.
 
 .. list-table::
    :header-rows: 1
@@ -232,17 +230,15 @@ Interface*, section Reset.
 Layer end and the sequencer
 ---------------------------
 
-In release 1.3, in both grades, every layer that ends gives one ``done`` pulse:
-at its last output beat, or one edge after an abort ends when the next legal
-configuration packet aborts it. The abort's ``done`` comes after the aborted
-layer's last output beat and before the new layer's first one. Its error pulse
-follows at least two cycles later, and later still behind error events that are
-queued, so an interrupt handler that reads the error latch on ``done`` must wait
-for the pulses still due. The bounds are given in *Flambeau-ATTN Interface*,
-sections Done and Layers and abort. The change is made in the metal layers of
-release 1.2 alone, so the views, pins and port timing of each grade's release
-1.3 level are those that its sign-off gives, and its footprint is that of
-release 1.2.
+Every layer that ends gives one ``done`` pulse, in both grades: at its last
+output beat, or one edge after an abort ends when the next legal configuration
+packet aborts it. The abort's ``done`` comes after the aborted layer's last
+output beat and before the new layer's first one. Its error pulse follows at
+least two cycles later, and later still behind error events that are queued, so
+an interrupt handler that reads the error latch on ``done`` must wait for the
+pulses still due. The bounds are given in *Flambeau-ATTN Interface*, sections
+Done and Layers and abort. Release 1.3 brought the abort's ``done`` as a change
+in the metal layers of release 1.2, and release 1.4 carries it in the source.
 
 A layer whose token order never completes (a lost token, say) and that no
 configuration packet follows gives no ``done`` in any release. A sequencer that

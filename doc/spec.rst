@@ -44,8 +44,9 @@ Function
 A layer starts with a configuration packet that sets the mode, F, P, the BF16
 score scale and the FP32 output scale. The engine then takes a fixed sequence of
 3PF tokens, computes one output token for each query against its K keys and
-values, and pulses ``done`` after the last output beat. Modes alternate by layer
-in the NPU's schedule.
+values, and pulses ``done`` after the last output beat. A configuration packet
+that arrives during a layer aborts it, and the aborted layer ends with ``done``
+too. Modes alternate by layer in the NPU's schedule.
 
 In spatial mode each frame is attended over its patches. The K store holds the
 P keys of one frame and the V store its values, addressed by patch, so K = P.
@@ -1182,45 +1183,23 @@ chains would be an unclocked and unscanned register, and one on them would
 change the tree and the chains that a metal-only change must keep. A change that
 needs a new register is therefore a respin.
 
-Metal-only ECO
---------------
+Metal-only changes
+------------------
 
-Release 1.3 changes the function of release 1.2 in the metal layers only: an
-aborted layer ends with ``done`` too (*Flambeau-ATTN Interface*, sections Done
-and Layers and abort). The done register's next state becomes
-``!rst & (layer_done | abort end)``, where the abort's end is the condition that
-also counts the abort's error event and starts the new layer: ``state`` at
-``LAYER_ABORT``, ``abort_wait`` at zero and both output slices empty. No register
-is added and no port changes.
+A metal-only change starts from the final layout of the current release, rebuilt
+from the committed files. ``eco/layout_1g125.sha256`` and
+``eco/layout_1g25.sha256`` hold the digests of the two grades' final DEFs, and
+``make layout-digest`` (``make layout-digest-1g25``) fails when a rebuilt layout
+differs from them. The digests are renewed with each release
+(``make layout-digest-write``), and the project's sign-off scripts run the check,
+so a release whose layout does not rebuild byte for byte is not signed off.
 
-The RTL, testbench, constraints and flow scripts of release 1.2 stay as they are,
-so that make rebuilds its final layout in each grade. ``make eco`` (and
-``make eco-1g25``) compares the rebuilt layout with the digest of release 1.2's
-(``eco/base_1g125.sha256``, ``eco/base_1g25.sha256``) and stops on a difference.
-The RTL, model, testbench and case changes are patches in ``eco/``, which make
-applies to a copy of the sources in ``build/eco/src``. The copy is synthesized
-for the equivalence proof, and the patch itself is a script on the routed
-database (``flow/eco.tcl``). It decodes the abort state and the wait count from
-spares next to those registers, the two slices from a spare next to them, and
-the OR with ``layer_done`` from spares next to the done register's input gate,
-repeats every wire longer than 80 um with a spare buffer, and reroutes only the
-nets whose pins changed. Each grade's ECO level has its own sign-off
-configuration, with the grade's limits and a ``[frozen]`` table that keeps the
-ports, pins, pin order, outline, clock tree, base layers and the supply layers
-M8 and M9 of release 1.2.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Grade
-     - ECO level
-     - Design description
-     - Views
-   * - 1.125 GHz
-     - ``flambeau_attn_eco``
-     - ``design_eco.json``
-     - ``views/eco/``
-   * - 1.25 GHz
-     - ``flambeau_attn_1g25_eco``
-     - ``design_1g25_eco.json``
-     - ``views/1g25/eco/``
+Release 1.3 was such a change. It made an aborted layer end with ``done`` too
+(*Flambeau-ATTN Interface*, sections Done and Layers and abort) in the metal
+layers of release 1.2, with spares of the groups above, and had an ECO level of
+its own in each grade. From release 1.4 the change is in the source. The done
+register's next state is ``!rst & (layer_done | abort_end)``, where
+``abort_end`` is the condition that also counts the abort's error event and
+starts the new layer: ``state`` at ``LAYER_ABORT``, ``abort_wait`` at zero and
+both output slices empty. The ECO levels, their patches and the script that
+made them stay at release 1.3's commit, which the README names.
