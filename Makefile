@@ -35,7 +35,7 @@ include tools/tools.mk
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
 SDC_FUNC := $(GRADE_SDC) constraints/func.sdc
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/tools.mk tools/pnr_hooks.tcl $(GRADE_SDC)
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/clock_leaves.tcl tools/tools.mk tools/pnr_hooks.tcl $(GRADE_SDC)
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIBERTY := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(foreach memory,fakeram_256x128 fakeram7_256x32 fakeram7_256x256,$(LIB_DIR)/$(memory).lib)
@@ -313,6 +313,17 @@ outline: $(FLOW_DIR)/pdn.odb
 	mkdir -p $(BUILD)/xdg
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_DIR)/pdn.def $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
+# insertion and skew of the balanced registers on the routed tree, with the delayed accumulators'
+# offset and the memories' place beside them
+.PHONY: check-clock
+
+check-clock: $(CHECK_NETLIST) $(CHECK_SPEF)
+	mkdir -p $(SCRIPTS_DIR)
+	CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SPEF=$(CHECK_SPEF) CHECK_REPORT=$(SCRIPTS_DIR)/check_clock.txt \
+	  $(call PNR_RUN,4) scripts/check_clock.tcl > $(SCRIPTS_DIR)/check_clock.log 2>&1; status=$$?; \
+	  cat $(SCRIPTS_DIR)/check_clock.txt 2>/dev/null; grep '^check-clock' $(SCRIPTS_DIR)/check_clock.log || tail -5 $(SCRIPTS_DIR)/check_clock.log; \
+	  exit $$status
+
 # hold cells of the routed block by the endpoint that each serves
 .PHONY: hold-classes
 
@@ -362,7 +373,7 @@ CELL_LEFS := $(foreach vt,L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.l
 check-spares:
 	python3 scripts/check_spares.py $(CHECK_DEF) --lef $(CELL_LEFS)
 
-signoff-scripts: scan-shift idle-power slvt outline check-model-ss check-model-ff check-spares $(if $(SUFFIX),check-footprint) \
+signoff-scripts: scan-shift idle-power slvt outline check-model-ss check-model-ff check-spares check-clock $(if $(SUFFIX),check-footprint) \
   layout-digest
 
 # targets of the 1.25 GHz grade

@@ -22,7 +22,7 @@ foreach port [$block getBTerms] {
 }
 
 # clock wires
-# The platform prices clock wires at the resistance of the lower layers; the tree is routed on M5.
+# The platform prices clock wires at the resistance of the lower layers; the tree is routed on M6 and M7.
 set_wire_rc -clock -layer $clock_wire_layer
 
 # memory clock pins off the tree
@@ -41,7 +41,8 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   {*}[clock_tree_bounds $clock_max_skew $clock_max_slew] \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -apply_ndr $clock_ndr
 
 # memory clock pins onto the register tree
 # Each memory gets a strong buffer of its own for its large pin load, fed from the tree
@@ -134,21 +135,14 @@ read_constraints func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source flow/clock_leaves.tcl
+
 # scan chains by clock leaf
 # Placement stitched each chain by location, before the tree, so that neighbours on a chain often
 # hang on different leaf buffers and their shift paths miss hold by the skew between them. Each chain
 # keeps its flops but takes them leaf by leaf, so that most shift paths stay within one leaf net,
 # and its leaves from the latest clock arrival to the earliest. A shift path between two leaves then
 # runs from a later clock to an earlier one, and needs no hold cells.
-proc leaf_latency {net} {
-  set driver [$net getFirstOutput]
-  set pin [sta::db_to_sta_pin $driver]
-  with_output_to_variable text { report_arrival -scene slow $pin }
-  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no clock arrival at [$net getName]"
-  }
-  return $late
-}
 proc chain_output {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -174,20 +168,6 @@ proc chain_next {net} {
     }
   }
   return {}
-}
-# a flop whose clock comes through one of the delayed gates, across the tree's buffers
-proc behind_delayed_gate {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  while {1} {
-    if {[$net getFirstOutput] eq "NULL"} { return 0 }
-    set driver [[$net getFirstOutput] getInst]
-    if {![string match BUF* [[$driver getMaster] getName]]} break
-    set net [[$driver findITerm A] getNet]
-  }
-  foreach pattern $::clock_delayed_gates {
-    if {[string match $pattern [$driver getName]]} { return 1 }
-  }
-  return 0
 }
 set moved 0
 for {set chain 0} {$chain < $chains} {incr chain} {

@@ -27,8 +27,13 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 
-# repair on global routes
+# early clock leaves and repair on global routes
+source flow/clock_leaves.tcl
 global_route -start_incremental
+if {[pad_early_leaves]} {
+  detailed_placement
+  estimate_parasitics -global_routing
+}
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental

@@ -40,7 +40,7 @@ set pin_inset 2.0
 
 # routing
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 set supply_pin_layer M9
 
 # power grid
@@ -92,13 +92,21 @@ set spare_tie_high TIEHIx1_ASAP7_75t_L
 set spare_tie_low TIELOx1_ASAP7_75t_L
 
 # clock tree
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_wire_layer M5
-set clock_memory_buffer BUFx12_ASAP7_75t_L
+# The tree is built of SLVT buffers from BUFx6f up, which cut the insertion at SS by about 35 ps
+# against LVT buffers from BUFx4, on M6 and M7 at double spacing. The delay buffers of the PV chunk
+# gates stay LVT, for their offset. A leaf more than clock_leaf_early ps ahead of the mean of the
+# balanced registers gets a buffer ahead of its registers.
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_root_gate ICGx8DC_ASAP7_75t_SL
+set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_wire_layer M7
+set clock_ndr full
+set clock_memory_buffer BUFx12_ASAP7_75t_SL
 set clock_memory_lead_levels 1
 set clock_delayed_gates {u_pv_array.g_lane*.u_lane.g_chunk*.u_cg_chunk.u_icg}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_leaf_early 15
+set clock_leaf_buffer BUFx6f_ASAP7_75t_SL
 set clock_max_skew 40
 set clock_max_slew 60
 set clock_cluster_size 24
