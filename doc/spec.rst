@@ -684,7 +684,7 @@ Clock and modes
 
 Timing uses 5% OCV derates, early and late, on cells and nets, and 10% on the
 macros, which have only a typical view. ``core_clk`` enters at the middle of the
-south edge, where the root gate and the root of the tree sit. The macro clock
+south edge, and the tree is described in section Clock tree. The macro clock
 pins hang on the register tree, not on a tree of their own. Each macro has its
 own clock buffer, which joins the tree one level above the leaf of the nearest
 register below the root gate and stands beside the tree buffer that it joins
@@ -756,9 +756,7 @@ The four port gates hang directly on the clock root, outside the root gate, and
 carry only the port registers, so every port register sits exactly one gate
 below the root and both edges see the same gating depth. The wake register
 samples ``s_axis_tvalid``, so it is a port register too and sits on
-``u_cg_west_ctrl``. ``reset_sync`` sits on the free ``core_clk``. The root gate stands within a few
-microns of the clock pin, because at 1.125 GHz the clock tree is the main idle
-load.
+``u_cg_west_ctrl``. ``reset_sync`` sits on the free ``core_clk``.
 
 Idle and wake
 ~~~~~~~~~~~~~
@@ -775,6 +773,45 @@ While idle, only the tree up to the root gate, the two always-enabled port
 branches, the wake register and the synchronizer are clocked. Standard-cell idle
 power must be at most 15% of full-load standard-cell power, both with activity
 from the testbench.
+
+Clock tree
+~~~~~~~~~~
+
+From release 1.4 the tree is planned for the floorplan. The logic band runs the
+whole 310 um width of the die below the memories, with the capture registers in
+the pin channels between them, so the registers' mean height is about 55 um,
+well above the band's middle. The root gate (an ``ICGx8DC``, since it drives the
+whole gated tree) stands at the middle of the die's width. It is placed at the
+band's middle before placement and moved to the registers' mean height once
+global placement has spread them. The trunk runs from the clock pin at the
+middle of the south edge to the root gate through one ``BUFx24``, and the tree
+below it is built of SLVT buffers from ``BUFx4`` to ``BUFx24``, routed on M6 and
+M7, with every net above the leaves at double spacing. Each unit gate stands
+where placement put it, next to its enable logic, and its branch is balanced
+against the rest.
+
+On global routes, every leaf whose clock arrives more than 15 ps ahead of the
+mean of the balanced registers at SS gets a buffer ahead of its registers. The
+balanced registers are all registers but the PV chunk accumulators, which are
+clocked one buffer late on purpose, and the memories are reported apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Insertion of the balanced registers at SS, mean of early and late arrival
+     - at most 250 ps
+   * - Skew of the balanced registers, at SS and at FF
+     - at most 40 ps
+   * - Port registers from the mean arrival of all registers
+     - at most 44.5 ps (40.0 ps in the 1.25 GHz grade)
+
+``make check-clock`` measures these on the routed layout with the flow's
+extraction, and reports the accumulators' offset and the memories' arrival
+against the insertion. The insertion of release 1.2 was 301.5 ps at SS
+(289.8 ps in the 1.25 GHz grade), with the root gate beside the clock pin and
+a tree of LVT buffers on M4 to M7 at nine levels.
 
 Scan
 ----

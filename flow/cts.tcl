@@ -251,6 +251,11 @@ report_tns -max
 # cells that the routed block did not need.
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# power recovery
+# Once setup is met, cells on paths with more than the margin go from SLVT to LVT and down in size.
+repair_timing -recover_power 100 -setup_margin $setup_margin
+detailed_placement
 check_placement -verbose
 global_connect
 

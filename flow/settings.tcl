@@ -92,13 +92,14 @@ set spare_tie_high TIEHIx1_ASAP7_75t_L
 set spare_tie_low TIELOx1_ASAP7_75t_L
 
 # clock tree
-# The tree is built of SLVT buffers from BUFx6f up, which cut the insertion at SS by about 35 ps
-# against LVT buffers from BUFx4, on M6 and M7 at double spacing. The delay buffers of the PV chunk
-# gates stay LVT, for their offset. A leaf more than clock_leaf_early ps ahead of the mean of the
-# balanced registers gets a buffer ahead of its registers.
+# The tree is built of SLVT buffers, which cut the insertion at SS by about 25 ps against LVT ones
+# for 0.2 mW more at TT, on M6 and M7, the nets above the leaves at double spacing. BUFx4 stays in
+# the list: without it the leaves take larger buffers for 0.5 mW more. The delay buffers of the PV
+# chunk gates stay LVT, for their offset. A leaf more than clock_leaf_early ps ahead of the mean of
+# the balanced registers on global routes gets a buffer ahead of its registers.
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_root_gate ICGx8DC_ASAP7_75t_SL
-set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_wire_layer M7
 set clock_ndr full
 set clock_memory_buffer BUFx12_ASAP7_75t_SL
