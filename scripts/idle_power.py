@@ -17,10 +17,11 @@ LIMIT_PCT = 15.0
 MIN_ANNOTATED_PCT = 95.0
 NET_LINE = re.compile(r"^(\s*)\((\S+) ((?:\(\w+ \d+\)\s*)+)\)$")
 WINDOWS = {"load": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
+CHECK = "idle power"
 
 
 def fail(text):
-    print(f"idle power: FAIL, {text}")
+    print(f"{CHECK}: FAIL, {text}")
     sys.exit(1)
 
 
@@ -113,20 +114,8 @@ endmodule
 """)
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    layout = parser.add_mutually_exclusive_group(required=True)
-    layout.add_argument("--spef", help="extracted parasitics of the netlist")
-    layout.add_argument("--def", dest="def_file", help="placed layout of the netlist, for estimated parasitics")
-    parser.add_argument("--design", default="design.json", help="design description, whose clock period the bench runs at")
-    parser.add_argument("--build", default="build/idle_power")
-    args = parser.parse_args()
-    for path in [args.netlist, args.spef or args.def_file]:
-        if not os.path.isfile(path):
-            fail(f"no file {path}")
-    os.makedirs(args.build, exist_ok=True)
-
+# activity of each window of the workload, run on the netlist, as build/WINDOW_window.saif
+def window_activity(args, windows=WINDOWS):
     # gate-level bench
     design = json.load(open(args.design))
     bench = design["bench"]
@@ -166,7 +155,7 @@ def main():
     if run.returncode or not re.search(r"^BENCH PASS$", run.stdout, re.M) or "BENCH FAIL" in run.stdout:
         fail(f"the workload run does not pass on the netlist, see {args.build}/workload.log")
     figures = {name: float(value) for name, value in re.findall(r"^FIGURE (\w+) (\S+)$", run.stdout, re.M)}
-    missing = [name for pair in WINDOWS.values() for name in pair if name not in figures]
+    missing = [name for window in windows for name in WINDOWS[window] if name not in figures]
     if missing:
         fail(f"the workload run prints no {', '.join(missing)}")
 
@@ -175,7 +164,8 @@ def main():
     # end; the difference of the two is the window alone, without the values taken up at the start.
     lead_ns = 20 * clock["period_ns"]
     runs = {}
-    for window, (start, end) in WINDOWS.items():
+    for window in windows:
+        start, end = WINDOWS[window]
         for part, stop in (("head", figures[start]), ("whole", figures[end])):
             name = f"{window}_{part}"
             runs[name] = subprocess.Popen(simulation + [f"+saif={os.path.join(args.build, name + '.saif')}",
@@ -185,21 +175,64 @@ def main():
         if process.wait() or not os.path.isfile(os.path.join(args.build, f"{name}.saif")):
             fail(f"the dump {name} failed, see {args.build}/{name}.log")
     clock_nets, clock_pins = free_clock(instances, cells, clock["port"])
-    for window in WINDOWS:
+    for window in windows:
         try:
             window_saif(*(os.path.join(args.build, f"{window}_{part}.saif") for part in ("whole", "head", "window")),
                         clock_nets, clock_pins)
         except ValueError as error:
             fail(f"the {window} dumps do not match: {error}")
 
+
+# share of the pins that the window's activity annotates, from the power run's log
+def annotated_share(log, window):
+    text = open(log).read()
+    sources = dict(re.findall(r"^(saif|unannotated)\s+(\d+)$", text, re.M))
+    if len(sources) != 2 or int(sources["saif"]) == 0:
+        fail(f"the power run of the {window} window reports no annotation, see {log}")
+    share = 100.0 * int(sources["saif"]) / (int(sources["saif"]) + int(sources["unannotated"]))
+    if share < MIN_ANNOTATED_PCT:
+        fail(f"the {window} window's activity covers {share:.1f}% of the pins, under {MIN_ANNOTATED_PCT:.0f}%")
+    return share
+
+
+# standard-cell power in mW: the design's total less the memories
+def standard_cell_power(report):
+    parts = {name.lower(): float(values["total"]) for name, values in json.load(open(report)).items()}
+    return (parts["total"] - parts["macro"]) * 1e3
+
+
+def power_environment(args, window, report):
+    environment = dict(os.environ, POWER_NETLIST=args.netlist, POWER_SAIF=os.path.join(args.build, f"{window}_window.saif"),
+                       POWER_REPORT=report, POWER_SPEF=args.spef or "", POWER_DEF=args.def_file or "")
+    environment.setdefault("FLOW_DIR", "build/flow")
+    environment["XDG_RUNTIME_DIR"] = os.path.abspath(os.path.join(args.build, "xdg"))
+    os.makedirs(environment["XDG_RUNTIME_DIR"], exist_ok=True)
+    return environment
+
+
+def arguments():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    layout = parser.add_mutually_exclusive_group(required=True)
+    layout.add_argument("--spef", help="extracted parasitics of the netlist")
+    layout.add_argument("--def", dest="def_file", help="placed layout of the netlist, for estimated parasitics")
+    parser.add_argument("--design", default="design.json", help="design description, whose clock period the bench runs at")
+    return parser
+
+
+def main():
+    parser = arguments()
+    parser.add_argument("--build", default="build/idle_power")
+    args = parser.parse_args()
+    for path in [args.netlist, args.spef or args.def_file]:
+        if not os.path.isfile(path):
+            fail(f"no file {path}")
+    os.makedirs(args.build, exist_ok=True)
+    window_activity(args)
+
     sessions = {}
     for window in WINDOWS:
-        environment = dict(os.environ, POWER_NETLIST=args.netlist, POWER_SAIF=os.path.join(args.build, f"{window}_window.saif"),
-                           POWER_REPORT=os.path.join(args.build, f"{window}.json"),
-                           POWER_SPEF=args.spef or "", POWER_DEF=args.def_file or "")
-        environment.setdefault("FLOW_DIR", "build/flow")
-        environment["XDG_RUNTIME_DIR"] = os.path.abspath(os.path.join(args.build, "xdg"))
-        os.makedirs(environment["XDG_RUNTIME_DIR"], exist_ok=True)
+        environment = power_environment(args, window, os.path.join(args.build, f"{window}.json"))
         sessions[window] = subprocess.Popen(["openroad", "-exit", "-no_splash", "-threads", "2", "scripts/idle_power.tcl"], env=environment,
                                             stdout=open(os.path.join(args.build, f"{window}_power.log"), "w"), stderr=subprocess.STDOUT)
     power = {}
@@ -207,16 +240,8 @@ def main():
         log = os.path.join(args.build, f"{window}_power.log")
         if process.wait():
             fail(f"the power run of the {window} window failed, see {log}")
-        text = open(log).read()
-        sources = dict(re.findall(r"^(saif|unannotated)\s+(\d+)$", text, re.M))
-        if len(sources) != 2 or int(sources["saif"]) == 0:
-            fail(f"the power run of the {window} window reports no annotation, see {log}")
-        share = 100.0 * int(sources["saif"]) / (int(sources["saif"]) + int(sources["unannotated"]))
-        if share < MIN_ANNOTATED_PCT:
-            fail(f"the {window} window's activity covers {share:.1f}% of the pins, under {MIN_ANNOTATED_PCT:.0f}%")
-        report = json.load(open(os.path.join(args.build, f"{window}.json")))
-        parts = {name.lower(): float(values["total"]) for name, values in report.items()}
-        power[window] = (parts["total"] - parts["macro"]) * 1e3, share
+        share = annotated_share(log, window)
+        power[window] = standard_cell_power(os.path.join(args.build, f"{window}.json")), share
 
     ratio = 100.0 * power["idle"][0] / power["load"][0]
     parasitics = "extracted parasitics" if args.spef else "parasitics estimated from placement"
