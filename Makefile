@@ -305,6 +305,13 @@ scan-shift: $(CHECK_NETLIST)
 idle-power: $(CHECK_NETLIST) $(CHECK_SPEF)
 	python3 scripts/idle_power.py $(CHECK_NETLIST) --spef $(CHECK_SPEF) --design $(DESIGN) --build $(SCRIPTS_DIR)/idle_power
 
+# standard-cell power of the workload by class, on the idle-power check's load window and parasitics
+.PHONY: power-breakdown
+
+power-breakdown: $(CHECK_NETLIST) $(CHECK_SPEF)
+	python3 scripts/power_breakdown.py $(CHECK_NETLIST) --spef $(CHECK_SPEF) --design $(DESIGN) \
+	  --build $(SCRIPTS_DIR)/power_breakdown
+
 slvt: $(CHECK_NETLIST)
 	python3 scripts/slvt_share.py $(CHECK_NETLIST)
 
