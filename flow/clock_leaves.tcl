@@ -54,3 +54,19 @@ proc pad_early_leaves {} {
     $padded [dict size $leaf_sinks] $::clock_leaf_early $mean]
   return $padded
 }
+
+# clock nets at double spacing
+# The tree builder gives its rule to the nets above the leaves only. The leaves carry most of the
+# clock wire, and double spacing takes about 0.1 mW off the tree at TT.
+proc space_clock_nets {} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule CTS_NDR_0]
+  if {$rule eq "NULL"} { error "the tree's non-default rule is missing" }
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+    $net setNonDefaultRule $rule
+    incr count
+  }
+  puts "clock tree: $count more clock nets at double spacing"
+}

@@ -9,6 +9,10 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# clock wires
+source flow/clock_leaves.tcl
+space_clock_nets
+
 # global route
 # M2 loses half of its room to the pins of the cells and M3 a third; the upper layers keep a
 # little for the vias that come down through them.
@@ -28,9 +32,9 @@ report_tns -max
 report_worst_slack -min
 
 # early clock leaves and repair on global routes
-source flow/clock_leaves.tcl
 global_route -start_incremental
 if {[pad_early_leaves]} {
+  space_clock_nets
   detailed_placement
   estimate_parasitics -global_routing
 }
