@@ -308,6 +308,13 @@ idle-power: $(CHECK_NETLIST) $(CHECK_SPEF)
 slvt: $(CHECK_NETLIST)
 	python3 scripts/slvt_share.py $(CHECK_NETLIST)
 
+# registers that the clock loads while their value stays, from the load window of the idle-power check
+.PHONY: clock-activity
+
+clock-activity: $(CHECK_NETLIST)
+	python3 scripts/clock_activity.py $(CHECK_NETLIST) $(SCRIPTS_DIR)/idle_power/load_window.saif --design $(DESIGN) \
+	  --out $(SCRIPTS_DIR)/clock_activity/registers.rst
+
 # The floorplan check judges the outline on the grid stage, before scan and placement add cells.
 outline: $(FLOW_DIR)/pdn.odb
 	mkdir -p $(BUILD)/xdg
