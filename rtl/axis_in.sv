@@ -6,6 +6,7 @@ module axis_in
   input  logic               clk_west_data,
   input  logic               rst,
   input  logic               rst_early,
+  input  logic               scan_en,
 
   input  logic               s_axis_tvalid,
   input  logic [BEAT_W-1:0]  s_axis_tdata,
@@ -157,7 +158,16 @@ module axis_in
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_pop | skid_push),
+    .test_enable (scan_en),
+    .gclk        (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
     if (skid_pop) begin
       skid_data[0] <= skid_data[1];
       skid_kind[0] <= skid_kind[1];
@@ -191,12 +201,19 @@ module axis_in
 
   // first beat and token registers
   logic [BEAT_W-1:0] first_data;
+  logic              first_clk;
+  logic              token_clk;
 
-  always_ff @(posedge clk) begin
-    if (beat_take & !is_config & !beat_last & (group_beats == 2'd0)) begin
-      group_kind <= beat_kind;
-      first_data <= beat_data;
-    end
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (beat_take & !is_config & !beat_last & (group_beats == 2'd0)),
+    .test_enable (scan_en),
+    .gclk        (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    group_kind <= beat_kind;
+    first_data <= beat_data;
   end
 
   always_ff @(posedge clk) begin
@@ -209,12 +226,17 @@ module axis_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_take & needs_token) begin
-      tok_kind <= beat_kind;
-      tok_data[TOKEN_W-1:BEAT_W] <= beat_data;
-      tok_data[BEAT_W-1:0] <= is_config ? beat_data : first_data;
-    end
+  clock_gate u_token_gate (
+    .clk         (clk),
+    .enable      (beat_take & needs_token),
+    .test_enable (scan_en),
+    .gclk        (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
+    tok_kind <= beat_kind;
+    tok_data[TOKEN_W-1:BEAT_W] <= beat_data;
+    tok_data[BEAT_W-1:0] <= is_config ? beat_data : first_data;
   end
 
 endmodule

@@ -7,6 +7,7 @@ module axis_out
   input  logic              rst,
   input  logic              rst_early,
   input  logic              flush,
+  input  logic              scan_en,
   input  logic              abort_end,
 
   input  logic              ct_valid,
@@ -118,13 +119,20 @@ module axis_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push & !(m_free & !out_s_full)) begin
-      s_data <= ct_data;
-      s_beat <= ct_beat;
-      s_last <= ct_last;
-      s_layer_last <= ct_layer_last;
-    end
+  logic slice_clk;
+
+  clock_gate u_slice_gate (
+    .clk         (clk),
+    .enable      (push & !(m_free & !out_s_full)),
+    .test_enable (scan_en),
+    .gclk        (slice_clk)
+  );
+
+  always_ff @(posedge slice_clk) begin
+    s_data <= ct_data;
+    s_beat <= ct_beat;
+    s_last <= ct_last;
+    s_layer_last <= ct_layer_last;
   end
 
 endmodule

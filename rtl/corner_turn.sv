@@ -5,6 +5,7 @@ module corner_turn
   input  logic              rst,
   input  logic              flush,
   input  logic              layer_start,
+  input  logic              scan_en,
 
   input  logic              cfg_mode,
   input  logic [3:0]        cfg_frames,
@@ -56,13 +57,23 @@ module corner_turn
   assign resv_patches_m1 = (resv_tile == tiles_m1) ? last_tile_m1 : 4'hf;
   assign resv_slot = cfg_mode ? {resv_frame, resv_patch} : resv_index;
 
-  always_ff @(posedge clk) begin
+  // The pointers and slot flags reset through their gates, so each gate opens on the clear too.
+  logic resv_clk;
+
+  clock_gate u_reserve_gate (
+    .clk         (clk),
+    .enable      (clear | ct_reserve),
+    .test_enable (scan_en),
+    .gclk        (resv_clk)
+  );
+
+  always_ff @(posedge resv_clk) begin
     if (clear) begin
       resv_index <= 7'd0;
       resv_tile <= 4'd0;
       resv_patch <= 4'd0;
       resv_frame <= 3'd0;
-    end else if (ct_reserve) begin
+    end else begin
       resv_index <= resv_index + 7'd1;
       if (resv_frame == frames_m1) begin
         resv_frame <= 3'd0;
@@ -99,13 +110,22 @@ module corner_turn
   assign res_patches_m1 = (res_tile == tiles_m1) ? last_tile_m1 : 4'hf;
   assign res_slot = cfg_mode ? {res_frame, res_patch} : res_index;
 
-  always_ff @(posedge clk) begin
+  logic res_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (clear | (res_valid & res_beat)),
+    .test_enable (scan_en),
+    .gclk        (res_clk)
+  );
+
+  always_ff @(posedge res_clk) begin
     if (clear) begin
       res_index <= 7'd0;
       res_tile <= 4'd0;
       res_patch <= 4'd0;
       res_frame <= 3'd0;
-    end else if (res_valid & res_beat) begin
+    end else begin
       res_index <= res_index + 7'd1;
       if (res_frame == frames_m1) begin
         res_frame <= 3'd0;
@@ -155,7 +175,16 @@ module corner_turn
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (clear | read_go),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (clear) begin
       read_beat <= 1'b0;
       read_index <= 7'd0;
@@ -163,7 +192,7 @@ module corner_turn
       read_tile <= 4'd0;
       read_patch <= 4'd0;
       read_frame <= 3'd0;
-    end else if (read_go) begin
+    end else begin
       read_beat <= !read_beat;
       if (read_beat) begin
         read_index <= read_index + 7'd1;
@@ -190,7 +219,16 @@ module corner_turn
   end
 
   // a slot is free again once its second word has been read
-  always_ff @(posedge clk) begin
+  logic slot_clk;
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (clear | (read_go & read_beat) | ct_reserve | (res_valid & res_beat)),
+    .test_enable (scan_en),
+    .gclk        (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     if (clear) begin
       reserved <= '0;
       written <= '0;
@@ -234,10 +272,17 @@ module corner_turn
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (res_valid) begin
-      ram_wdata <= res_data;
-    end
+  logic write_data_clk;
+
+  clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (res_valid),
+    .test_enable (scan_en),
+    .gclk        (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    ram_wdata <= res_data;
   end
 
   sram_256x256 u_ram (
@@ -307,24 +352,42 @@ module corner_turn
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic head_clk;
+  logic spare_clk;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (spare_to_head | capture_to_head),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (spare_to_head) begin
       ct_data <= spare_data;
       ct_beat <= spare_beat;
       ct_last <= spare_last;
       ct_layer_last <= spare_layer_last;
-    end else if (capture_to_head) begin
+    end else begin
       ct_data <= ram_rdata;
       ct_beat <= data_beat;
       ct_last <= data_last;
       ct_layer_last <= data_layer_last;
     end
-    if (capture_to_spare) begin
-      spare_data <= ram_rdata;
-      spare_beat <= data_beat;
-      spare_last <= data_last;
-      spare_layer_last <= data_layer_last;
-    end
+  end
+
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (capture_to_spare),
+    .test_enable (scan_en),
+    .gclk        (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= ram_rdata;
+    spare_beat <= data_beat;
+    spare_last <= data_last;
+    spare_layer_last <= data_layer_last;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module layer_ctrl
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         tok_valid,
   input  logic [1:0]   tok_kind,
@@ -220,7 +221,17 @@ module layer_ctrl
   end
 
   // configuration registers
-  always_ff @(posedge clk) begin
+  // The registers below that reset do so through their gates, so each gate opens on the reset too.
+  logic config_clk;
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (rst | act_start),
+    .test_enable (scan_en),
+    .gclk        (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (rst) begin
       cfg_mode <= 1'b0;
       cfg_frames <= 4'd1;
@@ -234,7 +245,7 @@ module layer_ctrl
       full_rows_m1 <= 8'd0;
       last_rows_m1 <= 8'd0;
       last_chunk <= 4'd0;
-    end else if (act_start) begin
+    end else begin
       cfg_mode <= new_mode;
       cfg_frames <= new_frames;
       cfg_patches <= new_patches;
@@ -251,7 +262,16 @@ module layer_ctrl
   end
 
   // sequence counters
-  always_ff @(posedge clk) begin
+  logic sequence_clk;
+
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (rst | act_start | act_abort | act_query | act_kv),
+    .test_enable (scan_en),
+    .gclk        (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
     if (rst | act_start | act_abort) begin
       phase <= KIND_KEY;
       seq_done <= 1'b0;
@@ -264,7 +284,7 @@ module layer_ctrl
       kv_tile <= 5'd0;
       kv_patch <= 4'd0;
       kv_frame <= 3'd0;
-    end else if (act_query | act_kv) begin
+    end else begin
       if (!cfg_mode) begin
         if (patch == patches_m1) begin
           patch <= 8'd0;
@@ -356,12 +376,19 @@ module layer_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (act_kv) begin
-      kv_wr_store <= tok_kind == KIND_VALUE;
-      kv_wr_addr <= kv_addr_next;
-      kv_need <= kv_need_next;
-    end
+  logic kv_token_clk;
+
+  clock_gate u_kv_token_gate (
+    .clk         (clk),
+    .enable      (act_kv),
+    .test_enable (scan_en),
+    .gclk        (kv_token_clk)
+  );
+
+  always_ff @(posedge kv_token_clk) begin
+    kv_wr_store <= tok_kind == KIND_VALUE;
+    kv_wr_addr <= kv_addr_next;
+    kv_need <= kv_need_next;
   end
 
   // write permission for the token in the write buffer
@@ -423,23 +450,30 @@ module layer_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (act_query) begin
-      if (cfg_mode) begin
-        row_k <= {5'd0, cfg_frames};
-        row_kbase <= {q_tile[0], 3'd0, q_patch};
-        row_kstride16 <= 1'b1;
-        row_vbase <= {q_tile[0], 3'd0, q_patch};
-        row_vstride16 <= 1'b1;
-        row_chunk <= q_tile;
-      end else begin
-        row_k <= cfg_patches;
-        row_kbase <= 8'd0;
-        row_kstride16 <= 1'b0;
-        row_vbase <= 8'd0;
-        row_vstride16 <= 1'b0;
-        row_chunk <= {1'b0, frame};
-      end
+  logic row_clk;
+
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (act_query),
+    .test_enable (scan_en),
+    .gclk        (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (cfg_mode) begin
+      row_k <= {5'd0, cfg_frames};
+      row_kbase <= {q_tile[0], 3'd0, q_patch};
+      row_kstride16 <= 1'b1;
+      row_vbase <= {q_tile[0], 3'd0, q_patch};
+      row_vstride16 <= 1'b1;
+      row_chunk <= q_tile;
+    end else begin
+      row_k <= cfg_patches;
+      row_kbase <= 8'd0;
+      row_kstride16 <= 1'b0;
+      row_vbase <= 8'd0;
+      row_vstride16 <= 1'b0;
+      row_chunk <= {1'b0, frame};
     end
   end
 
@@ -452,7 +486,16 @@ module layer_ctrl
   assign kread_rows_m1 = (kread_chunks == {1'b0, last_chunk}) ? last_rows_m1 : full_rows_m1;
   assign vread_rows_m1 = (vread_chunks == {1'b0, last_chunk}) ? last_rows_m1 : full_rows_m1;
 
-  always_ff @(posedge clk) begin
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (rst | act_start | act_abort | kv_wr_done | row_kreads_done | pv_vreads_done),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (rst | act_start | act_abort) begin
       written_count <= 9'd0;
       written_chunks <= 5'd0;

@@ -48,16 +48,23 @@ module pv_array
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (prob_valid) begin
-      key_addr <= next_addr;
-      v_rd_addr <= next_addr;
-      request_prob <= prob;
-      request_first <= prob_first;
-      request_last <= prob_last;
-      if (prob_first) begin
-        key_stride16 <= prob_vstride16;
-      end
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (prob_valid),
+    .test_enable (scan_en),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    key_addr <= next_addr;
+    v_rd_addr <= next_addr;
+    request_prob <= prob;
+    request_first <= prob_first;
+    request_last <= prob_last;
+    if (prob_first) begin
+      key_stride16 <= prob_vstride16;
     end
   end
 

@@ -119,10 +119,29 @@ module requant
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      bank_sum[sum_bank] <= sum;
-    end
+  logic sum_clk;
+  logic divide_clk;
+  logic factor_clk;
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_valid),
+    .test_enable (scan_en),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    bank_sum[sum_bank] <= sum;
+  end
+
+  clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (divide_step != 5'd0 && divide_step <= 5'd19),
+    .test_enable (scan_en),
+    .gclk        (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
     if (divide_step == 5'd1) begin
       divisor <= divide_sum << sum_lead;
       divide_shift <= 6'(out_round - 9'd1);
@@ -133,13 +152,21 @@ module requant
       remainder <= trial[16] ? {remainder[14:0], 1'b0} : trial[15:0];
       quotient_bit <= !trial[16];
       factor_sum <= factor_next;
-    end else if (divide_step == 5'd19) begin
+    end else begin
       factor_sum <= factor_next;
     end
-    if (divide_step == 5'd20) begin
-      factor[divide_bank] <= factor_sum[40:16];
-      round_shift[divide_bank] <= divide_shift;
-    end
+  end
+
+  clock_gate u_factor_gate (
+    .clk         (clk),
+    .enable      (divide_step == 5'd20),
+    .test_enable (scan_en),
+    .gclk        (factor_clk)
+  );
+
+  always_ff @(posedge factor_clk) begin
+    factor[divide_bank] <= factor_sum[40:16];
+    round_shift[divide_bank] <= divide_shift;
   end
 
   // bank loads and conversion order
@@ -181,13 +208,20 @@ module requant
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (convert_go) begin
-      r0_index <= convert_index;
-      r0_value <= bank_word[convert_bank];
-      r0_factor <= factor[convert_bank];
-      r0_shift <= round_shift[convert_bank];
-    end
+  logic r0_clk;
+
+  clock_gate u_r0_gate (
+    .clk         (clk),
+    .enable      (convert_go),
+    .test_enable (scan_en),
+    .gclk        (r0_clk)
+  );
+
+  always_ff @(posedge r0_clk) begin
+    r0_index <= convert_index;
+    r0_value <= bank_word[convert_bank];
+    r0_factor <= factor[convert_bank];
+    r0_shift <= round_shift[convert_bank];
   end
 
   // 24 x 25 product in four slices over three stages
@@ -220,26 +254,52 @@ module requant
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (r0_valid) begin
-      r1_index <= r0_index;
-      r1_shift <= r0_shift;
-      r1_part0 <= r0_value * $signed({1'b0, r0_factor[5:0]});
-      r1_part1 <= r0_value * $signed({1'b0, r0_factor[11:6]});
-      r1_part2 <= r0_value * $signed({1'b0, r0_factor[17:12]});
-      r1_part3 <= r0_value * $signed({1'b0, r0_factor[24:18]});
-    end
-    if (r1_valid) begin
-      r2_index <= r1_index;
-      r2_shift <= r1_shift;
-      r2_low <= 38'(r1_part0) + (38'(r1_part1) <<< 6);
-      r2_high <= 39'(r1_part2) + (39'(r1_part3) <<< 6);
-    end
-    if (r2_valid) begin
-      r3_index <= r2_index;
-      r3_shift <= r2_shift;
-      r3_product <= 51'(r2_low) + (51'(r2_high) <<< 12);
-    end
+  // one gate per stage, opened by the valid of the stage before
+  logic r1_clk;
+  logic r2_clk;
+  logic r3_clk;
+
+  clock_gate u_r1_gate (
+    .clk         (clk),
+    .enable      (r0_valid),
+    .test_enable (scan_en),
+    .gclk        (r1_clk)
+  );
+
+  always_ff @(posedge r1_clk) begin
+    r1_index <= r0_index;
+    r1_shift <= r0_shift;
+    r1_part0 <= r0_value * $signed({1'b0, r0_factor[5:0]});
+    r1_part1 <= r0_value * $signed({1'b0, r0_factor[11:6]});
+    r1_part2 <= r0_value * $signed({1'b0, r0_factor[17:12]});
+    r1_part3 <= r0_value * $signed({1'b0, r0_factor[24:18]});
+  end
+
+  clock_gate u_r2_gate (
+    .clk         (clk),
+    .enable      (r1_valid),
+    .test_enable (scan_en),
+    .gclk        (r2_clk)
+  );
+
+  always_ff @(posedge r2_clk) begin
+    r2_index <= r1_index;
+    r2_shift <= r1_shift;
+    r2_low <= 38'(r1_part0) + (38'(r1_part1) <<< 6);
+    r2_high <= 39'(r1_part2) + (39'(r1_part3) <<< 6);
+  end
+
+  clock_gate u_r3_gate (
+    .clk         (clk),
+    .enable      (r2_valid),
+    .test_enable (scan_en),
+    .gclk        (r3_clk)
+  );
+
+  always_ff @(posedge r3_clk) begin
+    r3_index <= r2_index;
+    r3_shift <= r2_shift;
+    r3_product <= 51'(r2_low) + (51'(r2_high) <<< 12);
   end
 
   // shift by T - 1 and keep a sticky bit
@@ -261,12 +321,19 @@ module requant
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (r3_valid) begin
-      r4_index <= r3_index;
-      r4_quotient <= shifted;
-      r4_sticky <= |(r3_product & sticky_mask);
-    end
+  logic r4_clk;
+
+  clock_gate u_r4_gate (
+    .clk         (clk),
+    .enable      (r3_valid),
+    .test_enable (scan_en),
+    .gclk        (r4_clk)
+  );
+
+  always_ff @(posedge r4_clk) begin
+    r4_index <= r3_index;
+    r4_quotient <= shifted;
+    r4_sticky <= |(r3_product & sticky_mask);
   end
 
   // round to nearest even, saturate, assemble the beat
@@ -296,18 +363,27 @@ module requant
     end
   end
 
-  always_ff @(posedge clk) begin
+  // One gate serves the whole beat, which is clocked only through the conversion bursts. A gate per
+  // byte would add more clock load in its own pins than it takes off the beat.
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (r4_valid),
+    .test_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     // Each byte is written under its own index compare. An indexed part
     // select here was read back by the mutant check's front end as a negative
     // offset, which the bench simulator then evaluated wrongly.
-    if (r4_valid) begin
-      for (int b = 0; b < 32; b++) begin
-        if (r4_index[4:0] == 5'(b)) begin
-          res_data[8*b +: 8] <= result;
-        end
+    for (int b = 0; b < 32; b++) begin
+      if (r4_index[4:0] == 5'(b)) begin
+        res_data[8*b +: 8] <= result;
       end
-      res_beat <= r4_index[5];
     end
+    res_beat <= r4_index[5];
   end
 
 endmodule

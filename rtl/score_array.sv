@@ -126,16 +126,23 @@ module score_array
   end
 
   // row start
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      row_keys <= row_k;
-      last_group <= row_keys_less_one[7:4];
-      last_count <= {1'b0, row_keys_less_one[3:0]} + 5'd1;
-      key_base <= row_kbase;
-      key_stride16 <= row_kstride16;
-      value_base <= row_vbase;
-      value_stride16 <= row_vstride16;
-    end
+  logic row_clk;
+
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_keys <= row_k;
+    last_group <= row_keys_less_one[7:4];
+    last_count <= {1'b0, row_keys_less_one[3:0]} + 5'd1;
+    key_base <= row_kbase;
+    key_stride16 <= row_kstride16;
+    value_base <= row_vbase;
+    value_stride16 <= row_vstride16;
   end
 
   always_ff @(posedge clk) begin
@@ -218,25 +225,41 @@ module score_array
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 4'd15) begin
-      wait_chunk <= chunk;
-      wait_count <= (group == last_group) ? last_count : 5'd16;
-      wait_first <= (group == '0);
-      wait_last <= (group == last_group);
-      wait_keys <= row_keys;
-      wait_vbase <= value_base;
-      wait_vstride16 <= value_stride16;
-    end
-    if (phase == LANE_PHASE_OFFSET - 4'd1) begin
-      lane_chunk <= wait_chunk;
-      lane_count <= wait_count;
-      lane_first <= wait_first;
-      lane_last <= wait_last;
-      lane_keys <= wait_keys;
-      lane_vbase <= wait_vbase;
-      lane_vstride16 <= wait_vstride16;
-    end
+  logic wait_clk;
+  logic lane_clk;
+
+  clock_gate u_wait_gate (
+    .clk         (clk),
+    .enable      (phase == 4'd15),
+    .test_enable (scan_en),
+    .gclk        (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk) begin
+    wait_chunk <= chunk;
+    wait_count <= (group == last_group) ? last_count : 5'd16;
+    wait_first <= (group == '0);
+    wait_last <= (group == last_group);
+    wait_keys <= row_keys;
+    wait_vbase <= value_base;
+    wait_vstride16 <= value_stride16;
+  end
+
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (phase == LANE_PHASE_OFFSET - 4'd1),
+    .test_enable (scan_en),
+    .gclk        (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    lane_chunk <= wait_chunk;
+    lane_count <= wait_count;
+    lane_first <= wait_first;
+    lane_last <= wait_last;
+    lane_keys <= wait_keys;
+    lane_vbase <= wait_vbase;
+    lane_vstride16 <= wait_vstride16;
   end
 
   assign lane_slot = phase - LANE_PHASE_OFFSET;
@@ -254,18 +277,28 @@ module score_array
     end
   end
 
+  logic mac_clk;
+
   always_ff @(posedge clk) begin
     for (int j = 0; j < LANES; j++) begin
       lane_on[j] <= (5'(j) < lane_count);
     end
-    if (lane_slot == 4'd15) begin
-      mac_count <= lane_count;
-      mac_group_first <= lane_first;
-      mac_group_last <= lane_last;
-      mac_keys <= lane_keys;
-      mac_vbase <= lane_vbase;
-      mac_vstride16 <= lane_vstride16;
-    end
+  end
+
+  clock_gate u_mac_gate (
+    .clk         (clk),
+    .enable      (lane_slot == 4'd15),
+    .test_enable (scan_en),
+    .gclk        (mac_clk)
+  );
+
+  always_ff @(posedge mac_clk) begin
+    mac_count <= lane_count;
+    mac_group_first <= lane_first;
+    mac_group_last <= lane_last;
+    mac_keys <= lane_keys;
+    mac_vbase <= lane_vbase;
+    mac_vstride16 <= lane_vstride16;
   end
 
   // score group
@@ -277,15 +310,22 @@ module score_array
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (mac_last) begin
-      grp_count <= mac_count;
-      grp_first <= mac_group_first;
-      grp_last <= mac_group_last;
-      grp_k <= mac_keys;
-      grp_vbase <= mac_vbase;
-      grp_vstride16 <= mac_vstride16;
-    end
+  logic grp_clk;
+
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (mac_last),
+    .test_enable (scan_en),
+    .gclk        (grp_clk)
+  );
+
+  always_ff @(posedge grp_clk) begin
+    grp_count <= mac_count;
+    grp_first <= mac_group_first;
+    grp_last <= mac_group_last;
+    grp_k <= mac_keys;
+    grp_vbase <= mac_vbase;
+    grp_vstride16 <= mac_vstride16;
   end
 
   // query and key datapath

@@ -130,19 +130,36 @@ module softmax
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (serial_active) begin
-      s1_score <= group_score[SCORE_W*serial_lane +: SCORE_W];
-      s1_first <= serial_row_first;
-      s1_last <= serial_row_last;
-      s1_key <= key_index;
-      key_count <= key_index + 8'd1;
-    end
-    if (serial_active && serial_row_last) begin
-      row_k <= group_k;
-      row_vbase <= group_vbase;
-      row_vstride16 <= group_vstride16;
-    end
+  // stage registers, each on a gate that the valid of the stage before opens
+  logic s1_clk;
+  logic row_clk;
+
+  clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (serial_active),
+    .test_enable (scan_en),
+    .gclk        (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_score <= group_score[SCORE_W*serial_lane +: SCORE_W];
+    s1_first <= serial_row_first;
+    s1_last <= serial_row_last;
+    s1_key <= key_index;
+    key_count <= key_index + 8'd1;
+  end
+
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (serial_active && serial_row_last),
+    .test_enable (scan_en),
+    .gclk        (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_k <= group_k;
+    row_vbase <= group_vbase;
+    row_vstride16 <= group_vstride16;
   end
 
   // magnitude and leading one
@@ -175,16 +192,23 @@ module softmax
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      s2_first <= s1_first;
-      s2_last <= s1_last;
-      s2_key <= s1_key;
-      s2_sign <= s1_score[SCORE_W-1];
-      s2_zero <= s1_score == '0;
-      s2_magnitude <= magnitude;
-      s2_msb <= magnitude_msb;
-    end
+  logic s2_clk;
+
+  clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gclk        (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_first <= s1_first;
+    s2_last <= s1_last;
+    s2_key <= s1_key;
+    s2_sign <= s1_score[SCORE_W-1];
+    s2_zero <= s1_score == '0;
+    s2_magnitude <= magnitude;
+    s2_msb <= magnitude_msb;
   end
 
   // integer to bf16, round to nearest even
@@ -214,13 +238,20 @@ module softmax
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      s3_first <= s2_first;
-      s3_last <= s2_last;
-      s3_key <= s2_key;
-      s3_value <= s2_zero ? 16'd0 : {s2_sign, normal_exponent, normal_rounded[6:0]};
-    end
+  logic s3_clk;
+
+  clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .gclk        (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
+    s3_first <= s2_first;
+    s3_last <= s2_last;
+    s3_key <= s2_key;
+    s3_value <= s2_zero ? 16'd0 : {s2_sign, normal_exponent, normal_rounded[6:0]};
   end
 
   // significand product with the score scale
@@ -241,16 +272,23 @@ module softmax
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s3_valid) begin
-      s4_first <= s3_first;
-      s4_last <= s3_last;
-      s4_key <= s3_key;
-      s4_sign <= s3_value[15];
-      s4_zero <= s3_value == 16'd0;
-      s4_product <= {1'b1, s3_value[6:0]} * {1'b1, cfg_score_scale[6:0]};
-      s4_exponent_sum <= {1'b0, s3_value[14:7]} + {1'b0, cfg_score_scale[14:7]};
-    end
+  logic s4_clk;
+
+  clock_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (s3_valid),
+    .test_enable (scan_en),
+    .gclk        (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
+    s4_first <= s3_first;
+    s4_last <= s3_last;
+    s4_key <= s3_key;
+    s4_sign <= s3_value[15];
+    s4_zero <= s3_value == 16'd0;
+    s4_product <= {1'b1, s3_value[6:0]} * {1'b1, cfg_score_scale[6:0]};
+    s4_exponent_sum <= {1'b0, s3_value[14:7]} + {1'b0, cfg_score_scale[14:7]};
   end
 
   // normalize and round the product
@@ -285,21 +323,36 @@ module softmax
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s4_valid) begin
-      s5_first <= s4_first;
-      s5_last <= s4_last;
-      s5_key <= s4_key;
-      s5_scaled <= s4_zero ? 16'd0
-                 : {s4_sign, 8'(product_exponent + 9'(product_rounded[7])), product_rounded[6:0]};
-    end
+  logic s5_clk;
+
+  clock_gate u_s5_gate (
+    .clk         (clk),
+    .enable      (s4_valid),
+    .test_enable (scan_en),
+    .gclk        (s5_clk)
+  );
+
+  always_ff @(posedge s5_clk) begin
+    s5_first <= s4_first;
+    s5_last <= s4_last;
+    s5_key <= s4_key;
+    s5_scaled <= s4_zero ? 16'd0
+               : {s4_sign, 8'(product_exponent + 9'(product_rounded[7])), product_rounded[6:0]};
   end
 
   // row max, single-cycle compare and select
   logic [15:0] row_max;
+  logic        scaled_clk;
 
-  always_ff @(posedge clk) begin
-    if (s5_valid && (s5_first || order_key(s5_scaled) > order_key(row_max))) begin
+  clock_gate u_scaled_gate (
+    .clk         (clk),
+    .enable      (s5_valid),
+    .test_enable (scan_en),
+    .gclk        (scaled_clk)
+  );
+
+  always_ff @(posedge scaled_clk) begin
+    if (s5_first || order_key(s5_scaled) > order_key(row_max)) begin
       row_max <= s5_scaled;
     end
   end
@@ -326,8 +379,8 @@ module softmax
   assign read_occupancy = 3'(fifo_count) + 3'(store_ce && !store_we) + 3'(read_return);
   assign read_now = read_active && !write_now && read_occupancy < 3'd2;
 
-  always_ff @(posedge clk) begin
-    if (s5_valid && !s5_key[0]) begin
+  always_ff @(posedge scaled_clk) begin
+    if (!s5_key[0]) begin
       pair_low <= s5_scaled;
     end
   end
@@ -352,11 +405,20 @@ module softmax
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic store_clk;
+
+  clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (write_now || read_now),
+    .test_enable (scan_en),
+    .gclk        (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
     if (write_now) begin
       store_addr <= {write_half, s5_key[7:1]};
       store_wdata <= s5_key[0] ? {s5_scaled, pair_low} : {16'd0, s5_scaled};
-    end else if (read_now) begin
+    end else begin
       store_addr <= {read_half, read_word};
     end
   end
@@ -391,14 +453,21 @@ module softmax
     complete_half <= write_half;
   end
 
-  always_ff @(posedge clk) begin
-    if (complete_valid) begin
-      slot_fixed_max[complete_half] <= max_parts[34] ? -{2'b00, max_parts[33:1]} - 35'(max_parts[0])
-                                                     : {2'b00, max_parts[33:1]};
-      slot_k[complete_half] <= row_k;
-      slot_vbase[complete_half] <= row_vbase;
-      slot_vstride16[complete_half] <= row_vstride16;
-    end
+  logic slot_clk;
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (complete_valid),
+    .test_enable (scan_en),
+    .gclk        (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_fixed_max[complete_half] <= max_parts[34] ? -{2'b00, max_parts[33:1]} - 35'(max_parts[0])
+                                                   : {2'b00, max_parts[33:1]};
+    slot_k[complete_half] <= row_k;
+    slot_vbase[complete_half] <= row_vbase;
+    slot_vstride16[complete_half] <= row_vstride16;
   end
 
   // read sequencer, runs ahead of the key sequencer
@@ -421,11 +490,20 @@ module softmax
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (!read_active || read_now),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (!read_active) begin
       read_word <= 7'd0;
       read_final <= 7'((slot_k[read_half] - 9'd1) >> 1);
-    end else if (read_now) begin
+    end else begin
       read_word <= read_word + 7'd1;
     end
   end
@@ -455,10 +533,17 @@ module softmax
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_return) begin
-      fifo_word[fifo_tail] <= store_rdata;
-    end
+  logic fifo_clk;
+
+  clock_gate u_fifo_gate (
+    .clk         (clk),
+    .enable      (read_return),
+    .test_enable (scan_en),
+    .gclk        (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk) begin
+    fifo_word[fifo_tail] <= store_rdata;
   end
 
   // key sequencer, one key every four cycles
@@ -505,13 +590,20 @@ module softmax
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (key_go) begin
-      t1_first <= key == 8'd0;
-      t1_last <= key_final;
-      t1_half <= key_half;
-      t1_value <= key[0] ? head_word[31:16] : head_word[15:0];
-    end
+  logic t1_clk;
+
+  clock_gate u_t1_gate (
+    .clk         (clk),
+    .enable      (key_go),
+    .test_enable (scan_en),
+    .gclk        (t1_clk)
+  );
+
+  always_ff @(posedge t1_clk) begin
+    t1_first <= key == 8'd0;
+    t1_last <= key_final;
+    t1_half <= key_half;
+    t1_value <= key[0] ? head_word[31:16] : head_word[15:0];
   end
 
   // fixed point parts
@@ -529,13 +621,20 @@ module softmax
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (t1_valid) begin
-      t2_first <= t1_first;
-      t2_last <= t1_last;
-      t2_half <= t1_half;
-      t2_parts <= fixed_parts(t1_value);
-    end
+  logic t2_clk;
+
+  clock_gate u_t2_gate (
+    .clk         (clk),
+    .enable      (t1_valid),
+    .test_enable (scan_en),
+    .gclk        (t2_clk)
+  );
+
+  always_ff @(posedge t2_clk) begin
+    t2_first <= t1_first;
+    t2_last <= t1_last;
+    t2_half <= t1_half;
+    t2_parts <= fixed_parts(t1_value);
   end
 
   // distance to the max, clamped
@@ -559,13 +658,20 @@ module softmax
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (t2_valid) begin
-      t3_first <= t2_first;
-      t3_last <= t2_last;
-      t3_half <= t2_half;
-      t3_distance <= distance[34:14] != '0 ? 14'd16383 : distance[13:0];
-    end
+  logic t3_clk;
+
+  clock_gate u_t3_gate (
+    .clk         (clk),
+    .enable      (t2_valid),
+    .test_enable (scan_en),
+    .gclk        (t3_clk)
+  );
+
+  always_ff @(posedge t3_clk) begin
+    t3_first <= t2_first;
+    t3_last <= t2_last;
+    t3_half <= t2_half;
+    t3_distance <= distance[34:14] != '0 ? 14'd16383 : distance[13:0];
   end
 
   // table lookup
@@ -586,16 +692,23 @@ module softmax
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (t3_valid) begin
-      t4_first <= t3_first;
-      t4_last <= t3_last;
-      t4_half <= t3_half;
-      t4_shift <= t3_distance[13:10];
-      t4_fraction <= t3_distance[5:0];
-      t4_base <= EXP2_BASE[t3_distance[9:6]];
-      t4_step <= EXP2_STEP[t3_distance[9:6]];
-    end
+  logic t4_clk;
+
+  clock_gate u_t4_gate (
+    .clk         (clk),
+    .enable      (t3_valid),
+    .test_enable (scan_en),
+    .gclk        (t4_clk)
+  );
+
+  always_ff @(posedge t4_clk) begin
+    t4_first <= t3_first;
+    t4_last <= t3_last;
+    t4_half <= t3_half;
+    t4_shift <= t3_distance[13:10];
+    t4_fraction <= t3_distance[5:0];
+    t4_base <= EXP2_BASE[t3_distance[9:6]];
+    t4_step <= EXP2_STEP[t3_distance[9:6]];
   end
 
   // interpolation
@@ -617,14 +730,21 @@ module softmax
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (t4_valid) begin
-      t5_first <= t4_first;
-      t5_last <= t4_last;
-      t5_half <= t4_half;
-      t5_shift <= t4_shift;
-      t5_exp2 <= t4_base - 17'(step_product);
-    end
+  logic t5_clk;
+
+  clock_gate u_t5_gate (
+    .clk         (clk),
+    .enable      (t4_valid),
+    .test_enable (scan_en),
+    .gclk        (t5_clk)
+  );
+
+  always_ff @(posedge t5_clk) begin
+    t5_first <= t4_first;
+    t5_last <= t4_last;
+    t5_half <= t4_half;
+    t5_shift <= t4_shift;
+    t5_exp2 <= t4_base - 17'(step_product);
   end
 
   // probability
@@ -640,14 +760,21 @@ module softmax
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (t5_valid) begin
-      prob <= exp2_shifted > 17'd255 ? 8'd255 : exp2_shifted[7:0];
-      prob_first <= t5_first;
-      prob_last <= t5_last;
-      prob_vbase <= slot_vbase[t5_half];
-      prob_vstride16 <= slot_vstride16[t5_half];
-    end
+  logic prob_clk;
+
+  clock_gate u_prob_gate (
+    .clk         (clk),
+    .enable      (t5_valid),
+    .test_enable (scan_en),
+    .gclk        (prob_clk)
+  );
+
+  always_ff @(posedge prob_clk) begin
+    prob <= exp2_shifted > 17'd255 ? 8'd255 : exp2_shifted[7:0];
+    prob_first <= t5_first;
+    prob_last <= t5_last;
+    prob_vbase <= slot_vbase[t5_half];
+    prob_vstride16 <= slot_vstride16[t5_half];
   end
 
   // row sum
@@ -661,10 +788,17 @@ module softmax
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (prob_valid) begin
-      sum <= (prob_first ? 16'd0 : sum) + 16'(prob);
-    end
+  logic sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (prob_valid),
+    .test_enable (scan_en),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum <= (prob_first ? 16'd0 : sum) + 16'(prob);
   end
 
 endmodule
