@@ -721,8 +721,8 @@ Clock gating
 ~~~~~~~~~~~~
 
 Clock gating has two levels. Every gate is a ``clock_gate`` wrapper around the
-ICG cell ``ICGx1_ASAP7_75t_L``, with its SE pin on ``scan_en``, and every gate is
-forced open during reset.
+ICG cell ``ICGx1_ASAP7_75t_L``, with its SE pin on ``scan_en``. The root gate, the
+port gates and every gate whose registers reset are open during reset.
 
 .. list-table::
    :header-rows: 1
@@ -747,9 +747,13 @@ forced open during reset.
      - a load
      - output stream data registers
    * - unit gates, below the root gate
-     - the register group's load enable
+     - the register group's load enable, with the reset where the group resets
      - query registers, transpose lines, lane accumulators per chunk, holding
-       banks
+       banks, and each load-enabled group of eight bits or more that the
+       workload leaves idle: the token, first-beat and skid registers of the
+       input slice, the row descriptors, the pipeline stages of softmax and
+       requantization, the corner turn's entries and pointers, the output
+       slice, and the configuration and sequence registers
 
 The four port gates hang directly on the clock root, outside the root gate, and
 carry only the port registers, so every port register sits exactly one gate
