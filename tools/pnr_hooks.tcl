@@ -7,10 +7,22 @@ proc clock_tree_bounds {max_skew max_slew} {
 
 # repair on extracted wires after detailed routing, routing again what the repair changed; setup is
 # always repaired, hold and the slew and capacitance limits as the list asks
+# With missed_hold, hold is repaired only at the ends under the margin, and nothing is kept in hand
+# at the others.
 proc repair_routed {setup_margin hold_margin rules {repairs {hold limits}}} {
   set options {}
-  if {"hold" ni $repairs} { lappend options -skip_hold }
+  if {"missed_hold" in $repairs} { lappend options -hold_args -hold_missed_only }
+  if {"hold" ni $repairs && "missed_hold" ni $repairs} { lappend options -skip_hold }
   if {"limits" ni $repairs} { lappend options -skip_design }
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
     {*}$options
+}
+
+# changes to the netlist that can be taken back, with their wires, parasitics and constraints
+proc begin_changes {} {
+  begin_trial
+}
+
+proc end_changes {keep} {
+  end_trial [expr {$keep ? "-keep" : "-undo"}]
 }
