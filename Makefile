@@ -88,7 +88,8 @@ $(eval $(call layout_stage,scan_swap,$(FLOW_DIR)/pdn.odb,scan,4))
 $(eval $(call layout_stage,place,$(FLOW_DIR)/scan.odb $(SDC_FUNC),placed,8))
 
 $(eval $(call layout_stage,cts,$(FLOW_DIR)/placed.odb $(SDC_FUNC) scripts/clock_report.tcl,cts,8))
-$(eval $(call layout_stage,route,$(FLOW_DIR)/cts.odb $(SDC_FUNC),routed,8))
+$(eval $(call layout_stage,route,$(FLOW_DIR)/cts.odb $(SDC_FUNC),repaired,8))
+$(eval $(call layout_stage,hold_trim,$(FLOW_DIR)/repaired.odb $(SDC_FUNC) constraints/shift.sdc flow/hold_cells.tcl,routed,8))
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
@@ -97,7 +98,7 @@ place: $(FLOW_DIR)/placed.odb
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/routed.odb
 
-# the routed stage writes the final DEF and netlist beside its database
+# the hold cell stage writes the final DEF and netlist beside its database
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/routed.odb ;
 
 # extraction, constraints and timing of the routed block at both corners

@@ -59,12 +59,5 @@ puts "detailed route: [drt::detailed_route_num_drvs] violations after repair"
 # The kit's technology LEF has no antenna rules, so this finds nothing on ASAP7.
 check_antennas -report_file $out/antenna.rpt
 
-# fill every gap in the rows, beside the taps
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
-# the database and DEF before any extraction, which drops the router's patches
-write_db $out/routed.odb
-write_def $out/final.def
-write_verilog -remove_cells [concat $tap_cell $filler_cells] $out/final.v
+# the repaired database, which the hold cell stage trims and fills
+write_db $out/repaired.odb

@@ -1,0 +1,131 @@
+set corners {slow fast}
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/hold_cells.tcl
+source $::env(PNR_HOOKS)
+read_db $out/repaired.odb
+set ::clock_tree_built 1
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+define_mode_scenes
+read_mode_constraints
+
+# the smaller delay cells stand in the same place, so each must fit in the row where the larger one
+# stood, with the same pins
+set previous ""
+foreach name $delay_cells {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { error "delay cell $name has no LEF" }
+  if {$previous ne ""} {
+    if {[[$master getSite] getName] ne [[$previous getSite] getName] || [$master getHeight] != [$previous getHeight]
+        || [$master getWidth] < [$previous getWidth]} {
+      error "$name does not take the footprint of [$previous getName]"
+    }
+    foreach pin {A Y} {
+      if {[$master findMTerm $pin] eq "NULL" || [$previous findMTerm $pin] eq "NULL"} { error "$name has no pin $pin" }
+    }
+  }
+  set previous $master
+}
+
+proc hold_summary {label} {
+  set masters {}
+  foreach name [hold_cell_names] {
+    dict incr masters [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  }
+  set slacks [lmap scene $::hold_scenes {
+    format %.2f [get_property [lindex [find_timing_paths -scenes $scene -path_delay min -sort_by_slack] 0] slack]
+  }]
+  set setup [lmap scene $::setup_scenes {
+    format %.2f [get_property [lindex [find_timing_paths -scenes $scene -path_delay max -sort_by_slack] 0] slack]
+  }]
+  puts "$label: [llength [hold_cell_names]] hold cells ($masters), hold [lmap scene $::hold_scenes { get_name $scene }] $slacks,\
+    setup [lmap scene $::setup_scenes { get_name $scene }] $setup"
+}
+
+proc extract_layout {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::out/hold_trim.spef
+  read_parasitics $::out/hold_trim.spef
+}
+
+proc worst_hold {} {
+  tcl::mathfunc::min {*}[lmap scene $::hold_scenes {
+    get_property [lindex [find_timing_paths -scenes $scene -path_delay min -sort_by_slack] 0] slack
+  }]
+}
+
+# only the nets whose pins changed lose their wires
+proc reroute {nets} {
+  set block [ord::get_db_block]
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::out/hold_trim_drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  puts "hold cells: [llength $nets] nets rerouted, $violations violations"
+  if {$violations > 0} { error "detailed route after the hold cell changes: $violations violations" }
+}
+
+proc worst_setup {} {
+  tcl::mathfunc::min {*}[lmap scene $::setup_scenes {
+    get_property [lindex [find_timing_paths -scenes $scene -path_delay max -sort_by_slack] 0] slack
+  }]
+}
+
+# the layout as the routed repair left it
+extract_layout
+hold_summary "routed repair"
+set start [clock seconds]
+
+# trim, reroute and time again until no change passes
+# The kit's smaller delay cells are barred with the other thin cells, and are freed for the trim.
+# A smaller cell is judged on the extracted wires of its nets, which are then routed anew, and a
+# new route can be shorter, so a path can end a few ps under the margin after extraction. Hold
+# repair then puts cells back at those ends alone, and the next pass judges them with the rest.
+set added 0
+set hold_trim_passes 8
+for {set pass 1} {$pass <= $hold_trim_passes} {incr pass} {
+  global_route -start_incremental
+  unset_dont_use $delay_cells
+  set touched [trim_hold_cells 1]
+  set_dont_use $dont_use_cells
+  if {![llength $touched]} {
+    global_route -end_incremental
+    break
+  }
+  hold_summary "pass $pass, trimmed"
+  reroute $touched
+  extract_layout
+  hold_summary "pass $pass, trimmed and rerouted at [expr {[clock seconds] - $start}] s"
+
+  if {[worst_hold] < $routed_hold_margin} {
+    set before [llength [hold_cell_names]]
+    with_hold_cells { repair_routed $routed_setup_margin $routed_hold_margin $platform/rcx_patterns.rules {missed_hold} }
+    set added [expr {$added + [llength [hold_cell_names]] - $before}]
+    extract_layout
+    hold_summary "pass $pass, hold repaired"
+  }
+  if {[limit_violations] > 0 || [worst_setup] < $routed_setup_margin} {
+    repair_routed $routed_setup_margin $routed_hold_margin $platform/rcx_patterns.rules {limits}
+    extract_layout
+    hold_summary "pass $pass, setup and limits repaired"
+  }
+}
+if {$pass > $hold_trim_passes} { puts "hold cells: changes still passed after $hold_trim_passes passes" }
+puts "hold cells: [expr {[clock seconds] - $start}] s, $added cells put back by hold repair"
+if {[worst_hold] < $routed_hold_margin} { error "hold under the margin after the hold cell stage" }
+file delete $out/hold_trim.spef
+
+# fill every gap in the rows, beside the taps
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+write_db $out/routed.odb
+write_def $out/final.def
+write_verilog -remove_cells [concat $tap_cell $filler_cells] $out/final.v
