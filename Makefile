@@ -322,6 +322,24 @@ hold-classes: $(FLOW_DIR)/final.spef
 	  > $(FLOW_DIR)/hold_classes.log 2>&1 || (tail -20 $(FLOW_DIR)/hold_classes.log; exit 1)
 	cat $(FLOW_DIR)/hold_classes.txt
 
+# hold in both modes at both corners on the final layout, and no hold cell that its paths do without
+.PHONY: check-hold-cells
+
+check-hold-cells:
+	mkdir -p $(SCRIPTS_DIR)
+	HOLD_DIR=$(FLOW_DIR) HOLD_REPORT=$(SCRIPTS_DIR)/hold_cells.txt $(call PNR_RUN,4) scripts/check_hold_cells.tcl \
+	  > $(SCRIPTS_DIR)/hold_cells.log 2>&1; status=$$?; \
+	  grep -q '^check-hold-cells: [PF]A' $(SCRIPTS_DIR)/hold_cells.log && cat $(SCRIPTS_DIR)/hold_cells.txt || tail -20 $(SCRIPTS_DIR)/hold_cells.log; \
+	  exit $$status
+
+# fault of the hold check: the final layout without the hold cell that its path needs most
+.PHONY: remove-needed-hold-cell
+
+remove-needed-hold-cell:
+	$(call PNR_RUN,4) tests/faults/remove_hold_cell.tcl > $(FLOW_DIR)/remove_hold_cell.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/remove_hold_cell.log; exit 1)
+	grep '^removing' $(FLOW_DIR)/remove_hold_cell.log
+
 # worst setup path at SS of each path class, on the placed, tree or routed database
 .PHONY: path-classes
 
@@ -363,8 +381,8 @@ CELL_LEFS := $(foreach vt,L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.l
 check-spares:
 	python3 scripts/check_spares.py $(CHECK_DEF) --lef $(CELL_LEFS)
 
-signoff-scripts: scan-shift idle-power slvt outline check-model-ss check-model-ff check-spares $(if $(SUFFIX),check-footprint) \
-  layout-digest
+signoff-scripts: scan-shift idle-power slvt outline check-model-ss check-model-ff check-spares check-hold-cells \
+  $(if $(SUFFIX),check-footprint) layout-digest
 
 # targets of the 1.25 GHz grade
 # Any target with the suffix -1g25 is made for that grade, in its own build folder.
