@@ -30,3 +30,5 @@ eco_record_1g25,2026-12-26 06:04,5da6d35,sign-off,56.5,0.0,10.7,0,0,9846,ECO lev
 release_1_3,2026-12-26 06:31,9aefe4a,release,92.1,0.0,10.1,0,0,9779,ECO level flambeau_attn_eco; clean checkout; make ECO=1 release (rebuilds release 1.2's layout and matches its digest); SIGNOFF PASS with the release bars (32 passed incl. frozen; record 25 of 25); own checks pass; 2796 s
 release_1_3_1g25,2026-12-26 07:00,9aefe4a,release,56.5,0.0,10.7,0,0,9846,ECO level flambeau_attn_1g25_eco; clean checkout; make ECO=1 release-1g25 (rebuilds release 1.2's layout and matches its digest); SIGNOFF PASS with the release bars (32 passed incl. frozen; record 25 of 25); own checks pass; 2720 s
 ci_14,2026-12-26 07:24,935c510,ci,,,,,,,local .ci/run in a fresh clone with an empty HOME; passed in 601 s, with the patched bench of release 1.3
+hold_trim_1,2026-12-26 09:31,89a45df,detailed route,68.1,0.0,7.1,0,0,9800,1.125 GHz; hold cell stage on the first layout of release 1.4; hold cells 3025 to 2067 (27 put back); flow hold +10.59 FF and setup +62.39 SS; figures from signoff --only slack; area from the flow's design area less the memories
+hold_trim_1_1g25,2026-12-26 09:42,89a45df,detailed route,54.5,0.0,9.1,0,0,9834,1.25 GHz; hold cell stage; hold cells 3081 to 1862 (27 put back); flow hold +10.52 FF and setup +48.61 SS; figures from signoff --only slack; area from the flow's design area less the memories
