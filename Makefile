@@ -88,7 +88,8 @@ $(eval $(call layout_stage,scan_swap,$(FLOW_DIR)/pdn.odb,scan,4))
 $(eval $(call layout_stage,place,$(FLOW_DIR)/scan.odb $(SDC_FUNC),placed,8))
 
 $(eval $(call layout_stage,cts,$(FLOW_DIR)/placed.odb $(SDC_FUNC) scripts/clock_report.tcl,cts,8))
-$(eval $(call layout_stage,route,$(FLOW_DIR)/cts.odb $(SDC_FUNC),routed,8))
+$(eval $(call layout_stage,route,$(FLOW_DIR)/cts.odb $(SDC_FUNC),repaired,8))
+$(eval $(call layout_stage,hold_trim,$(FLOW_DIR)/repaired.odb $(SDC_FUNC) constraints/shift.sdc flow/hold_cells.tcl,routed,8))
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
@@ -97,7 +98,7 @@ place: $(FLOW_DIR)/placed.odb
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/routed.odb
 
-# the routed stage writes the final DEF and netlist beside its database
+# the hold cell stage writes the final DEF and netlist beside its database
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/routed.odb ;
 
 # extraction, constraints and timing of the routed block at both corners
@@ -346,6 +347,24 @@ hold-classes: $(FLOW_DIR)/final.spef
 	  > $(FLOW_DIR)/hold_classes.log 2>&1 || (tail -20 $(FLOW_DIR)/hold_classes.log; exit 1)
 	cat $(FLOW_DIR)/hold_classes.txt
 
+# hold in both modes at both corners on the final layout, and no hold cell that its paths do without
+.PHONY: check-hold-cells
+
+check-hold-cells:
+	mkdir -p $(SCRIPTS_DIR)
+	HOLD_DIR=$(FLOW_DIR) HOLD_REPORT=$(SCRIPTS_DIR)/hold_cells.txt $(call PNR_RUN,4) scripts/check_hold_cells.tcl \
+	  > $(SCRIPTS_DIR)/hold_cells.log 2>&1; status=$$?; \
+	  grep -q '^check-hold-cells: [PF]A' $(SCRIPTS_DIR)/hold_cells.log && cat $(SCRIPTS_DIR)/hold_cells.txt || tail -20 $(SCRIPTS_DIR)/hold_cells.log; \
+	  exit $$status
+
+# fault of the hold check: the final layout without the hold cell that its path needs most
+.PHONY: remove-needed-hold-cell
+
+remove-needed-hold-cell:
+	$(call PNR_RUN,4) tests/faults/remove_hold_cell.tcl > $(FLOW_DIR)/remove_hold_cell.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/remove_hold_cell.log; exit 1)
+	grep '^removing' $(FLOW_DIR)/remove_hold_cell.log
+
 # worst setup path at SS of each path class, on the placed, tree or routed database
 .PHONY: path-classes
 
@@ -387,8 +406,8 @@ CELL_LEFS := $(foreach vt,L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.l
 check-spares:
 	python3 scripts/check_spares.py $(CHECK_DEF) --lef $(CELL_LEFS)
 
-signoff-scripts: scan-shift idle-power slvt outline check-model-ss check-model-ff check-spares check-clock $(if $(SUFFIX),check-footprint) \
-  layout-digest
+signoff-scripts: scan-shift idle-power slvt outline check-model-ss check-model-ff check-spares check-clock \
+  check-hold-cells $(if $(SUFFIX),check-footprint) layout-digest
 
 # targets of the 1.25 GHz grade
 # Any target with the suffix -1g25 is made for that grade, in its own build folder.
