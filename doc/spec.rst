@@ -794,7 +794,7 @@ M7, with every net above the leaves at double spacing. Each unit gate stands
 where placement put it, next to its enable logic, and its branch is balanced
 against the rest.
 
-On global routes, every leaf whose clock arrives more than 15 ps ahead of the
+On global routes, every leaf whose clock arrives more than 10 ps ahead of the
 mean of the balanced registers at SS gets a buffer ahead of its registers. The
 balanced registers are all registers but the PV chunk accumulators, which are
 clocked one buffer late on purpose, and the memories are reported apart.

@@ -93,7 +93,7 @@ proc affected_pins {name action} {
 }
 
 # the timer's walks go by other names in the router
-foreach {name other} {all_fanout get_fanout} {
+foreach {name other} {all_fanout get_fanout all_fanin get_fanin} {
   if {[info commands $name] eq "" && [info commands $other] ne ""} { interp alias {} $name {} $other }
 }
 
@@ -192,6 +192,15 @@ proc apply_change {name action} {
   list [$net getName]
 }
 
+# Sign-off reads hold on the paths from the input ports up to 3.4 ps below the flow's extraction,
+# which times their capture clocks a little early, so cells on those paths keep a larger margin.
+proc hold_margin_of {name} {
+  foreach pin [all_fanin -to [timing_pins [list $name/A]] -startpoints_only -flat] {
+    if {[get_property $pin is_port]} { return $::routed_hold_margin_ports }
+  }
+  return $::routed_hold_margin
+}
+
 # Judges a batch of changes to cells with disjoint endpoint sets, all made at once, so that each
 # is judged as if alone. A change passes where every path through the cell's nets meets the hold
 # margin at FF and SS in both modes, and setup at SS stays at the routed setup margin, or where it
@@ -202,7 +211,7 @@ proc try_changes {changes keep} {
   foreach change $changes {
     lassign $change name action
     set pins [affected_pins $name $action]
-    lappend records [list $name $action $pins [worst_through $pins max $::setup_scenes]]
+    lappend records [list $name $action $pins [worst_through $pins max $::setup_scenes] [hold_margin_of $name]]
   }
   set limits [limit_violations]
 
@@ -218,11 +227,11 @@ proc try_changes {changes keep} {
   set passed {}
   set verdicts {}
   foreach record $records {
-    lassign $record name action pins setup_before
+    lassign $record name action pins setup_before margin
     set pass [expr {[dict get $touched $name] ne ""}]
     if {$pass} {
       foreach slack [worst_through $pins min $::hold_scenes] {
-        if {$slack < $::routed_hold_margin} { set pass 0 }
+        if {$slack < $margin} { set pass 0 }
       }
       foreach slack [worst_through $pins max $::setup_scenes] before $setup_before {
         if {$slack < min($::routed_setup_margin, $before)} { set pass 0 }

@@ -106,7 +106,7 @@ set clock_memory_buffer BUFx12_ASAP7_75t_SL
 set clock_memory_lead_levels 1
 set clock_delayed_gates {u_pv_array.g_lane*.u_lane.g_chunk*.u_cg_chunk.u_icg}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set clock_leaf_early 15
+set clock_leaf_early 10
 set clock_leaf_buffer BUFx6f_ASAP7_75t_SL
 set clock_max_skew 40
 set clock_max_slew 60
@@ -118,6 +118,7 @@ set clock_cluster_diameter 30
 set setup_margin 40
 set routed_setup_margin 35
 set routed_hold_margin 10.5
+set routed_hold_margin_ports 14.0
 set port_buffer BUFx2_ASAP7_75t_L
 set hold_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
