@@ -354,3 +354,73 @@ requirements, the rest of the plan and the implemented RTL, flow and scan checks
      - Moot while release 1.2 has no spare flop. A later design that adds them
        names a free leaf under the root gate and keeps the chains balanced.
      - none needed in release 1.2
+
+Power recovery
+--------------
+
+The plan's power recovery of release 1.4 was reviewed against the requirements,
+the rest of the plan, the run records of the clock tree, hold repair, spares and
+release 1.3, the integration notes, the clock report and hold-class scripts, the
+memories' Liberty views and the lock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A top balanced to release 1.3's insertion of 301.5 ps at SS takes a
+       1.125 GHz block at 250 ps. Its registers are clocked about 51 ps earlier
+       than the top expects, and the block's output hold at SS falls from
+       +45.5 ps to about -6 ps by the timing model's figures.
+     - high
+     - The footprint stays, but release 1.4 has new Liberty views and a new
+       insertion, so the top is timed again and its tree balanced to it, as for
+       a change of grade. The integration notes give each grade's insertion.
+     - ``make check-model-ss`` and ``make check-model-ff`` on release 1.4's
+       views in both grades; ``doc/integration.rst``
+   * - P2
+     - In the 1.25 GHz grade a PV chunk accumulator sits about 41 ps after the
+       mean at SS, since the accumulators are clocked one buffer late. A skew of
+       max minus min over every register then fails 40 ps before any other
+       spread is counted.
+     - high
+     - The skew target counts the balanced registers only, and the
+       accumulators' offset and the memories' arrival are reported apart. The
+       hold target is that no hold cell is left that its path does not need.
+     - ``make check-clock`` and ``make check-hold-cells`` on both grades'
+       routed layouts, each with a fault
+   * - P3
+     - A stream input path of 50 ps slack carries three delay cells of 23 ps at
+       FF. Each passes alone (27 ps left against the 10.5 ps margin), but all
+       three removed leave about -19 ps.
+     - high
+     - The hold cell stage judges each change with every earlier change in
+       place and with cells of disjoint endpoints only in one batch, at FF and
+       SS in both modes, runs before fill, and is followed by extraction,
+       timing and repair of any end under the margin.
+     - sign-off's slack check at every corner and mode;
+       ``make check-hold-cells`` and its fault with a needed cell removed
+   * - P4
+     - The memories' views charge 1.345 pJ on each clock edge whatever the
+       enable, so stopping one memory's clock takes about 3 mW off the total,
+       more than the 2.9 mW cut, with no standard-cell saving at all.
+     - high
+     - The memories' clocks and enables stay as they are, their power is held
+       as an estimate, and the idle-power check's full-load figure bounds the
+       standard cells at 25.3 and 28.4 mW beside the locked totals.
+     - ``make idle-power`` and ``make power-breakdown`` on both grades
+   * - P5
+     - Once the lock holds release 1.3's bench and the power goal, main fails
+       ``signoff lock`` until the bench lands, and the ECO stage then applies
+       its patches to files that already hold the change. At release 1.3's
+       commit a rebuild fails the lock check.
+     - medium
+     - The bench, cases, ``aborts`` run and the removal of the ECO levels and
+       their CI step land together, and the README says that release 1.3 is
+       rebuilt at its commit and fails only the lock check there.
+     - ``signoff lock`` and CI on the landing of release 1.4

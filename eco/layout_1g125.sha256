@@ -1,1 +1,1 @@
-a7aa720193a1c7ec64875544081c448c89c0bc6d09cafaff4557d8598080e0ed
+092fb981be9091e6da4abdf57831043713114283034aa8075ef2765e8c17aa10

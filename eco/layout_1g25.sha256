@@ -1,1 +1,1 @@
-706da9c60ff0a3b52b0af4851ec937780e38ad3b9d2d2475ceb75c11d5029f01
+9e6999b9674bb7d770e39396a69b14fe89e2b698bb827fb5a613495dd576a86c

@@ -190,3 +190,11 @@ build = '''sed -i -e 's/^ BUFx24_ASAP7_75t_SL clkbuf_0_core_clk / BUFx2_ASAP7_75
 command = "make check-clock"
 says = "over 40 ps"
 needs = ["build/flow/final.v", "build/flow/final.spef"]
+
+# the final layout loses the hold cell that its path needs most
+[[fault]]
+name = "needed_hold_cell_removed"
+build = "make remove-needed-hold-cell"
+command = "make check-hold-cells"
+says = "hold under the margin"
+needs = ["build/flow/routed.odb", "build/flow/final.spef"]

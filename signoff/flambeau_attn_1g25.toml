@@ -198,3 +198,11 @@ build = '''sed -i -e 's/^ BUFx24_ASAP7_75t_SL clkbuf_0_core_clk / BUFx2_ASAP7_75
 command = "make check-clock-1g25"
 says = "over 40 ps"
 needs = ["build/1g25/flow/final.v", "build/1g25/flow/final.spef"]
+
+# the final layout loses the hold cell that its path needs most
+[[fault]]
+name = "needed_hold_cell_removed"
+build = "make remove-needed-hold-cell-1g25"
+command = "make check-hold-cells-1g25"
+says = "hold under the margin"
+needs = ["build/1g25/flow/routed.odb", "build/1g25/flow/final.spef"]
