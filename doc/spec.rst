@@ -781,18 +781,20 @@ from the testbench.
 Clock tree
 ~~~~~~~~~~
 
-From release 1.4 the tree is planned for the floorplan. The logic band runs the
-whole 310 um width of the die below the memories, with the capture registers in
-the pin channels between them, so the registers' mean height is about 55 um,
-well above the band's middle. The root gate (an ``ICGx8DC``, since it drives the
-whole gated tree) stands at the middle of the die's width. It is placed at the
-band's middle before placement and moved to the registers' mean height once
-global placement has spread them. The trunk runs from the clock pin at the
-middle of the south edge to the root gate through one ``BUFx24``, and the tree
-below it is built of SLVT buffers from ``BUFx4`` to ``BUFx24``, routed on M6 and
-M7, with every net above the leaves at double spacing. Each unit gate stands
-where placement put it, next to its enable logic, and its branch is balanced
-against the rest.
+From release 1.4 the tree is planned for the floorplan. The clock pin is at the
+middle of the south edge and the logic band runs the whole 310 um width of the
+die below the memories, with the capture registers in the pin channels between
+them. The root gate is an ``ICGx8DC``, since it drives the whole gated tree, and
+stands on the row above the clock pin, so that the trunk from the pin to the
+centre of the band is the first level of the gated tree. The tree is built of
+SLVT buffers from ``BUFx4`` to ``BUFx24``, routed on M6 and M7 with every clock
+net at double spacing. Each unit gate stands where placement put it, next to its
+enable logic, and its branch is balanced against the rest. The tree builder
+balances the tree behind a ``BUFx24`` at the pin, which is then made a
+``BUFx12``. That buffer is the only stage that the stream registers share with
+the register that the port budgets count from, and the smaller one keeps the
+pessimism that the block credits back, and its timing model can't, under 5 ps at
+SS. Every register lies behind it, so the balance stays.
 
 On global routes, every leaf whose clock arrives more than 10 ps ahead of the
 mean of the balanced registers at SS gets a buffer ahead of its registers. The

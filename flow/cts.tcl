@@ -44,6 +44,16 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -apply_ndr $clock_ndr
 
+# root buffer
+# The tree builder balances the tree behind a BUFx24 at the pin. That buffer is the one stage that
+# the stream registers share with the register that their budgets count from, and a smaller one
+# there lowers the pessimism that the block credits back and its timing model can't (7 ps at SS with
+# the root gate at the centre of the band, 4.5 ps with it at the pin and a BUFx12). Every register
+# lies behind it, so the balance stays.
+set root_buffer [$block findInst clkbuf_0_core_clk]
+if {$root_buffer eq "NULL"} { error "no root buffer clkbuf_0_core_clk" }
+$root_buffer swapMaster [[ord::get_db] findMaster $clock_root_final]
+
 # memory clock pins onto the register tree
 # Each memory gets a strong buffer of its own for its large pin load, fed from the tree
 # clock_memory_lead_levels buffers above the leaf of its nearest register below the root gate, so

@@ -103,8 +103,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo_below
 
 # root clock gate
-# It sits at the centre of the logic band, below the memories, so that the trunk from the clock pin
-# is short and the gated tree spreads evenly to both ends of the band.
+# It sits on the row above the clock pin, so that the clock root that the stream registers share
+# with the rest of the tree is one buffer long, and the gated tree starts at the pin.
 set root_gate {}
 foreach inst [$block getInsts] {
   if {[string match u_cg_root.* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
@@ -113,17 +113,12 @@ foreach inst [$block getInsts] {
 }
 if {[llength $root_gate] != 1} { error "found [llength $root_gate] root clock gates" }
 $root_gate swapMaster [[ord::get_db] findMaster $clock_root_gate]
-set band_top $core_uy
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { set band_top [expr {min($band_top, [um [[$inst getBBox] yMin]])}] }
-}
 set gate_w [um [[$root_gate getMaster] getWidth]]
 set gate_x [expr {$core_lx + [snap [expr {$die_w / 2 - $gate_w / 2 - $core_lx}] $site_width]}]
-set gate_y [expr {$core_ly + [snap [expr {($band_top - $core_ly) / 2}] $row_height]}]
+set gate_y [expr {$core_ly + 2 * $row_height}]
 foreach row [$block getRows] {
-  if {abs([um [[$row getBBox] yMin]] - $gate_y) < 1e-6} { set gate_orient [$row getOrient] }
+  if {[um [[$row getBBox] yMin]] == $gate_y} { set gate_orient [$row getOrient] }
 }
-puts [format "root clock gate at %.3f %.3f, the logic band ends at %.3f" $gate_x $gate_y $band_top]
 $root_gate setOrient $gate_orient
 $root_gate setLocation [dbu $gate_x] [dbu $gate_y]
 $root_gate setPlacementStatus FIRM

@@ -28,30 +28,6 @@ foreach channel $channels {
   odb::dbBlockage_destroy $channel
 }
 
-# root clock gate
-# It moves up from the band's centre to the mean height of the registers, which the capture
-# registers in the pin channels lift well above it: the tree then reaches both ends of the band and
-# the channels with one level less. It stays at the middle of the die's width.
-set sum 0.0
-set count 0
-foreach inst [$block getInsts] {
-  if {![string match DFF* [[$inst getMaster] getName]] && ![string match SDF* [[$inst getMaster] getName]]} continue
-  set sum [expr {$sum + [[$inst getBBox] yCenter]}]
-  incr count
-}
-foreach inst [$block getInsts] {
-  if {![string match u_cg_root.* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
-  set row_dbu [expr {round($row_height * $dbu)}]
-  set y [expr {round($sum / $count / $row_dbu) * $row_dbu + [[$block getCoreArea] yMin] % $row_dbu}]
-  $inst setPlacementStatus PLACED
-  foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] == $y} { $inst setOrient [$row getOrient] }
-  }
-  $inst setLocation [lindex [$inst getLocation] 0] $y
-  $inst setPlacementStatus FIRM
-  puts [format "root clock gate: moved to y %.3f, the mean of %d registers" [um $y] $count]
-}
-
 # scan chains
 # The scan flops are cut into vertical strips of equal count, one chain each. A chain climbs the
 # west half of its strip in bands, serpentine, and comes down the east half, so that both of its

@@ -93,11 +93,13 @@ set spare_tie_low TIELOx1_ASAP7_75t_L
 
 # clock tree
 # The tree is built of SLVT buffers, which cut the insertion at SS by about 25 ps against LVT ones
-# for 0.2 mW more at TT, on M6 and M7, the nets above the leaves at double spacing. BUFx4 stays in
-# the list: without it the leaves take larger buffers for 0.5 mW more. The delay buffers of the PV
-# chunk gates stay LVT, for their offset. A leaf more than clock_leaf_early ps ahead of the mean of
-# the balanced registers on global routes gets a buffer ahead of its registers.
+# for 0.2 mW more at TT, on M6 and M7 at double spacing. BUFx4 stays in the list: without it the
+# leaves take larger buffers for 0.5 mW more. The tree is balanced behind a BUFx24 at the pin, which
+# is then made a BUFx12. The delay buffers of the PV chunk gates stay LVT, for their offset. A leaf
+# more than clock_leaf_early ps ahead of the mean of the balanced registers on global routes gets a
+# buffer ahead of its registers.
 set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_root_final BUFx12_ASAP7_75t_SL
 set clock_root_gate ICGx8DC_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_wire_layer M7

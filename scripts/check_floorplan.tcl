@@ -127,33 +127,19 @@ foreach net {VDD VSS} {
   if {[$block findBTerm $net] eq "NULL"} { fault "no supply pin $net" }
 }
 
-# root clock gate at the middle of the die's width and, once placed, at the mean height of the
-# registers
-set centre_x [expr {[um [[$block getDieArea] xMax]] / 2.0}]
-set sum 0.0
-set count 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
-  set box [$inst getBBox]
-  set sum [expr {$sum + [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]}]
-  incr count
-}
+# root clock gate beside the clock pin
+set clock_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
+set pin_box [$clock_pin getBBox]
 set gates 0
 foreach inst [$block getInsts] {
   if {![string match u_cg_root.* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
   incr gates
   set gate [$inst getBBox]
-  set gate_x [um [expr {([$gate xMin] + [$gate xMax]) / 2.0}]]
-  set gate_y [um [expr {([$gate yMin] + [$gate yMax]) / 2.0}]]
-  set distance [expr {abs($gate_x - $centre_x)}]
-  if {$::env(CHECK_STAGE) ne "floorplan" && $count} {
-    set distance [expr {$distance + abs($gate_y - $sum / $count)}]
-    set target [format "(%.1f, %.1f)" $centre_x [expr {$sum / $count}]]
-  } else {
-    set target [format "x %.1f" $centre_x]
-  }
-  if {$distance > 5} { fault [format "the root clock gate is %.1f um from %s" $distance $target] }
-  puts [format "root clock gate: %.1f um from %s" $distance $target]
+  set dx [expr {([$gate xMin] + [$gate xMax] - [$pin_box xMin] - [$pin_box xMax]) / 2.0}]
+  set dy [expr {([$gate yMin] + [$gate yMax] - [$pin_box yMin] - [$pin_box yMax]) / 2.0}]
+  set distance [um [expr {abs($dx) + abs($dy)}]]
+  if {$distance > 5} { fault [format "the root clock gate is %.1f um from core_clk" $distance] }
+  puts [format "root clock gate: %.1f um from core_clk" $distance]
 }
 if {$gates != 1} { fault "found $gates root clock gates" }
 

@@ -194,7 +194,7 @@ needs = ["build/1g25/flow/final.def"]
 # the root buffer and the root gate at their smallest, as if the trunk were built of weak cells
 [[fault]]
 name = "clock_root_weakened"
-build = '''sed -i -e 's/^ BUFx24_ASAP7_75t_SL clkbuf_0_core_clk / BUFx2_ASAP7_75t_L clkbuf_0_core_clk /' -e 's/^ ICGx8DC_ASAP7_75t_SL \\u_cg_root.u_icg / ICGx1_ASAP7_75t_L \\u_cg_root.u_icg /' build/1g25/flow/final.v'''
+build = '''sed -i -e 's/^ BUFx12_ASAP7_75t_SL clkbuf_0_core_clk / BUFx2_ASAP7_75t_L clkbuf_0_core_clk /' -e 's/^ ICGx8DC_ASAP7_75t_SL \\u_cg_root.u_icg / ICGx1_ASAP7_75t_L \\u_cg_root.u_icg /' build/1g25/flow/final.v'''
 command = "make check-clock-1g25"
 says = "over 40 ps"
 needs = ["build/1g25/flow/final.v", "build/1g25/flow/final.spef"]
