@@ -1,1 +1,1 @@
-092fb981be9091e6da4abdf57831043713114283034aa8075ef2765e8c17aa10
+4ee6713fedaed72599094e264e0a846c263cee05ac3d3519d9cd57b3f09c2d19

@@ -1,1 +1,1 @@
-9e6999b9674bb7d770e39396a69b14fe89e2b698bb827fb5a613495dd576a86c
+7dc19d5a03d344c6138a32bf9e0fd0e87b2ffe88ff3a9787287e5df6105fba8d
