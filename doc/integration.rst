@@ -121,58 +121,47 @@ Clock
 
 ``core_clk`` is the block's only clock. In functional operation it runs at
 889 ps in the 1.125 GHz grade and at 800 ps in the 1.25 GHz grade, and in scan
-shift at 100 MHz in both. The block's clock tree starts at the pin, where its root clock
-gate sits, so the top's tree ends at the pin and is balanced to the insertion
-delay of the grade that it takes, which its Liberty views give. The release
-runs (``runs/release_1_1.rst``) measured these arrivals from the pin to the
-registers:
+shift at 100 MHz in both. The block's clock tree starts at the pin, where its
+root clock gate sits, so the top's tree ends at the pin and is balanced to the
+insertion delay of the grade that it takes, which its Liberty views give.
+Release 1.4 has a new tree in both grades, planned for the floorplan, with about
+60 ps less insertion than release 1.3. Its footprint is that of release 1.0, but a
+top balanced to release 1.3's insertion would clock the block's registers about
+60 ps earlier than it expects and lose that much output hold at the boundary, so
+the top is timed again with release 1.4's Liberty views and its tree balanced to
+the new insertion, as for a change of grade. The record runs of release 1.4
+(``runs/power_recovery.rst``) measured these arrivals from the pin:
 
 .. list-table::
    :header-rows: 1
 
    * - Grade
      - Corner
-     - Mean insertion delay
-     - Skew over the registers
+     - Mean arrival at the registers
+     - Skew of the balanced registers
      - Port registers from their mean
    * - 1.125 GHz
      - SS
-     - 296.2 ps
-     - 47.8 ps
-     - at most 19.3 ps
+     - 235.5 ps
+     - 25.4 ps
+     - at most 18.5 ps at any corner
    * - 1.125 GHz
      - TT
-     - 215.9 ps
+     - 183.6 ps
      - not reported
-     - at most 16.0 ps
+     -
    * - 1.125 GHz
      - FF
-     - 170.8 ps
-     - 26.8 ps
-     - at most 13.9 ps
-   * - 1.25 GHz
-     - SS
-     - 293.0 ps
-     - 59.1 ps
-     - at most 18.8 ps
-   * - 1.25 GHz
-     - TT
-     - 215.2 ps
-     - not reported
-     - at most 14.0 ps
-   * - 1.25 GHz
-     - FF
-     - 171.5 ps
-     - 37.4 ps
-     - at most 12.4 ps
+     - 155.8 ps
+     - 33.9 ps
+     -
+@@INTEG_1G25@@
 
-Skew at SS is sign-off's and at FF that of the flow's own clock report on the
-same layout. It includes the PV chunk accumulators, which are clocked one buffer
-late on purpose, and leaves out the memories. The two grades' insertion differs
-by a few picoseconds, but a top balanced to one grade and fitted with the other
-is not timed until it is timed again with the other grade's Liberty, and each
-picosecond of insertion that its tree does not match comes off the input setup
-or the output hold at the boundary.
+The mean arrival is sign-off's, the skew that of ``make check-clock`` on the
+same layout. The balanced registers leave out the PV chunk accumulators, which
+are clocked one buffer late on purpose, and the memories. Each picosecond of
+insertion that a top's tree does not match comes off the input setup or the
+output hold at the boundary.
 
 The port budgets of *Flambeau-ATTN Interface*, section Ports, count from the
 mean clock arrival at the block's port registers, and are the same in both
@@ -180,7 +169,7 @@ grades: 355 ps outside the west edge and 445 ps outside the east edge, for
 inputs and outputs alike. The input budget assumes that the projection engine
 abuts the west edge, and the output budget allows for the longer way to the
 cluster buffer. With these budgets each grade leaves the following worst
-slacks at its ports, as the model checks (``make check-model-ss``,
+slacks at its ports in release 1.4, as the model checks (``make check-model-ss``,
 ``check-model-ff`` and their ``-1g25`` twins) read them on the routed block. The
 committed views give the same within 5 ps.
 
@@ -193,15 +182,15 @@ committed views give the same within 5 ps.
      - Input hold, FF
      - Output hold, FF
    * - 1.125 GHz
-     - +86.1 ps
-     - +143.8 ps
-     - +15.8 ps
-     - +19.9 ps
+     - +82.7 ps
+     - +183.5 ps
+     - +10.8 ps
+     - +10.7 ps
    * - 1.25 GHz
-     - +64.2 ps
-     - +115.0 ps
-     - +18.1 ps
-     - +22.4 ps
+     - +48.4 ps
+     - +115.1 ps
+     - +13.9 ps
+     - +14.0 ps
 
 A top that keeps the budgets keeps these slacks. The hold figures count the
 minimum external delay of 0 ps, which the top must not undercut.

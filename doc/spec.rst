@@ -1034,8 +1034,12 @@ views and are estimates.
 
 Hold is repaired once, on the extracted wires of the routed block, to a margin
 of 10.5 ps at both corners, with the kit's delay cells HB3 and HB4 (23 and 30 ps
-at FF) in place of buffers. Sign-off reads hold about 0.3 ps below the flow's
-extraction, so the margin keeps at least 10 ps at FF.
+at FF) in place of buffers. From release 1.4 a stage after the routed repair
+takes out each hold cell, or puts the next smaller delay cell (down to HB1) in
+its place, wherever every path through it still meets the margin at FF and SS in
+both modes, judging each change with the earlier ones in place. Cells on paths
+from the input ports keep 14 ps, since sign-off reads those paths up to 3.4 ps
+below the flow's extraction. Sign-off's hold at FF is then at least +7 ps.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
@@ -1076,8 +1080,48 @@ from a report, a review or a failing test.
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
-LVT is the base for flops, clock buffers and logic. SLVT is used only on paths
-that need it and stays at most 25% of cells, with less than 15% planned.
+LVT is the base for flops and logic. SLVT is used only on paths that need it and
+for the clock tree's buffers from release 1.4, and stays at most 25% of cells,
+with less than 15% planned. After the tree's setup repair, cells on paths with
+more than the setup margin go from SLVT to LVT and down in size. RVT cells are
+not placed.
+
+Power
+~~~~~
+
+Power is measured at TT on the workload's load window, with its own activity.
+Release 1.2 drew 90.4 mW at 1.125 GHz and 101.3 mW at 1.25 GHz in sign-off's
+power run, of which the memories took 62.5 and 69.7 mW and the standard cells
+28.1 and 31.6 mW by the idle-power check's full-load figure. The memories' views
+charge each clock edge whatever the enable, so their figure is an estimate that
+no change of access alters, and their clocks and enables stay as they are. From
+release 1.4 the budget takes at least 10% off the standard cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - 1.125 GHz
+     - 1.25 GHz
+     - Measured by
+   * - Standard cells at full load
+     - at most 25.3 mW (28.1 less 10%)
+     - at most 28.4 mW (31.6 less 10%)
+     - ``make idle-power``
+   * - Total power
+     - at most 87.5 mW (90.4 less 2.9)
+     - at most 98.1 mW (101.3 less 3.2)
+     - sign-off's ``power_mw`` goal
+   * - Idle standard-cell power
+     - at most 15% of full load
+     - at most 15% of full load
+     - ``make idle-power``
+
+The totals take the standard-cell cut off release 1.2's figures with the
+memories unchanged. ``make power-breakdown`` splits the standard-cell power by
+class (tree buffers and clock gates, register clock pins, register data and
+logic by unit, hold cells, spares, leakage by threshold voltage), and the classes
+must sum to the idle-power check's full-load figure within 1%.
 
 Speed grades
 ------------

@@ -31,3 +31,19 @@ passed. Reading the RTL gives the reason in each case.
 
 Coverage reached 100% of lines (1,200) and branches (533) with no exclusion, after one case was added: a
 six-beat broken token in the ``errors`` run, for the one branch (``axis_in.sv:127``) left uncovered.
+
+Release 1.4
+-----------
+
+The clock gates of release 1.4 turned 49 load enables into gate enables, which changed the draw. On
+the RTL of release 1.4 the bench caught 29 of 30 mutants over all modules and 18 of 20 in the control
+logic (bars 26 and 14; run ``ci_bench_1_4``), with coverage at 100% of lines and branches. The sites of
+survivors 100 and 102 above became gate enables, and the mutants drawn on them were caught.
+
+- 9 (all modules), ``requant.sv:299``, ``r3_product[14]`` stuck at 1.
+- 102 (control), ``layer_ctrl.sv:370``, reset and layer start dropped from the clear of
+  ``kv_wr_valid``; this is survivor 103 above, at its new line.
+- 109 (control), ``score_array.sv:269``, ``rst || flush`` dropped from the clear of ``mac_valid``.
+
+Survivors 9 and 109 are new draws, not new holes: each was applied by hand to the RTL of release 1.3,
+and all twelve runs of the bench passed there too. The bench is locked, so no run was added for them.

@@ -32,3 +32,11 @@ release_1_3_1g25,2026-12-26 07:00,9aefe4a,release,56.5,0.0,10.7,0,0,9846,ECO lev
 ci_14,2026-12-26 07:24,935c510,ci,,,,,,,local .ci/run in a fresh clone with an empty HOME; passed in 601 s, with the patched bench of release 1.3
 hold_trim_1,2026-12-26 09:31,89a45df,detailed route,68.1,0.0,7.1,0,0,9800,1.125 GHz; hold cell stage on the first layout of release 1.4; hold cells 3025 to 2067 (27 put back); flow hold +10.59 FF and setup +62.39 SS; figures from signoff --only slack; area from the flow's design area less the memories
 hold_trim_1_1g25,2026-12-26 09:42,89a45df,detailed route,54.5,0.0,9.1,0,0,9834,1.25 GHz; hold cell stage; hold cells 3081 to 1862 (27 put back); flow hold +10.52 FF and setup +48.61 SS; figures from signoff --only slack; area from the flow's design area less the memories
+first_1_4,2026-12-26 08:13,27d0512,detailed route,62.6,0.0,11.0,0,0,,1.125 GHz; first layout of the new source (release 1.3's change in rtl/) with release 1.2's flow; insertion 287.5 ps SS; standard cells 27.767 mW at full load (make power-breakdown); 1.25 GHz 31.465 mW
+tree_t4,2026-12-26 08:40,f5d71ec,detailed route,76.3,0.0,12.4,0,0,,1.125 GHz; root gate ICGx8DC at the registers' mean height; SLVT tree from BUFx6f; insertion 214.2 ps and balanced skew 28.5 ps SS; standard cells 29.062 mW
+tree_t6,2026-12-26 09:03,79812d8,detailed route,63.0,0.0,11.4,0,0,,1.125 GHz; SLVT tree from BUFx4 with power recovery after the tree's setup repair; insertion 229.5 ps; standard cells 28.954 mW
+gates_g1,2026-12-26 09:53,b7cfd8b,detailed route,59.3,0.0,12.3,0,0,,1.125 GHz; 49 clock gates on idle register groups (wt-gate merged); standard cells 20.951 mW; 4306 hold cells before any hold cell stage
+trim_h1,2026-12-26 10:20,42241ac,detailed route,59.6,0.0,10.6,0,0,,1.125 GHz; hold cell stage with 14 ps on input-port paths; hold cells 4150 to 2860; standard cells 20.94 mW
+record_1_4_a,2026-12-26 10:54,decd51b,sign-off,,,,0,0,,1.125 GHz with the root gate at the centre; SIGNOFF FAIL (29 passed; faults: check-model-ss fails without the fault: model output setup 7.71 ps under the block's at SS); goals passed
+final_p1,2026-12-26 11:36,778aec4,detailed route,59.0,0.0,10.6,0,0,9333,root gate at the pin and BUFx12 root buffer; 1.125 GHz insertion 234.4 ps and skew 25.4 / 33.9 ps; 2409 hold cells; standard cells 20.488 mW; 1.25 GHz 221.3 ps and 31.9 / 35.6 ps; 3568 hold cells; 22.951 mW
+record_1_4,2026-12-26 12:09,c4ee2de,sign-off,68.9,0.0,7.5,0,0,9333,1.125 GHz; make signoff SIGNOFF_FLAGS=--record; SIGNOFF PASS (30 passed; faults 5 of 5); power_mw 82.86
