@@ -32,16 +32,16 @@ flambeau_attn_1g25,bench_short_row_cycles,64
 flambeau_attn_1g25,bench_short_row_cycles_frame1,64
 flambeau_attn_1g25,bench_short_temporal_row_cycles,64
 flambeau_attn_1g25,bench_temporal_row_cycles,64
-flambeau_attn_1g25,cell_area_um2,9845.71
+flambeau_attn_1g25,cell_area_um2,9424.64
 flambeau_attn_1g25,core_area_um2,47203.8
 flambeau_attn_1g25,die_area_um2,48205.1
 flambeau_attn_1g25,excepted_endpoints,4
 flambeau_attn_1g25,exceptions,6
-flambeau_attn_1g25,hold_slack_ns,0.010699
+flambeau_attn_1g25,hold_slack_ns,0.006528
 flambeau_attn_1g25,max_delays_ns,0.8
 flambeau_attn_1g25,period_ns,0.8
-flambeau_attn_1g25,power_mw,101.283
-flambeau_attn_1g25,setup_slack_ns,0.056546
-flambeau_attn_1g25,synth_cells,47392
-flambeau_attn_1g25,timed_endpoints,64162
-flambeau_attn_1g25,wire_length_um,538119
+flambeau_attn_1g25,power_mw,92.7929
+flambeau_attn_1g25,setup_slack_ns,0.046569
+flambeau_attn_1g25,synth_cells,43980
+flambeau_attn_1g25,timed_endpoints,64248
+flambeau_attn_1g25,wire_length_um,511442
