@@ -155,7 +155,21 @@ the new insertion, as for a change of grade. The record runs of release 1.4
      - 155.8 ps
      - 33.9 ps
      -
-@@INTEG_1G25@@
+   * - 1.25 GHz
+     - SS
+     - 224.4 ps
+     - 31.9 ps
+     - at most 22.4 ps at any corner
+   * - 1.25 GHz
+     - TT
+     - 175.4 ps
+     - not reported
+     -
+   * - 1.25 GHz
+     - FF
+     - 149.4 ps
+     - 35.6 ps
+     -
 
 The mean arrival is sign-off's, the skew that of ``make check-clock`` on the
 same layout. The balanced registers leave out the PV chunk accumulators, which

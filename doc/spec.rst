@@ -1039,7 +1039,8 @@ takes out each hold cell, or puts the next smaller delay cell (down to HB1) in
 its place, wherever every path through it still meets the margin at FF and SS in
 both modes, judging each change with the earlier ones in place. Cells on paths
 from the input ports keep 14 ps, since sign-off reads those paths up to 3.4 ps
-below the flow's extraction. Sign-off's hold at FF is then at least +7 ps.
+below the flow's extraction. Sign-off reads hold at FF at +7.5 ps (1.125 GHz)
+and +6.5 ps (1.25 GHz) on the layouts of release 1.4.
 
 Area and outline
 ~~~~~~~~~~~~~~~~

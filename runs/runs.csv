@@ -40,3 +40,5 @@ trim_h1,2026-12-26 10:20,42241ac,detailed route,59.6,0.0,10.6,0,0,,1.125 GHz; ho
 record_1_4_a,2026-12-26 10:54,decd51b,sign-off,,,,0,0,,1.125 GHz with the root gate at the centre; SIGNOFF FAIL (29 passed; faults: check-model-ss fails without the fault: model output setup 7.71 ps under the block's at SS); goals passed
 final_p1,2026-12-26 11:36,778aec4,detailed route,59.0,0.0,10.6,0,0,9333,root gate at the pin and BUFx12 root buffer; 1.125 GHz insertion 234.4 ps and skew 25.4 / 33.9 ps; 2409 hold cells; standard cells 20.488 mW; 1.25 GHz 221.3 ps and 31.9 / 35.6 ps; 3568 hold cells; 22.951 mW
 record_1_4,2026-12-26 12:09,c4ee2de,sign-off,68.9,0.0,7.5,0,0,9333,1.125 GHz; make signoff SIGNOFF_FLAGS=--record; SIGNOFF PASS (30 passed; faults 5 of 5); power_mw 82.86
+record_1_4_1g25,2026-12-26 12:36,c4ee2de,sign-off,46.6,0.0,6.5,0,0,9425,1.25 GHz; make signoff-1g25 SIGNOFF_FLAGS=--record; SIGNOFF PASS (30 passed; faults 6 of 6); power_mw 92.79
+ci_1_4,2026-12-26 12:33,5011e81,ci,,,,,,,local .ci/run in a fresh clone with an empty HOME; passed in 874 s; placed netlist EQUIVALENT; bench 15 of 15; mutants 29 of 30 and 18 of 20

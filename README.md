@@ -72,14 +72,41 @@ scan flop on a chain and a sink of the tree (*Flambeau-ATTN Specification*, sect
 | Spares: farthest register, share of cell area | 25 um, 1% to 3% | 14.0 um, 1.66% | 14.0 um, 1.73% |
 | Static IR drop, worst rail | at most 3% | 1.70% | 1.79% |
 | SLVT share | at most 25% of cells | 8.1% | 9.5% (4,857 of 51,362) |
-| Idle standard-cell power | at most 15% of full load | 1.2% | @@IDLE@@ |
+| Idle standard-cell power | at most 15% of full load | 1.2% | 1.7% (0.342 mW against 20.487 mW) |
 | Router markers, DRC beyond stock rules, LVS | none | 0, 0, pass | 0, 0, pass |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
 | Mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 29 of 30, 18 of 20 |
 | Cells at synthesis (planned size) | about 50,000 | 47,030 (15,152 registers) | 43,826 (15,152 registers) |
 | Timing models against the block, SS / FF | at most 5 ps apart | 4.4 / 2.3 ps | 4.6 / 2.6 ps |
 
-@@TABLE_1G25@@
+### 1.25 GHz grade (`flambeau_attn_1g25`; runs `release_1_2_1g25`, `record_1_4_1g25`)
+
+| Target | Limit | Release 1.2 | Release 1.4 |
+|---|---|---|---|
+| Throughput, 196-key row (`bench_row_cycles`) | at most 832 cycles | 832 | 832 |
+| Temporal row (`bench_temporal_row_cycles`) | at most 64 cycles | 64 | 64 |
+| Total power at TT (`power_mw`) | at most 98.1 mW | 101.3 mW | 92.8 mW |
+| Standard cells at full load (idle-power check) | at most 28.4 mW | 31.6 mW | 23.0 mW |
+| Clock tree, leakage (breakdown) |  | 7.1 mW, 0.14 mW (first layout) | 5.0 mW, 0.18 mW |
+| Setup, func, SS / TT / FF | +30 ps or more at SS | +56.5 / +134.7 / +174.4 ps | +46.6 / +124.3 / +164.1 ps |
+| Setup, shift, SS | 0 ps or more | +435.0 ps | +501.6 ps |
+| Hold, FF / TT / SS (both modes) | 0 ps or more | +10.7 / +18.6 / +25.3 ps | +6.5 / +14.3 / +16.7 ps |
+| Insertion of the balanced registers at SS (`make check-clock`) | at most 250 ps | 289.8 ps (every register) | 221.3 ps |
+| Skew of the balanced registers, SS / FF | at most 40 ps | 66.4 ps (every register, SS) | 31.9 / 35.6 ps |
+| Port-register skew, worst corner | at most 40.0 ps | 17.9 ps | 22.4 ps |
+| Clock slew at TT | at most 60 ps | 30.9 ps | 36.5 ps |
+| Hold cells (`make check-hold-cells`) | none that its path does without | 3,635 | 3,568 |
+| Outline and footprint | equal to `views/flambeau_attn.lef` | equal | equal |
+| Utilization after routing |  | 51.8% (56,203 cells, 9,846 um2) | 50.9% (52,612 cells, 9,425 um2) |
+| Spares: farthest register, share of cell area | 25 um, 1% to 3% | 14.1 um, 1.65% | 13.9 um, 1.72% |
+| Static IR drop, worst rail | at most 3% | 2.09% | 1.96% |
+| SLVT share | at most 25% of cells | 8.2% | 14.4% (7,578 of 52,612) |
+| Idle standard-cell power | at most 15% of full load | 1.0% | @@IDLE25@@ |
+| Router markers, DRC beyond stock rules, LVS | none | 0, 0, pass | 0, 0, pass |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
+| Mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 29 of 30, 18 of 20 |
+| Cells at synthesis (planned size) | about 50,000 | 47,392 (15,152 registers) | 43,980 (15,152 registers) |
+| Timing models against the block, SS / FF | at most 5 ps apart | 4.5 / 2.3 ps | 4.9 / 2.7 ps |
 
 The static drop is fed at package bumps on a 50 um grid, each moved to the nearest M9 strap of its rail,
 with each grade's macro power (3.0, 5.5 and 1.2 mW at 1.125 GHz; 3.4, 6.2 and 1.4 mW at 1.25 GHz).
@@ -178,7 +205,7 @@ down by endpoint, and `scripts/ir_split.py` splits the static drop by layer.
   that credit was 7 ps, so the root gate stands at the pin (`runs/power_recovery.rst`).
 - The models' clock-to-output arcs do not include the block's OCV derates, so the top must derate the
   block's instance as it derates its own cells (`doc/integration.rst`).
-- Sign-off's hold at FF is +7.5 ps at 1.125 GHz (@@HOLD25@@ at 1.25 GHz), against +10.1 ps in
+- Sign-off's hold at FF is +7.5 ps at 1.125 GHz (+6.5 ps at 1.25 GHz), against +10.1 ps in
   release 1.2, since the hold cell stage keeps 10.5 ps in the flow's extraction (14 ps on the
   input-port paths) and sign-off reads up to 3 ps less.
 - The SLVT cells rose from 3,319 to 4,857 at 1.125 GHz, since the setup repairs after the tree take
