@@ -37,7 +37,7 @@ Release 1.4
 
 The clock gates of release 1.4 turned 49 load enables into gate enables, which changed the draw. On
 the RTL of release 1.4 the bench caught 29 of 30 mutants over all modules and 18 of 20 in the control
-logic (bars 26 and 14; run ``ci_bench_1_4``), with coverage at 100% of lines and branches. The sites of
+logic (bars 26 and 14; run ``ci_1_4``), with coverage at 100% of lines and branches. The sites of
 survivors 100 and 102 above became gate enables, and the mutants drawn on them were caught.
 
 - 9 (all modules), ``requant.sv:299``, ``r3_product[14]`` stuck at 1.
