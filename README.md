@@ -101,7 +101,7 @@ scan flop on a chain and a sink of the tree (*Flambeau-ATTN Specification*, sect
 | Spares: farthest register, share of cell area | 25 um, 1% to 3% | 14.1 um, 1.65% | 13.9 um, 1.72% |
 | Static IR drop, worst rail | at most 3% | 2.09% | 1.96% |
 | SLVT share | at most 25% of cells | 8.2% | 14.4% (7,578 of 52,612) |
-| Idle standard-cell power | at most 15% of full load | 1.0% | @@IDLE25@@ |
+| Idle standard-cell power | at most 15% of full load | 1.0% | 1.7% (0.401 mW against 22.950 mW) |
 | Router markers, DRC beyond stock rules, LVS | none | 0, 0, pass | 0, 0, pass |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
 | Mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 29 of 30, 18 of 20 |
