@@ -42,3 +42,5 @@ final_p1,2026-12-26 11:36,778aec4,detailed route,59.0,0.0,10.6,0,0,9333,root gat
 record_1_4,2026-12-26 12:09,c4ee2de,sign-off,68.9,0.0,7.5,0,0,9333,1.125 GHz; make signoff SIGNOFF_FLAGS=--record; SIGNOFF PASS (30 passed; faults 5 of 5); power_mw 82.86
 record_1_4_1g25,2026-12-26 12:36,c4ee2de,sign-off,46.6,0.0,6.5,0,0,9425,1.25 GHz; make signoff-1g25 SIGNOFF_FLAGS=--record; SIGNOFF PASS (30 passed; faults 6 of 6); power_mw 92.79
 ci_1_4,2026-12-26 12:33,5011e81,ci,,,,,,,local .ci/run in a fresh clone with an empty HOME; passed in 874 s; placed netlist EQUIVALENT; bench 15 of 15; mutants 29 of 30 and 18 of 20
+release_1_4,2026-12-26 13:25,db0c793,release,68.9,0.0,7.5,0,0,9333,1.125 GHz; clean checkout; make release; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass; rebuilt DEF has the digest of eco/layout_1g125.sha256; 3912 s with the make held about 13 min for the 1.25 GHz record run
+release_1_4_1g25,2026-12-26 13:46,093d14e,release,46.6,0.0,6.5,0,0,9425,1.25 GHz; clean checkout; make GRADE=1g25 release; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass; rebuilt DEF has the digest of eco/layout_1g25.sha256; 4144 s with the make held about 30 min between rebuild and sign-off

@@ -24,7 +24,14 @@ standard cells draw 20.5 mW at 1.125 GHz and 23.0 mW at 1.25 GHz at TT on the wo
 (`make power-breakdown`, `runs/power_recovery.rst`). Most of the saving comes from 49 new scan clock
 gates on register groups that the workload leaves idle. The clock tree was planned for the
 floorplan, and its insertion at SS fell from 301.5 to 234.4 ps (289.8 to 221.3 ps at 1.25 GHz). A
-new layout stage takes out or shrinks the hold cells that their paths do without. @@RELEASE@@
+new layout stage takes out or shrinks the hold cells that their paths do without. In a clean
+checkout of commit db0c793, `make release` gave **SIGNOFF PASS** with the release bars (31 passed,
+record 25 of 25; run `release_1_4`), and every project check passed. In a clean checkout of commit
+093d14e, `make release-1g25` gave **SIGNOFF PASS** with the release bars (31 passed, record 25 of 25;
+run `release_1_4_1g25`), and every project check passed. The two commits differ only in the 1.25 GHz grade's record rows,
+and later commits change only documents and run records. Each release run rebuilt its grade's
+layout with the digest in `eco/`. No row is pending: the project has no `signoff/pending`, and
+`tb/pending` is the locked `*`.
 
 The figures below come from the record runs `record_1_4` and `record_1_4_1g25` at commit c4ee2de
 (`make signoff SIGNOFF_FLAGS=--record`) and the project's checks in the same runs.
@@ -37,7 +44,7 @@ The figures below come from the record runs `record_1_4` and `record_1_4_1g25` a
 | 1.1 | 69cb198 | `make release`, `make release-1g25` | the 1.25 GHz grade |
 | 1.2 | f3c0616 | `make release`, `make release-1g25` | spare cells |
 | 1.3 | 9aefe4a | `make ECO=1 release`, `make ECO=1 release-1g25` | `done` at the end of an abort, metal-only |
-| 1.4 | @@COMMIT@@ | `make release`, `make release-1g25` | release 1.3's change in the source, power recovery |
+| 1.4 | db0c793, 093d14e | `make release`, `make release-1g25` | release 1.3's change in the source, power recovery |
 
 An earlier release is rebuilt in a clean checkout of its commit with the targets named. The lock now
 holds release 1.4's testbench, cases and limits, so at the commits of releases 1.0 to 1.3 `signoff
