@@ -94,8 +94,8 @@ Verdicts
   SIGNOFF PASS flambeau_attn_1g25: 31 passed; not applicable: frozen, antenna, levels
 
 An earlier run of ``make release-1g25`` at commit 6878eec, in a checkout that stood apart from the lock
-folder, gave the same figures and verdict with the lock check not applicable ("there is no
-../shared/lock"). The run above was made again next to the lock folder so that the lock is compared.
+folder, gave the same figures and verdict with the lock check not applicable, since that checkout could not
+see the lock. The run above was made again next to the lock folder so that the lock is compared.
 
 Figures against the targets
 ---------------------------
