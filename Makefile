@@ -1,25 +1,35 @@
 TOP := flambeau_attn
 
-# speed grades
-# GRADE=1g125 (the default) is the 1.125 GHz block, GRADE=1g25 the 1.25 GHz one. Each has its own
-# sign-off name, design description, period and budgets, build folder and views, and both share the
-# RTL, the constraint sources and the layout scripts. A target with the suffix -1g25 is the same
-# target for the 1.25 GHz grade.
+# levels
+# GRADE=1g125 (the default) is the 1.125 GHz block, GRADE=1g25 the 1.25 GHz one, and GRADE=compact
+# the 1.125 GHz derivative in the compact outline. Each has its own sign-off name, build folder and
+# views, and all share the RTL, the constraint sources and the layout scripts. The derivative takes
+# the 1.125 GHz grade's design description and constraints, and the layout settings of
+# flow/compact.tcl over the common ones. A target with the suffix -1g25 or -compact is the same
+# target for that level.
 GRADE ?= 1g125
 ifeq ($(GRADE),1g125)
 SUFFIX :=
 BUILD := build
 MODEL_DIR := views
+DESIGN := design.json
+GRADE_SDC := constraints/grade_1g125.sdc
 else ifeq ($(GRADE),1g25)
 SUFFIX := _1g25
 BUILD := build/1g25
 MODEL_DIR := views/1g25
+DESIGN := design_1g25.json
+GRADE_SDC := constraints/grade_1g25.sdc
+else ifeq ($(GRADE),compact)
+SUFFIX := _compact
+BUILD := build/compact
+MODEL_DIR := views/compact
+DESIGN := design.json
+GRADE_SDC := constraints/grade_1g125.sdc
 else
-$(error GRADE is 1g125 or 1g25, not $(GRADE))
+$(error GRADE is 1g125, 1g25 or compact, not $(GRADE))
 endif
 NAME := $(TOP)$(SUFFIX)
-DESIGN := design$(SUFFIX).json
-GRADE_SDC := constraints/grade_$(GRADE).sdc
 
 CONFIG := signoff/$(NAME).toml
 
@@ -35,7 +45,8 @@ include tools/tools.mk
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
 SDC_FUNC := $(GRADE_SDC) constraints/func.sdc
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/clock_leaves.tcl tools/tools.mk tools/pnr_hooks.tcl $(GRADE_SDC)
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/clock_leaves.tcl tools/tools.mk tools/pnr_hooks.tcl $(GRADE_SDC) \
+  $(if $(filter compact,$(GRADE)),flow/compact.tcl)
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIBERTY := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(foreach memory,fakeram_256x128 fakeram7_256x32 fakeram7_256x256,$(LIB_DIR)/$(memory).lib)
@@ -237,6 +248,7 @@ early: $(FLOW_DIR)/placed.odb
 
 ci: lock bench place equivalence early check-floorplan
 	$(MAKE) GRADE=1g25 place early check-floorplan
+	$(MAKE) GRADE=compact place early check-floorplan
 
 # four-state simulation
 # The reset and idle runs start from unknown registers, and the testbench fails on any control
@@ -407,12 +419,15 @@ check-spares:
 	python3 scripts/check_spares.py $(CHECK_DEF) --lef $(CELL_LEFS)
 
 signoff-scripts: scan-shift idle-power slvt outline check-model-ss check-model-ff check-spares check-clock \
-  check-hold-cells $(if $(SUFFIX),check-footprint) layout-digest
+  check-hold-cells $(if $(filter 1g25,$(GRADE)),check-footprint) layout-digest
 
-# targets of the 1.25 GHz grade
-# Any target with the suffix -1g25 is made for that grade, in its own build folder.
+# targets of the other levels
+# Any target with the suffix -1g25 or -compact is made for that level, in its own build folder.
 %-1g25:
 	$(MAKE) GRADE=1g25 $*
+
+%-compact:
+	$(MAKE) GRADE=compact $*
 
 # digest of the final layout
 # eco/layout_GRADE.sha256 holds the digest of the grade's final DEF of the current release, so that a

@@ -16,7 +16,8 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 foreach layer {M5 M6 M7 M8 M9} {
   lassign [set [string tolower $layer]_strap] width spacing pitch offset
-  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  set nets [expr {[dict exists $strap_nets $layer] ? [list -nets [dict get $strap_nets $layer]] : {}}]
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset {*}$nets
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

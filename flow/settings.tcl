@@ -19,6 +19,7 @@ set site_width 0.054
 # The outline was fixed at RTL freeze (commit fd71ee7) from 7,767.9 um2 of synthesized cells and
 # 14,380.0 um2 of memories at 47% utilization in a 2:1 die: 567 rows of 0.27 um and two 1.08 um margins.
 set utilization 0.47
+set utilization_tolerance 0.005
 set aspect 2.0
 set core_margin 1.08
 set die_width 310.500
@@ -54,6 +55,7 @@ set m9_strap {2.0 3.4 10.8 4.0}
 set macro_m5_strap {0.12 0.072 2.16 0.6}
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
+set strap_nets {}
 
 # scan
 set chains 12
@@ -129,3 +131,8 @@ set layer_adjustments {M2 0.50 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
 
 # finishing
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# compact derivative
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "compact"} {
+  source flow/compact.tcl
+}

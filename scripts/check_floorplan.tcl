@@ -17,8 +17,8 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # utilization of the synthesized cells and memories
-# The outline was sized at RTL freeze for 47%. It is fixed since then, so a later RTL with less logic
-# fills it less, and only a fuller one fails.
+# Each outline was sized for its utilization and is fixed since then, so a later RTL with less logic
+# fills it less, and only a fuller one fails. The derivative's outline has no tolerance.
 if {$stage eq "floorplan"} {
   set area 0.0
   foreach inst [$block getInsts] {
@@ -27,7 +27,7 @@ if {$stage eq "floorplan"} {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set used [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
-  if {$used > $utilization + 0.005} { fault [format "utilization at the floorplan is %.2f%%" [expr {100 * $used}]] }
+  if {$used > $utilization + $utilization_tolerance} { fault [format "utilization at the floorplan is %.2f%%" [expr {100 * $used}]] }
   puts [format "utilization at the floorplan: %.2f%%" [expr {100 * $used}]]
 }
 
