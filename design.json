@@ -57,7 +57,7 @@
       "+test=reset",
       "+test=back_to_back",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=aborts"
     ]
   },

@@ -91,9 +91,13 @@ def raw_config_beat(mode, frames, patches, score_scale, out_scale, pause=False):
     return Beat(word, CONFIG, 1, pause)
 
 
-def token_data(rng, config, extreme=0.02):
+def token_data(rng, config, extreme=0.02, zero_values=()):
     scene = Scene(rng, config.frames, config.patches, extreme)
-    return {slot: scene.token(*slot) for slot in fm.token_sequence(config)}
+    data = {slot: scene.token(*slot) for slot in fm.token_sequence(config)}
+    for slot, token in data.items():
+        if slot[0] == VALUE:
+            data[slot] = [0 if d in zero_values else value for d, value in enumerate(token)]
+    return data
 
 
 def token_beat_pair(kind, token):
@@ -101,9 +105,9 @@ def token_beat_pair(kind, token):
     return [Beat(first, kind, 0), Beat(second, kind, 1)]
 
 
-def layer(rng, config, pause=False, reset=False, extreme=0.02):
+def layer(rng, config, pause=False, reset=False, extreme=0.02, zero_values=()):
     """Configuration beat and the whole token sequence of one layer."""
-    data = token_data(rng, config, extreme)
+    data = token_data(rng, config, extreme, zero_values)
     beats = [config_beat(config, pause, reset)]
     for slot in fm.token_sequence(config):
         beats += token_beat_pair(slot[0], data[slot])
@@ -421,6 +425,28 @@ def case_random(seed, shapes):
     return beats
 
 
+RANDOM_1_SHAPES = [
+    (SPATIAL, 1, 1), (TEMPORAL, 1, 1), (SPATIAL, 3, 17), (TEMPORAL, 5, 17),
+    (SPATIAL, 1, 256), (TEMPORAL, 8, 1), (SPATIAL, 2, 33),
+]
+RANDOM_2_SHAPES = [
+    (TEMPORAL, 2, 256), (SPATIAL, 8, 1), (TEMPORAL, 7, 17), (SPATIAL, 1, 17),
+    (TEMPORAL, 1, 256), (SPATIAL, 4, 9), (TEMPORAL, 3, 40),
+]
+
+
+def case_random_3():
+    beats = case_random(202, RANDOM_2_SHAPES)
+
+    # Output shifts below 15 on accumulators that are exactly zero: the product of such a row is
+    # zero, so any low product bit set in error shows as a nonzero output.
+    rng = random.Random(203)
+    beats += layer(rng, make_config(rng, SPATIAL, 1, 1, 113, 150), pause=True, zero_values=range(64))
+    beats += layer(rng, make_config(rng, TEMPORAL, 3, 5, 113, 148), zero_values=range(0, 64, 2))
+    beats += layer(rng, make_config(rng, SPATIAL, 2, 3, 113, 146), pause=True, zero_values=range(32))
+    return beats
+
+
 def main():
     os.makedirs(CASE_DIR, exist_ok=True)
     write_case("workload", case_workload())
@@ -433,14 +459,9 @@ def main():
     write_case("reset", case_reset())
     write_case("back_to_back", case_back_to_back())
     write_case("aborts", case_aborts())
-    write_case("random_1", case_random(201, [
-        (SPATIAL, 1, 1), (TEMPORAL, 1, 1), (SPATIAL, 3, 17), (TEMPORAL, 5, 17),
-        (SPATIAL, 1, 256), (TEMPORAL, 8, 1), (SPATIAL, 2, 33),
-    ]))
-    write_case("random_2", case_random(202, [
-        (TEMPORAL, 2, 256), (SPATIAL, 8, 1), (TEMPORAL, 7, 17), (SPATIAL, 1, 17),
-        (TEMPORAL, 1, 256), (SPATIAL, 4, 9), (TEMPORAL, 3, 40),
-    ]))
+    write_case("random_1", case_random(201, RANDOM_1_SHAPES))
+    write_case("random_2", case_random(202, RANDOM_2_SHAPES))
+    write_case("random_3", case_random_3())
 
 
 if __name__ == "__main__":
