@@ -41,7 +41,7 @@ LIBERTY := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildc
   $(foreach memory,fakeram_256x128 fakeram7_256x32 fakeram7_256x256,$(LIB_DIR)/$(memory).lib)
 
 .PHONY: all synth floorplan pdn scan place cts route finish gds picture layout-picture handoff equivalence early \
-  check-floorplan lock bench xcheck ci signoff signoff-quick clean FORCE
+  check-floorplan lock bench xcheck mutant-proofs ci signoff signoff-quick clean FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -237,6 +237,17 @@ early: $(FLOW_DIR)/placed.odb
 
 ci: lock bench place equivalence early check-floorplan
 	$(MAKE) GRADE=1g25 place early check-floorplan
+
+# proofs that survivors of the mutant check change no output
+# Each run also takes a mutant of the same unit that does change an output, and fails unless the
+# proof finds the difference.
+PROOF_DIR := $(BUILD)/proofs
+PROOF_MUTANTS := 102 102_short_reset 109 109_mac_last
+
+mutant-proofs:
+	status=0; for name in $(PROOF_MUTANTS); do \
+	  python3 scripts/mutant_proof.py $$name --out $(PROOF_DIR) || status=1; \
+	done; exit $$status
 
 # four-state simulation
 # The reset and idle runs start from unknown registers, and the testbench fails on any control
