@@ -240,9 +240,9 @@ ci: lock bench place equivalence early check-floorplan
 
 # proofs that survivors of the mutant check change no output
 # Each run also takes a mutant of the same unit that does change an output, and fails unless the
-# proof finds the difference.
+# proof finds the difference. An undecided proof fails too. The five take about 80 minutes.
 PROOF_DIR := $(BUILD)/proofs
-PROOF_MUTANTS := 102 102_short_reset 109 109_mac_last
+PROOF_MUTANTS := 102 102_buffer 102_short_reset 109 109_mac_last
 
 mutant-proofs:
 	status=0; for name in $(PROOF_MUTANTS); do \

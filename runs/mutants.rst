@@ -47,3 +47,78 @@ survivors 100 and 102 above became gate enables, and the mutants drawn on them w
 
 Survivors 9 and 109 are new draws, not new holes: each was applied by hand to the RTL of release 1.3,
 and all twelve runs of the bench passed there too. The bench is locked, so no run was added for them.
+
+Release 1.5
+-----------
+
+The bench allows twelve runs and its run table names the cases, so a new case can only be a random
+case under a new seed. Case ``random_3`` holds the layers of ``random_2`` and three small layers after
+them, and the run ``+test=random +seed=3`` takes the place of ``+test=random +seed=2`` in both design
+descriptions. Every existing case file is written again byte for byte.
+
+- 9, ``requant.sv:299``, ``r3_product[14]`` stuck at 1. The bit is part of the kept result only at an
+  output shift below 15, which needs an output exponent near 150, and there every nonzero
+  accumulator saturates; at larger shifts it only breaks exact rounding ties. The new layers (output exponents 146 to 150) have value tokens that are zero in some
+  dimensions, so those outputs are exactly zero and the stuck bit makes them nonzero. With the
+  mutant applied by hand to a copy of the RTL, the run ``random,seed=3`` failed in the bench
+  simulator at layer 7, beat 0 (byte 0 gave 7f for 00); the true RTL passed all twelve runs, and the
+  mutant still passed ``random,seed=2``.
+- 102, ``layer_ctrl.sv:370``, and 109, ``score_array.sv:269``, changed nothing in the twelve runs with
+  the mutant applied by hand. Each was taken to a sequential equivalence of its unit with and
+  without the mutant, from a start of zeros, by ``make mutant-proofs`` (``scripts/mutant_proof.py``
+  and the units in ``tests/proofs/``): a miter of both copies, signal correspondence, then property
+  directed reachability. Clock gates are read as load enables with the test enable at 0, and the
+  macros are cut out, their pins compared under their enables and their read data left free. Both
+  proofs are undecided, so both mutants stay survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Unit and what it compares
+     - Verdict
+   * - ``102``
+     - ``layer_ctrl``, ``kv_write_buffer`` and both ``kv_store``; every output, the macro pins, and
+       the write handshake as the input slice reads it. The main reset lasts three cycles at least,
+       as the interface's four cycles of ``rst_n`` give, and ``tok_valid`` is low after a reset edge.
+       One free bit stands for each bit of the written token, which reaches neither the control
+       nor another bit.
+     - undecided after 900 s, at frame 23 of the search
+   * - ``102_buffer``
+     - the same without the stores, with the token register compared while a bank is pending
+     - undecided after 900 s, at frame 18 of the search
+   * - ``102_short_reset``
+     - the same as ``102`` with resets of one cycle
+     - differs in frame 5, in 6 s
+   * - ``109``
+     - ``score_array``; every output, with the scores only in the cycles of ``grp_valid``, the only
+       cycles in which the softmax loads them
+     - undecided after 800 s, at frame 66 of the search; ABC's combined engine was undecided after 490 s
+   * - ``109_mac_last``
+     - the same with the clear dropped from ``mac_last`` instead
+     - not run: building the score unit's miter takes about 16 minutes
+
+The mutant of ``102_short_reset`` is the mutant of 102, so under a reset shorter than the interface
+allows it does change an output of the unit, and any proof of 102 has to lean on the reset's
+length. With three cycles of reset no difference was found, which agrees with the reading above but
+proves nothing. A first attempt at 102 with the whole token was undecided after 600 s at frame 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - 1.125 GHz (run ``mut``)
+     - 1.25 GHz (run ``mut_1g25``)
+     - Bar
+   * - All modules
+     - 30 of 30
+     - 30 of 30
+     - 26
+   * - Control logic
+     - 18 of 20
+     - 18 of 20
+     - 14
+
+Both runs were ``--only lock,design,bench,coverage,mutants``. Coverage stayed at 100% of lines
+(1,174) and branches (454). The lock check failed in both for a reason outside this work: the
+branch lacks the locked ``flambeau_attn_compact.limits.toml``.

@@ -44,3 +44,5 @@ record_1_4_1g25,2026-12-26 12:36,c4ee2de,sign-off,46.6,0.0,6.5,0,0,9425,1.25 GHz
 ci_1_4,2026-12-26 12:33,5011e81,ci,,,,,,,local .ci/run in a fresh clone with an empty HOME; passed in 874 s; placed netlist EQUIVALENT; bench 15 of 15; mutants 29 of 30 and 18 of 20
 release_1_4,2026-12-26 13:25,db0c793,release,68.9,0.0,7.5,0,0,9333,1.125 GHz; clean checkout; make release; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass; rebuilt DEF has the digest of eco/layout_1g125.sha256; 3912 s with the make held about 13 min for the 1.25 GHz record run
 release_1_4_1g25,2026-12-26 13:46,093d14e,release,46.6,0.0,6.5,0,0,9425,1.25 GHz; clean checkout; make GRADE=1g25 release; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass; rebuilt DEF has the digest of eco/layout_1g25.sha256; 4144 s with the make held about 30 min between rebuild and sign-off
+mut,2026-12-26 14:30,2a1ba40,function,,,,,,,1.125 GHz; checks lock design bench coverage and mutants only; lock fails on the locked compact limits file that the branch lacks; bench 15 of 15; coverage 100% of lines and branches; mutants 30 of 30 and 18 of 20
+mut_1g25,2026-12-26 14:36,2a1ba40,function,,,,,,,1.25 GHz; checks lock design bench coverage and mutants only; lock fails on the locked compact limits file that the branch lacks; bench 15 of 15; coverage 100% of lines and branches; mutants 30 of 30 and 18 of 20

@@ -1,6 +1,6 @@
 """Sequential equivalence of a unit with and without one mutant, from a start of zeros.
 
-Usage: python3 scripts/mutant_proof.py NAME --out DIR [--seconds N]
+Usage: python3 scripts/mutant_proof.py NAME --out DIR [--seconds N]   (N for the search, 900 by default)
 
 Exit 0 when the verdict is the one that MUTANTS expects for NAME, 1 otherwise, including an
 undecided proof or a tool that could not run.
@@ -15,6 +15,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 PROOFS = ROOT / "tests" / "proofs"
+BUILD_SECONDS = 1800
 
 UNITS = {
     "kv_unit": {
@@ -31,6 +32,7 @@ UNITS = {
 # that every run of the proofs also shows one failing. The unit's parameters follow its name.
 MUTANTS = {
     "102": ("kv_unit", "proved", "rtl/layer_ctrl.sv", 370, "rst | act_start | act_abort", "act_abort"),
+    "102_buffer": ("kv_unit STORES=0", "proved", "rtl/layer_ctrl.sv", 370, "rst | act_start | act_abort", "act_abort"),
     "102_short_reset": ("kv_unit RESET_CYCLES=1", "differs", "rtl/layer_ctrl.sv", 370,
                         "rst | act_start | act_abort", "act_abort"),
     "109": ("score_unit", "proved", "rtl/score_array.sv", 270, "mac_valid <= 1'b0", "mac_valid <= lane_active"),
@@ -106,7 +108,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("name")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--seconds", type=int, default=600)
+    parser.add_argument("--seconds", type=int, default=900)
     args = parser.parse_args()
 
     if args.name not in MUTANTS:
@@ -135,8 +137,10 @@ def main():
         f"write_aiger {out / 'miter.aig'}",
     ]
     (out / "miter.ys").write_text("\n".join(script) + "\n")
-    if run(["yosys", "-q", "-l", str(out / "yosys.log"), "-s", str(out / "miter.ys")], out / "yosys.out", args.seconds) != 0:
-        print(f"{args.name}: the miter could not be built in {args.seconds} s; see {out / 'yosys.log'}")
+    # The score unit's shift array maps to 256 write ports, which takes Yosys about a quarter
+    # of an hour.
+    if run(["yosys", "-q", "-l", str(out / "yosys.log"), "-s", str(out / "miter.ys")], out / "yosys.out", BUILD_SECONDS) != 0:
+        print(f"{args.name}: the miter could not be built in {BUILD_SECONDS} s; see {out / 'yosys.log'}")
         return 1
 
     # Correspondence first, which merges the registers that agree, then property directed
