@@ -89,7 +89,7 @@ descriptions. Every existing case file is written again byte for byte.
      - undecided after 900 s, at frame 18 of the search
    * - ``102_short_reset``
      - the same as ``102`` with resets of one cycle
-     - differs in frame 5, in 6 s
+     - differs in frame 4, in 1 s
    * - ``109``
      - ``score_array``; every output, with the scores only in the cycles of ``grp_valid``, the only
        cycles in which the softmax loads them
