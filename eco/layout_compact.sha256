@@ -1,0 +1,1 @@
+debb6f99622c76e041dca1f868a7902309a16d0524d82ff0c51ad6beefbde538
