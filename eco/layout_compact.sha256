@@ -1,1 +1,1 @@
-debb6f99622c76e041dca1f868a7902309a16d0524d82ff0c51ad6beefbde538
+f89b4bf91b33a36468c0e332163e714653e887e3de07180f226b09bcf5849763

@@ -28,8 +28,7 @@ set place_density 0.68
 # clock tree
 # In the 43 um band the registers of a gated group, such as the 24 accumulators of a PV chunk, lie
 # in strips up to 65 um long, which the grades' 30 um clusters split into leaves of four to seven
-# sinks. Wider clusters of up to 30 sinks give fewer leaves and less clock wire.
-set clock_cluster_size 30
+# sinks. Clusters of up to 40 um give fewer leaves and less clock wire.
 set clock_cluster_diameter 40
 
 # spare cells

@@ -120,5 +120,9 @@ proves nothing. A first attempt at 102 with the whole token was undecided after 
      - 14
 
 Both runs were ``--only lock,design,bench,coverage,mutants``. Coverage stayed at 100% of lines
-(1,174) and branches (454). The lock check failed in both for a reason outside this work: the
-branch lacks the locked ``flambeau_attn_compact.limits.toml``.
+(1,174) and branches (454). The lock check failed in both, since the branch then lacked the
+derivative's locked limits file and had added a line to the locked README of ``tests/cases``; the
+README is back to its locked copy, the case is described here and in the generator, and
+``signoff lock`` passes on main. The derivative shares ``design.json`` with the 1.125 GHz grade; its
+own run of the same checks (``make bench-compact``) passed the bench (15 of 15), coverage and
+mutants with the same survivors.
