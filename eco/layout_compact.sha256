@@ -1,1 +1,1 @@
-f89b4bf91b33a36468c0e332163e714653e887e3de07180f226b09bcf5849763
+1447618e43eb803ad05f48b753ead8022b3dd72b8955d36b73795fbdee1dbeff

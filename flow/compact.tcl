@@ -20,15 +20,11 @@ set m8_strap {2.0 1.6 10.8 4.0}
 set m9_strap {2.0 1.6 10.8 4.0}
 set strap_nets {M8 {VSS VDD VSS} M9 {VSS VDD VSS}}
 
-# placement
-# The band below the row holds the logic at about 60% of its rows, and the placer packs it closer
-# than the grades' 60% so that the lanes' registers and logic keep shorter wires.
-set place_density 0.68
-
 # clock tree
 # In the 43 um band the registers of a gated group, such as the 24 accumulators of a PV chunk, lie
 # in strips up to 65 um long, which the grades' 30 um clusters split into leaves of four to seven
-# sinks. Clusters of up to 40 um give fewer leaves and less clock wire.
+# sinks. Clusters of up to 30 sinks within 40 um give fewer leaves and less clock wire.
+set clock_cluster_size 30
 set clock_cluster_diameter 40
 
 # spare cells

@@ -161,7 +161,7 @@ needs = ["build/compact/flow/final.v", "build/compact/flow/final.spef"]
 # one spare group is taken out of the final layout
 [[fault]]
 name = "spare_group_removed"
-build = "sed -i '/^ *- spare_87_/d' build/compact/flow/final.def"
+build = "sed -i '/^ *- spare_27_/d' build/compact/flow/final.def"
 command = "make check-spares-compact"
 says = "beyond 25 um"
 needs = ["build/compact/flow/final.def"]
