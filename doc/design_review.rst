@@ -424,3 +424,60 @@ memories' Liberty views and the lock.
        their CI step land together, and the README says that release 1.3 is
        rebuilt at its commit and fails only the lock check there.
      - ``signoff lock`` and CI on the landing of release 1.4
+
+Compact derivative
+------------------
+
+The plan's compact derivative of release 1.5 was read against the requirements, the rest of the
+plan and the design of release 1.4: its floorplan and power grid scripts, its sign-off
+configuration and its spare and power records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The feed rule gives the compact die 15 VDD bumps and only 10 VSS bumps,
+       so each VSS bump carries 1.8 times its current, and the memory row's
+       north edge lies about 30 um beyond the last VSS row. With the grades'
+       mesh the VSS drop would be about 3.2%.
+     - high
+     - The feed rule stays. The derivative's M8 and M9 carry a second VSS
+       strap in every 10.8 um period, over the memory row as over the band,
+       and the drop was analysed on the first floorplan before any routing
+       work.
+     - sign-off's ir check on the derivative, both rails, and
+       ``scripts/ir_split.py`` at the worst pins (``runs/compact_derivative.rst``)
+   * - C2
+     - Pair channels sized only for their flops get no spare group: a capture
+       register at the top of a K store channel is then about 28 um from a
+       group, and 42 to 46 groups make 0.8% of the cell area.
+     - medium
+     - Every pin channel is 10.8 um wide, 8.8 um of rows inside the halos, so
+       each holds a group, and the derivative's spare grid has a pitch of
+       18.9 um. Both limits were checked on the first floorplan.
+     - ``make check-spares-compact`` on the final layout, with its fault of a
+       group removed
+   * - C3
+     - ``signoff lock`` fails on main and at release 1.4's commits until the
+       derivative's limits file lands.
+     - medium
+     - The limits file, the derivative's configuration and its CI step land
+       together, and release 1.5 is one commit at which all three levels pass
+       from clean checkouts, the grades with their release 1.4 layouts.
+     - the release runs of release 1.5 and ``make layout-digest`` (``-1g25``)
+   * - C4
+     - The shared floorplan check faults only above its setting plus 0.005, so
+       it passes the derivative at 65.5%, 7,622 um2 of cells where the outline
+       holds 7,455 um2 at 65%.
+     - medium
+     - The derivative's check has no tolerance: at most 65.0% at the floorplan.
+       Its headroom of 41 um2 is the budget for any later change of the shared
+       RTL.
+     - ``make outline-compact`` and its fault of an outline one row short,
+       which fails at 65.01%

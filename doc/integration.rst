@@ -13,6 +13,9 @@ The block comes in two speed grades, 1.125 GHz (889 ps at SS) and 1.25 GHz
 GDS fits the same footprint. Their timing at the boundary differs. A top that
 takes one grade times its ports and balances its clock tree with that grade's
 own Liberty and insertion delay, and a top that changes grade is timed again.
+A compact derivative of the 1.125 GHz grade, for a second product, has the same
+function, timing budgets and pin order in a smaller outline, and its own views
+(section Compact derivative).
 
 Hand-off views
 --------------
@@ -283,3 +286,91 @@ rail, and an M8 strap of that rail crosses under every pad, so a 50 um grid feed
 the mesh in the same way wherever it falls over the block. The specification
 gives the drop for a grid moved by 5 um as well. A sparser feed has not been
 analysed.
+
+Compact derivative
+------------------
+
+``flambeau_attn_compact`` is the 1.125 GHz grade laid out in a smaller die for a second NPU product.
+It has the grades' cell name, function, clock, modes, port budgets, pin edges, pin order and pin
+layers, but not their footprint, so a top takes its own views: ``make handoff-compact`` writes them
+to ``build/compact/handoff/``, and the LEF and both Liberty files are committed under
+``views/compact/`` (``flambeau_attn.lef``, ``flambeau_attn_compact_ss.lib``,
+``flambeau_attn_compact_ff.lib``). The Liberty views are written as the grades' are, one corner a
+session and without a driving cell on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Grades
+     - Compact derivative
+   * - Outline
+     - 310.500 x 155.250 um
+     - 262.440 x 131.220 um
+   * - West edge
+     - 261 input stream pins over 155 um
+     - the same pins over 131 um
+   * - East edge
+     - output stream, ``done`` and ``error`` below the corner turn, about 62 um
+     - the same below the corner turn, about 38 um
+   * - South edge
+     - ``core_clk`` at the middle, ``rst_n``, ``scan_en``, the scan ports at the feet of their strips
+     - the same, over 262 um
+   * - Supply pins
+     - M9 straps, VSS and VDD in each 10.8 um
+     - M9 straps, VSS, VDD and VSS in each 10.8 um
+
+The pins keep their layers (M4 and M6 on the west and east edges, M5 on the south edge, M9 for
+the supplies) and their order along each edge, so a top's wiring to the block keeps its order but
+not its pitch. The LEF obstructs M1 to M9 over the whole die, as the grades' do.
+
+The derivative's tree is its own, and a top balances its clock to the derivative's insertion. The
+record run of release 1.5 measured these arrivals from the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival at the registers
+     - Skew of the balanced registers
+     - Port registers from their mean
+   * - SS
+     - 230.2 ps
+     - 33.0 ps
+     - at most 24.6 ps at any corner
+   * - TT
+     - 179.7 ps
+     - not reported
+     -
+   * - FF
+     - 153.0 ps
+     - 35.7 ps
+     -
+
+The mean arrival is sign-off's, the skew that of ``make check-clock-compact`` on the same layout,
+as for the grades. The derivative's insertion at SS is 5 ps under the 1.125 GHz grade's, and a top
+that takes both products balances each to its own.
+
+The port budgets are those of the 1.125 GHz grade, and the derivative leaves these worst slacks at
+its ports, as ``make check-model-ss-compact`` and ``check-model-ff-compact`` read them on the routed
+block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Input setup, SS
+     - Output setup, SS
+     - Input hold, FF
+     - Output hold, FF
+   * - Compact derivative
+     - +95.4 ps
+     - +155.5 ps
+     - +14.3 ps
+     - +12.1 ps
+
+The committed views give the same within 4.4 ps at SS and 2.5 ps at FF.
+
+Power. The derivative's supply pins carry twice as much VSS metal as VDD on M8 and M9, since the
+feed rule gives its die 15 VDD and only 10 VSS bumps. Its static drop at the bumps of that rule is
+1.78% on VDD and 1.72% on VSS in the record run of release 1.5 (*Flambeau-ATTN Specification*, section Compact derivative).

@@ -1275,10 +1275,10 @@ Metal-only changes
 ------------------
 
 A metal-only change starts from the final layout of the current release, rebuilt
-from the committed files. ``eco/layout_1g125.sha256`` and
-``eco/layout_1g25.sha256`` hold the digests of the two grades' final DEFs, and
-``make layout-digest`` (``make layout-digest-1g25``) fails when a rebuilt layout
-differs from them. The digests are renewed with each release
+from the committed files. ``eco/layout_1g125.sha256``,
+``eco/layout_1g25.sha256`` and ``eco/layout_compact.sha256`` hold the digests of
+the three levels' final DEFs, and ``make layout-digest`` (``-1g25``, ``-compact``)
+fails when a rebuilt layout differs from them. The digests are renewed with each release
 (``make layout-digest-write``), and the project's sign-off scripts run the check,
 so a release whose layout does not rebuild byte for byte is not signed off.
 
@@ -1291,3 +1291,64 @@ register's next state is ``!rst & (layer_done | abort_end)``, where
 starts the new layer: ``state`` at ``LAYER_ABORT``, ``abort_wait`` at zero and
 both output slices empty. The ECO levels, their patches and the script that
 made them stay at release 1.3's commit, which the README names.
+
+Compact derivative
+------------------
+
+Release 1.5 adds ``flambeau_attn_compact``: release 1.4's block at 1.125 GHz, with the same RTL,
+function, clock, modes, pins and budgets, laid out in a smaller die for a second NPU product. The
+cell is still ``flambeau_attn``. Its settings are those of the grades with ``flow/compact.tcl``
+over them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Grades
+     - Compact derivative
+   * - Die
+     - 310.500 x 155.250 um, 48,205 um2
+     - 262.440 x 131.220 um, 34,437 um2 (478 rows)
+   * - Utilization at the floorplan
+     - 46.17%, bar 47.5%
+     - 64.88%, bar 65.0% with no tolerance
+   * - West offset, pin channels
+     - 20 um, 12 um
+     - 15 um, 10.8 um
+   * - Band below the memory row
+     - about 67 um
+     - about 43 um
+   * - M8 and M9 straps in each 10.8 um
+     - VSS, VDD
+     - VSS, VDD, VSS, 1.6 um apart
+   * - Bumps, VDD and VSS
+     - 18 and 18
+     - 15 and 10
+   * - Spare grid pitch
+     - 21.6 um
+     - 18.9 um
+   * - Tree clusters
+     - 24 sinks within 30 um
+     - 30 sinks within 40 um
+
+Floorplan. The memories keep the grades' row along the north edge, in data-flow order: the K store,
+the score memory, the V store and the corner turn. The macros take 175.4 um of the core's 260.3 um,
+and the gaps are sized for what sits in them: 10.8 um pin channels for each pair of banks and for
+the score memory, each with room for a pair's capture registers, their hold cells and a spare
+group inside the 1 um halos; 0.54 um between pairs back to back; 2.6 um behind the score memory;
+13.1 um before the corner turn; and a west offset of 15 um for the input pins of the upper west
+edge. The logic band below the row is 43 um high and holds the units in the grades' order from west
+to east. The score memory and the corner turn stay on the row, since the key and score paths keep
+more slack than the PV multiplier that binds.
+
+Pins. They keep the grades' edges, order and layers. The 261 input stream pins spread over the
+131 um of the west edge, the output stream, ``done`` and ``error`` over the east edge below the
+corner turn, and ``core_clk`` stands at the middle of the south edge with ``rst_n`` and
+``scan_en``, and the scan ports at the feet of their strips.
+
+Power grid. The rails, M5, M6 and M7 straps and the memories' grids are the grades'. The compact
+die gets 15 VDD and 10 VSS bumps by the same feed rule, so M8 and M9 carry a second VSS strap of
+2.0 um in each 10.8 um period, over the memory row as over the band.
+
+Spare grid. The groups of the grades stand on a grid of 18.9 um, one at the centre of every pin
+channel row, so that they stay above 1% of the cell area in the smaller die.

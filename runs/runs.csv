@@ -46,3 +46,16 @@ release_1_4,2026-12-26 13:25,db0c793,release,68.9,0.0,7.5,0,0,9333,1.125 GHz; cl
 release_1_4_1g25,2026-12-26 13:46,093d14e,release,46.6,0.0,6.5,0,0,9425,1.25 GHz; clean checkout; make GRADE=1g25 release; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass; rebuilt DEF has the digest of eco/layout_1g25.sha256; 4144 s with the make held about 30 min between rebuild and sign-off
 mut,2026-12-26 14:30,2a1ba40,function,,,,,,,1.125 GHz; checks lock design bench coverage and mutants only; lock fails on the locked compact limits file that the branch lacks; bench 15 of 15; coverage 100% of lines and branches; mutants 30 of 30 and 18 of 20
 mut_1g25,2026-12-26 14:36,2a1ba40,function,,,,,,,1.25 GHz; checks lock design bench coverage and mutants only; lock fails on the locked compact limits file that the branch lacks; bench 15 of 15; coverage 100% of lines and branches; mutants 30 of 30 and 18 of 20
+compact_first,2026-12-26 14:33,616c349,routed timing,59.1,0.0,10.6,42,0,9358,compact derivative; first floorplan with the grades' tree and placement settings; placed +2.1 ps; 1013 leaves; 2816 hold cells; 5978 SLVT; standard cells 21.24 mW at full load (make power-breakdown-compact); no router marker
+ir_first,2026-12-26 14:46,616c349,sign-off (power ir),,,,,,9358,compact derivative; first layout; signoff run --only power,ir; VDD 1.86% and VSS 1.58% at the bump feed of scripts/bump_feed.py; power_mw 83.58
+compact_d40,2026-12-26 15:22,616c349,routed timing,72.5,0.0,10.7,54,0,9277,scratch from the first placement; clusters within 40 um; 899 leaves; 2116 hold cells; 6915 SLVT; standard cells 21.15 mW
+compact_s30d40,2026-12-26 15:22,616c349,routed timing,65.1,0.0,10.6,41,0,9253,scratch from the first placement; 30 sinks within 40 um; 828 leaves; 2422 hold cells; 5760 SLVT; standard cells 20.82 mW
+compact_e1,2026-12-26 15:50,616c349,routed timing,42.1,0.0,10.5,40,0,9301,scratch; clusters within 40 um and setup margin 25 ps; 7368 SLVT; standard cells not measured
+compact_e2,2026-12-26 15:41,616c349,hold cell stage,,,,45,,,scratch; 30 sinks within 40 um and setup margin 25 ps; the hold cell stage failed with hold under the margin
+compact_e3,2026-12-26 15:55,616c349,routed timing,54.2,0.0,10.5,29,0,9349,scratch from the scan database; clusters within 40 um and placement density 0.68; 925 leaves; 4097 hold cells; 4809 SLVT; standard cells 20.69 mW
+compact_f1,2026-12-26 16:39,616c349,routed timing,55.2,0.0,10.5,68,0,9297,scratch; clusters within 40 um and placement density 0.72; 936 leaves; 3186 hold cells; 5603 SLVT; standard cells 20.96 mW
+compact_f2,2026-12-26 16:42,616c349,routed timing,64.6,0.0,10.7,44,0,9292,scratch and then make at e72b7b9; 30 sinks within 40 um and density 0.68; 841 leaves; 2562 hold cells; 6670 SLVT; standard cells 21.08 mW; its record run was stopped
+record_1_5_compact_a,2026-12-26 17:51,92a2f9e,sign-off,58.9,0.0,7.1,29,0,9349,compact derivative with e3's settings; make signoff-compact SIGNOFF_FLAGS=--record; SIGNOFF FAIL on faults only (29 passed; faults 4 of 6; power_mw 83.03; IR 1.80%): check-model-ss-compact fails on the clean layout (model input setup 13.3 ps under the block's) and the spare fault named a group that the die lacks; its rows of runs/signoff.csv were not kept
+ci_1_5,2026-12-26 18:35,c5ae718,ci,,,,,,,local .ci/run in a fresh clone with an empty HOME; passed in 795 s with the compact derivative's placement early sign-off and floorplan check
+release_1_5_1g25,2026-12-26 18:51,92a2f9e,release,46.6,0.0,6.5,0,0,9425,1.25 GHz; clean checkout; make release-1g25; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass; rebuilt DEF has the digest of eco/layout_1g25.sha256 (release 1.4's layout); 3381 s with its sign-off first of three
+record_1_5_compact,2026-12-26 18:56,c5ae718,sign-off,72.4,0.0,7.8,41,0,9253,compact derivative; 30 sinks within 40 um; make signoff-compact SIGNOFF_FLAGS=--record; SIGNOFF PASS (30 passed; faults 6 of 6); power_mw 83.15; IR 1.78% VDD and 1.72% VSS; standard cells 20.820 mW at full load and idle 1.5%; every project check passed

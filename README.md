@@ -1,8 +1,9 @@
 # Flambeau-ATTN
 
 Flambeau-ATTN is the divided space-time attention engine of a video NPU, hardened as one flat macro on
-ASAP7 in two speed grades: 1.125 GHz (889 ps at SS, 0.63 V, 100 C) and 1.25 GHz (800 ps at SS), with
-the same outline, pins and function. It takes INT8 query, key and value tokens (head
+ASAP7 in two speed grades, 1.125 GHz (889 ps at SS, 0.63 V, 100 C) and 1.25 GHz (800 ps at SS), with
+the same outline, pins and function, and in a compact derivative of the 1.125 GHz grade in a smaller
+die (`flambeau_attn_compact`, 262.44 x 131.22 um). It takes INT8 query, key and value tokens (head
 dimension 64) on a 256-bit AXI4-Stream, attends each frame over its patches (spatial mode) or each patch
 over its frames (temporal mode), and returns INT8 tokens on a second 256-bit stream with a `done` pulse.
 Sixteen score lanes read keys through a 16 x 16-byte transpose array, a BF16 softmax feeds sixteen PV
@@ -12,29 +13,33 @@ frame-major. Ten SRAM macros hold keys, values, scores and output.
 ![Placed layout: memories along the north edge, cell density below, M9 supply straps](doc/layout_placed.png)
 
 The routed layout, with the memories, the logic band, the spare groups, the pins and the power mesh
-drawn apart, is in `doc/layout.png`, and that of the 1.25 GHz grade in `doc/layout_1g25.png`. The
-pictures are written by `make picture` and `make layout-picture` (`-1g25`) from the flow's DEF.
+drawn apart, is in `doc/layout.png`, that of the 1.25 GHz grade in `doc/layout_1g25.png` and that of
+the compact derivative in `doc/layout_compact.png`:
+
+![Compact derivative, routed: memories, logic band, spare groups, pins and mesh](doc/layout_compact.png)
+
+The pictures are written by `make picture` and `make layout-picture` (`-1g25`, `-compact`) from the
+flow's DEF.
 
 ## Status
 
-**Release 1.4 (power recovery): both grades draw less power in the same footprint.** Release 1.3's
-change (`done` at the end of an abort) is now in the source, and the ECO levels have left main. The
-standard cells draw 20.5 mW at 1.125 GHz and 23.0 mW at 1.25 GHz at TT on the workload, against
-27.8 and 31.5 mW on the first layout of the new source, by the idle-power check's full-load figure
-(`make power-breakdown`, `runs/power_recovery.rst`). Most of the saving comes from 49 new scan clock
-gates on register groups that the workload leaves idle. The clock tree was planned for the
-floorplan, and its insertion at SS fell from 301.5 to 234.4 ps (289.8 to 221.3 ps at 1.25 GHz). A
-new layout stage takes out or shrinks the hold cells that their paths do without. In a clean
-checkout of commit db0c793, `make release` gave **SIGNOFF PASS** with the release bars (31 passed,
-record 25 of 25; run `release_1_4`), and every project check passed. In a clean checkout of commit
-093d14e, `make release-1g25` gave **SIGNOFF PASS** with the release bars (31 passed, record 25 of 25;
-run `release_1_4_1g25`), and every project check passed. The two commits differ only in the 1.25 GHz grade's record rows,
-and later commits change only documents and run records. Each release run rebuilt its grade's
-layout with the digest in `eco/`. No row is pending: the project has no `signoff/pending`, and
-`tb/pending` is the locked `*`.
+**Release 1.5 (compact derivative): the 1.125 GHz grade in a 28.6% smaller die, beside both grades.**
+`flambeau_attn_compact` is release 1.4's block at 1.125 GHz, with its RTL, bench, constraints and flow
+scripts, laid out in a 262.44 x 131.22 um die (34,437 um2, 64.88% at the floorplan) with a memory row
+of narrower channels, a denser VSS mesh for the sparser bump feed, its own spare grid and wider
+tree clusters (`runs/compact_derivative.rst`). It closes every target of the
+1.125 GHz grade but one: its standard cells draw 20.82 mW at full load against release 1.4's 20.49 mW,
+after eight layouts that tried the tree's clusters, the placement density and the repair margin,
+and that miss is listed in `signoff/pending` as the project's own row. @RELEASE@
 
-The figures below come from the record runs `record_1_4` and `record_1_4_1g25` at commit c4ee2de
-(`make signoff SIGNOFF_FLAGS=--record`) and the project's checks in the same runs.
+The two grades keep release 1.4's layouts: the scripts that the derivative changed rebuild both
+grades' final DEFs with the digests in `eco/`. Release 1.5 also answers the mutant survivors: case
+`random_3` catches `r3_product[14]` stuck at 1, and the sequential proofs of the two others are
+undecided, so they stay survivors (`runs/mutants.rst`).
+
+The derivative's figures come from the record run `record_1_5_compact` at commit c5ae718
+(`make signoff-compact SIGNOFF_FLAGS=--record`) and the project's checks in the same run; the
+grades' figures are those of release 1.4 (`record_1_4`, `record_1_4_1g25` at commit c4ee2de).
 
 ### Releases
 
@@ -45,13 +50,16 @@ The figures below come from the record runs `record_1_4` and `record_1_4_1g25` a
 | 1.2 | f3c0616 | `make release`, `make release-1g25` | spare cells |
 | 1.3 | 9aefe4a | `make ECO=1 release`, `make ECO=1 release-1g25` | `done` at the end of an abort, metal-only |
 | 1.4 | db0c793, 093d14e | `make release`, `make release-1g25` | release 1.3's change in the source, power recovery |
+| 1.5 | 92a2f9e (grades), 6569603 (derivative) | `make release`, `make release-1g25`, `make release-compact` | the compact derivative, the grades as in 1.4 |
 
 An earlier release is rebuilt in a clean checkout of its commit with the targets named. The lock now
-holds release 1.4's testbench, cases and limits, so at the commits of releases 1.0 to 1.3 `signoff
-lock` fails, and with it the lock check of their sign-off. At 9aefe4a and f3c0616 `signoff lock`
-was run and failed on the 8 files that release 1.4 changed. Their layouts were not rebuilt again in
-this release. The layout of release 1.4 is rebuilt byte for byte from the committed files: the
-digests of both grades' final DEFs are in `eco/`, and `make layout-digest` checks them.
+holds release 1.4's testbench and cases and the derivative's limits, so at the commits of releases
+1.0 to 1.4 `signoff lock` fails, and with it the lock check of their sign-off. At db0c793 and
+093d14e (release 1.4) `signoff lock` was run and fails on the derivative's limits file alone, and at
+9aefe4a and f3c0616 on that file and the 8 files that release 1.4 changed. Those layouts were not
+rebuilt again in this release. Release 1.5 carries release 1.4's layouts of both grades byte for
+byte: the digests of all three levels' final DEFs are in `eco/`, and `make layout-digest` (`-1g25`,
+`-compact`) checks them.
 
 A change that needs a new register is a respin: there is no spare flop, since every flop must be a
 scan flop on a chain and a sink of the tree (*Flambeau-ATTN Specification*, section Spare cells).
@@ -115,6 +123,39 @@ scan flop on a chain and a sink of the tree (*Flambeau-ATTN Specification*, sect
 | Cells at synthesis (planned size) | about 50,000 | 47,392 (15,152 registers) | 43,980 (15,152 registers) |
 | Timing models against the block, SS / FF | at most 5 ps apart | 4.5 / 2.3 ps | 4.9 / 2.7 ps |
 
+### Compact derivative (`flambeau_attn_compact`; run `record_1_5_compact`)
+
+| Target | Limit | 1.125 GHz grade, release 1.4 | Compact derivative |
+|---|---|---|---|
+| Outline (`die_area_um2`) | at most 34,437.5 um2, 2:1 | 310.500 x 155.250 um, 48,205 um2 | 262.440 x 131.220 um, 34,437 um2 |
+| Utilization at the floorplan (`make outline`) | at most 65.0% | 46.17% | 64.88% |
+| Throughput, 196-key row (`bench_row_cycles`) | at most 832 cycles | 832 | 832 |
+| Temporal row (`bench_temporal_row_cycles`) | at most 64 cycles | 64 | 64 |
+| Total power at TT (`power_mw`) | at most 87.5 mW | 82.9 mW | 83.2 mW |
+| Standard cells at full load (idle-power check) | at most 20.49 mW | 20.49 mW | 20.82 mW (missed) |
+| Setup, func, SS / TT / FF | +30 ps or more at SS | +68.9 / +160.7 / +199.7 ps | +72.4 / +180.1 / +220.2 ps |
+| Setup, shift, SS | 0 ps or more | +581.8 ps | +593.6 ps |
+| Hold, FF / TT / SS (both modes) | 0 ps or more | +7.5 / +9.9 / +12.3 ps | +7.8 / +13.4 / +17.3 ps |
+| Insertion of the balanced registers at SS (`make check-clock`) | at most 250 ps | 234.4 ps | 228.6 ps |
+| Skew of the balanced registers, SS / FF | at most 40 ps | 25.4 / 33.9 ps | 33.0 / 35.7 ps |
+| Port-register skew, worst corner | at most 44.5 ps | 18.5 ps | 24.6 ps |
+| Clock slew at TT | at most 60 ps | 39.8 ps | 39.8 ps |
+| Hold cells (`make check-hold-cells`) | none that its path does without | 2,409 | 2,422 |
+| Utilization after routing |  | 50.7% (51,362 cells, 9,333 um2) | 70.9% (50,700 cells, 9,253 um2) |
+| Spares: farthest register, share of cell area | 25 um, 1% to 3% | 14.0 um, 1.73% | 16.4 um, 1.21% |
+| Static IR drop, VDD / VSS | at most 3% | 1.72% / 1.79% | 1.78% / 1.72% |
+| SLVT share | at most 25% of cells | 9.5% (4,857 of 51,362) | 11.4% (5,760 of 50,700) |
+| Idle standard-cell power | at most 15% of full load | 1.7% | 1.5% (0.321 mW against 20.820 mW) |
+| Router markers, DRC beyond stock rules, LVS | none | 0, 0, pass | 0, 0, pass |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
+| Mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 30 of 30, 18 of 20 |
+| Cells at synthesis (planned size) | about 50,000 | 43,826 (15,152 registers) | 43,826 (15,152 registers) |
+| Timing models against the block, SS / FF | at most 5 ps apart | 4.6 / 2.6 ps | 4.4 / 2.5 ps |
+
+The derivative's bumps follow the grades' feed rule, which gives its die 15 VDD and 10 VSS bumps,
+with the 1.125 GHz grade's macro power. Its mutant figures are those of release 1.5's bench, which
+the grades share.
+
 The static drop is fed at package bumps on a 50 um grid, each moved to the nearest M9 strap of its rail,
 with each grade's macro power (3.0, 5.5 and 1.2 mW at 1.125 GHz; 3.4, 6.2 and 1.4 mW at 1.25 GHz).
 Power is at TT on the workload at the grade's own clock. The memories have typical views only, so
@@ -124,15 +165,15 @@ and their power (62.5 mW of the 82.9 mW at 1.125 GHz) does not follow their enab
 ## Hand-off views
 
 `make handoff` writes the 1.125 GHz grade's GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of
-both modes (`flambeau_attn_func.sdc`, `flambeau_attn_shift.sdc`) to `build/handoff/`, and
-`make handoff-1g25` the 1.25 GHz grade's to `build/1g25/handoff/`. The LEF and both Liberty files of
-each grade are committed, under `views/` and `views/1g25/`, with the Liberty named after the grade
-(`flambeau_attn_ss.lib`, `flambeau_attn_1g25_ss.lib` and their FF twins), and each grade's sign-off
-checks that they equal the rebuilt ones. The cell is `flambeau_attn` in both, and
-`make check-footprint` holds the 1.25 GHz LEF equal to `views/flambeau_attn.lef`. Release 1.4 keeps
-the footprint of release 1.0, but its Liberty and its insertion are new in both grades, so a top
-that takes it is timed again with these views and its tree balanced to the new insertion
-(`doc/integration.rst`).
+both modes (`flambeau_attn_func.sdc`, `flambeau_attn_shift.sdc`) to `build/handoff/`,
+`make handoff-1g25` the 1.25 GHz grade's to `build/1g25/handoff/` and `make handoff-compact` the
+compact derivative's to `build/compact/handoff/`. The LEF and both Liberty files of each level are
+committed, under `views/`, `views/1g25/` and `views/compact/`, with the Liberty named after the level
+(`flambeau_attn_ss.lib`, `flambeau_attn_1g25_ss.lib`, `flambeau_attn_compact_ss.lib` and their FF
+twins), and each level's sign-off checks that they equal the rebuilt ones. The cell is `flambeau_attn`
+in all three, and `make check-footprint` holds the 1.25 GHz LEF equal to `views/flambeau_attn.lef`.
+The derivative's footprint is its own, so a top takes its LEF and Liberty, places it in its own
+outline and balances its tree to its insertion (`doc/integration.rst`).
 
 ## Repository
 
@@ -143,13 +184,14 @@ that takes it is timed again with these views and its tree balanced to the new i
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated test vectors (see its README; locked) |
 | `tests/faults/` | the script that builds the hold check's bad layout |
+| `tests/proofs/` | the units that the mutant proofs compare |
 | `eco/` | digests of the current release's final layouts, for the next metal-only change |
 | `doc/` | specification, interface, design review, integration notes, layout pictures |
 | `constraints/` | SDC for the `func` and `shift` modes, and each grade's period and budgets |
 | `flow/` | one Tcl script per layout stage, and their settings |
 | `tools/` | everything that names the team's synthesis, place-and-route, simulation and equivalence tools |
-| `signoff/` | sign-off configuration of each grade, and the locked limits |
-| `views/` | committed LEF and SS and FF Liberty of each grade, written by `make views` (`-1g25`) |
+| `signoff/` | sign-off configuration of each level, the locked limits and the pending list |
+| `views/` | committed LEF and SS and FF Liberty of each level, written by `make views` (`-1g25`, `-compact`) |
 | `scripts/` | the project's own checks |
 | `runs/` | run table (`runs.csv`), sign-off figures (`signoff.csv`) and run records |
 
@@ -158,9 +200,11 @@ that takes it is timed again with these views and its tree balanced to the new i
 The project needs the installed `signoff` command, which is its sign-off, the tools named in
 `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3 and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`. Every result goes to `build/`, which may be a link to a cache
-folder. The 1.125 GHz grade builds in `build/` and the 1.25 GHz grade in `build/1g25/`. Every target
-below builds the 1.125 GHz grade, and the same target with the suffix `-1g25` (or `GRADE=1g25`) the
-1.25 GHz grade, side by side.
+folder. The 1.125 GHz grade builds in `build/`, the 1.25 GHz grade in `build/1g25/` and the compact
+derivative in `build/compact/`. Every target below builds the 1.125 GHz grade, and the same target with
+the suffix `-1g25` (or `GRADE=1g25`) the 1.25 GHz grade and with `-compact` (or `GRADE=compact`) the
+derivative, side by side. The derivative takes the 1.125 GHz grade's design description and
+constraints, and the layout settings of `flow/compact.tcl` over the common ones.
 
 The test command, which CI runs, is:
 
@@ -171,7 +215,7 @@ It checks the locked limits, runs the testbench, coverage and mutants through
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply),
 proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design and checks
 the floorplan and scan targets. It then places the 1.25 GHz grade and runs its early sign-off and
-floorplan check too.
+floorplan check too, and then those of the compact derivative.
 
 The layout stages are floorplan, grid, scan, placement, clock tree, routing (with the routed repair)
 and the hold cell stage (`flow/hold_trim.tcl`), which takes out or shrinks the hold cells that their
@@ -181,14 +225,18 @@ every chain, the four-state simulation (`make xcheck`), idle power, the SLVT sha
 grid stage, the timing models against the block (`make check-model-ss`, `make check-model-ff`), the
 spare groups (`make check-spares`), the clock tree's insertion and balanced skew (`make check-clock`),
 the hold cells (`make check-hold-cells`), the layout's digest (`make layout-digest`) and, for the
-1.25 GHz grade, the footprint against the 1.125 GHz LEF (`make check-footprint`).
+1.25 GHz grade, the footprint against the 1.125 GHz LEF (`make check-footprint`). The floorplan check
+holds the grades at no more than 47.5% at the floorplan and the derivative at no more than 65.0%.
 `make signoff SIGNOFF_FLAGS=--record` renews the grade's rows of `runs/signoff.csv`, and
 `make release` does the same from a clean build with the release bars of the sign-off command, which
 compare the figures with `runs/signoff.csv`. `make power-breakdown` splits the standard-cell power of
 the workload by class, `make clock-activity` lists the registers that the clock loads while their
 value stays, `make path-classes` gives the worst setup path at SS of each path class
 (`CLASS_STAGE=placed`, `cts` or `routed`), `make hold-classes` breaks the routed block's hold cells
-down by endpoint, and `scripts/ir_split.py` splits the static drop by layer.
+down by endpoint, `scripts/ir_split.py` splits the static drop by layer, `scripts/bump_feed.py`
+writes the bump feed of a layout's M9 straps and `scripts/channel_usage.py` counts the cells in the
+channels of the memory row. `make mutant-proofs` runs the sequential proofs of the surviving mutants
+(about 80 minutes; it fails today, since two proofs are undecided).
 `make layout-digest-write` renews the digests in `eco/` after a new release.
 
 ## Open points
@@ -196,10 +244,14 @@ down by endpoint, and `scripts/ir_split.py` splits the static drop by layer.
 - The block is hardened flat, so flat timing across a hierarchy does not apply.
 - Sign-off's `rtl` check is not a full proof: some of its compare points rest on random cycles. The
   equivalence check of the placed netlist in CI is a full proof.
-- Three mutants survive within the bars: `r3_product[14]` stuck at 1 (all modules), and in the
-  control draw `mac_valid` without its `rst || flush` and `kv_wr_valid` without `rst | act_start`.
-  The first two are new draws of release 1.4: applied by hand to the RTL of release 1.3, all twelve
-  runs passed there too. The testbench is locked, so no run was added for them (`runs/mutants.rst`).
+- Two mutants survive within the bars, in the control draw: `mac_valid` without its `rst || flush`
+  and `kv_wr_valid` without `rst | act_start`. Their sequential proofs (`make mutant-proofs`) are
+  undecided after 800 to 1,150 s, so neither is shown to change no output; the second does change
+  an output under a one-cycle reset, shorter than the interface allows. The third survivor of
+  release 1.4, `r3_product[14]` stuck at 1, is caught by the new case `random_3`. The locked bench
+  takes at most twelve runs and reads new cases only as random seeds, so `+test=random +seed=3`
+  (the layers of `random_2` and three more) took the place of `+test=random +seed=2`
+  (`runs/mutants.rst`).
 - The bench bounds 65 of the 137 error events of its `errors` run to 16 edges. The other 67 (besides
   the aborts) follow a token that the engine may hold, and the ports do not show when the engine takes
   their beat, so they are matched and counted only (`runs/bench_bounds.rst`). The abort's error pulse
@@ -217,7 +269,21 @@ down by endpoint, and `scripts/ir_split.py` splits the static drop by layer.
   input-port paths) and sign-off reads up to 3 ps less.
 - The SLVT cells rose from 3,319 to 4,857 at 1.125 GHz, since the setup repairs after the tree take
   SLVT cells again; leakage is 0.7% of the standard-cell power at TT. RVT cells were not tried.
-- Utilization at the floorplan is 46.17%, under the 47% at which the outline was sized at RTL freeze,
-  since the gated RTL needs fewer cells. The floorplan check holds it from above only.
+- Utilization at the floorplan is 46.17% in the grades, under the 47% at which their outline was
+  sized at RTL freeze, since the gated RTL needs fewer cells. The floorplan check holds it from above
+  only. The derivative is at 64.88% against its 65.0% with no tolerance, which leaves 41 um2 of cells
+  for any later change of the shared RTL.
+- Compact derivative: its standard cells draw 20.82 mW at full load, over release 1.4's 20.49 mW, the
+  one target it misses (`signoff/pending`, as a row of the project's own). Eight layouts were tried;
+  the power followed the SLVT cells that the setup repairs pick, which no layout setting held, and
+  the 43 um band stretches gated register groups into longer clock leaves. A routed power recovery
+  was not tried. The two layouts placed at a density of 0.68, the lowest power of the runs, missed
+  the SS timing model's input setup by 7.8 and 13.3 ps, for a cause not found.
+- Compact derivative: only the first floorplan's memory row was laid out. Taking the score memory or
+  the corner turn off the row was judged from the first layout's path classes, where the key and
+  score paths keep more slack than the PV multiplier, and not run.
+- `scripts/ir_split.py` rebuilds the derivative's VSS grid to 0.01 mV at the worst pin but differs
+  from the ir check by up to 1.19 mV near one bump, over its 0.5 mV bar, so its split on VSS stands
+  on the worst pin alone.
 - Sign-off's drc check counts markers in rules that stock blocks break too (62,316 at 1.125 GHz) and
   does not judge them.
