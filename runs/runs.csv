@@ -59,3 +59,5 @@ record_1_5_compact_a,2026-12-26 17:51,92a2f9e,sign-off,58.9,0.0,7.1,29,0,9349,co
 ci_1_5,2026-12-26 18:35,c5ae718,ci,,,,,,,local .ci/run in a fresh clone with an empty HOME; passed in 795 s with the compact derivative's placement early sign-off and floorplan check
 release_1_5_1g25,2026-12-26 18:51,92a2f9e,release,46.6,0.0,6.5,0,0,9425,1.25 GHz; clean checkout; make release-1g25; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass; rebuilt DEF has the digest of eco/layout_1g25.sha256 (release 1.4's layout); 3381 s with its sign-off first of three
 record_1_5_compact,2026-12-26 18:56,c5ae718,sign-off,72.4,0.0,7.8,41,0,9253,compact derivative; 30 sinks within 40 um; make signoff-compact SIGNOFF_FLAGS=--record; SIGNOFF PASS (30 passed; faults 6 of 6); power_mw 83.15; IR 1.78% VDD and 1.72% VSS; standard cells 20.820 mW at full load and idle 1.5%; every project check passed
+release_1_5,2026-12-26 19:20,92a2f9e,release,68.9,0.0,7.5,0,0,9333,1.125 GHz; clean checkout; make release; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass; rebuilt DEF has the digest of eco/layout_1g125.sha256 (release 1.4's layout); 6534 s with its sign-off held about 35 min behind two others
+release_1_5_compact,2026-12-26 19:46,6569603,release,72.4,0.0,7.8,41,0,9253,compact derivative; clean checkout; make release-compact; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass (idle 1.5% against 20.820 mW); rebuilt DEF has the digest of eco/layout_compact.sha256; 4243 s with its sign-off held about 10 min behind the 1.125 GHz one

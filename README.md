@@ -30,7 +30,15 @@ of narrower channels, a denser VSS mesh for the sparser bump feed, its own spare
 tree clusters (`runs/compact_derivative.rst`). It closes every target of the
 1.125 GHz grade but one: its standard cells draw 20.82 mW at full load against release 1.4's 20.49 mW,
 after eight layouts that tried the tree's clusters, the placement density and the repair margin,
-and that miss is listed in `signoff/pending` as the project's own row. @RELEASE@
+and that miss is listed in `signoff/pending` as the project's own row. In clean checkouts of
+commit 92a2f9e, `make release` and `make release-1g25` gave **SIGNOFF PASS** with the release bars
+(31 passed, record 25 of 25; runs `release_1_5`, `release_1_5_1g25`) and rebuilt both grades'
+layouts with release 1.4's digests, and in a clean checkout of commit 6569603
+`make release-compact` gave **SIGNOFF PASS** with the release bars (31 passed, record 25 of 25; run
+`release_1_5_compact`). Every project check passed in all three. Commit 6569603 adds to 92a2f9e only
+the derivative's settings, views, digest and spare fault, its record rows and the pending row,
+none of which the grades read, and the grades were not run again there. Later commits change only
+documents and run records.
 
 The two grades keep release 1.4's layouts: the scripts that the derivative changed rebuild both
 grades' final DEFs with the digests in `eco/`. Release 1.5 also answers the mutant survivors: case
