@@ -449,6 +449,22 @@ no stall ever reaches the middle of a row. Store addresses are given in
    * - V store bank (each of four)
      - PV read and buffered value write in one cycle
      - The read wins, as for the K store.
+   * - K store macro of the memory derivative (each of two)
+     - score-pass read of chunk 2m or 2m+1 and buffered key write in one cycle
+     - The read wins. The word waits in the write buffer for a cycle in which
+       the macro has no read. The two words of one token may be written in
+       different cycles. In temporal mode a macro is read in at most 16 of
+       every 64 cycles, in runs of at most 8, so the word waits at most 8
+       cycles. In spatial mode the two never meet.
+   * - V store macro of the memory derivative (each of two)
+     - PV read of chunk 2m and buffered value write in one cycle
+     - The read wins. The read of chunk 2m+1 in the next cycle uses no macro,
+       so the word is written in that cycle at the latest.
+   * - V store hold register of the memory derivative
+     - upper half of chunk 2m's word against the read of chunk 2m+1
+     - The hold register takes the upper half with chunk 2m's capture and
+       answers chunk 2m+1's request in the next cycle, before it is loaded
+       again.
    * - Shared write buffer (one token)
      - a key or value token arrives while the buffer still holds one
      - ``s_axis_tready`` is low until the held token has been written. Only the
@@ -468,7 +484,7 @@ no stall ever reaches the middle of a row. Store addresses are given in
    * - K and V stores against a row start
      - a row against keys or values not yet written
      - A row starts only when every key and value token that it reads has been
-       written to all four banks.
+       written to all four banks, or to both macros in the memory derivative.
    * - Query prefetch register
      - a query token arrives while the prefetch register is full
      - ``s_axis_tready`` is low until the next row starts and takes the query.

@@ -1352,3 +1352,78 @@ die gets 15 VDD and 10 VSS bumps by the same feed rule, so M8 and M9 carry a sec
 
 Spare grid. The groups of the grades stand on a grid of 18.9 um, one at the centre of every pin
 channel row, so that they stay above 1% of the cell area in the smaller die.
+
+Memory derivative
+-----------------
+
+Release 1.6 adds ``flambeau_attn_kv256``: release 1.4's block at 1.125 GHz, with the same function,
+clock, modes, pins, budgets and outline, whose K and V stores are each built of two
+``fakeram7_256x256`` instead of four ``fakeram_256x128``, for a memory library that offers only the
+wider macro. The cell is still ``flambeau_attn``, and its footprint equals the 1.125 GHz grade's.
+The design description ``design_kv256.json`` defines ``FLAMBEAU_KV256``, which selects the unit
+``kv_store_wide`` for both stores and a write buffer with one pending flag per macro. Without the
+define the RTL elaborates as in the other levels.
+
+Stores
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 22 36
+
+   * - Store
+     - Macro
+     - Count
+     - Word
+     - Address
+   * - K store
+     - ``fakeram7_256x256``
+     - 2
+     - 32 bytes of one key
+     - as in the grades
+   * - V store
+     - ``fakeram7_256x256``
+     - 2
+     - 32 bytes of one value
+     - as in the grades
+
+Macro ``m`` (0 or 1) of the K store holds dimensions 32m to 32m+31 of every key, dimension 32m+b at
+bits [8b+7:8b], so it holds the grades' banks 2m (bits [127:0]) and 2m+1 (bits [255:128]). An input
+beat is exactly one such word: beat 0 of a key token is the word of macro 0 and beat 1 that of
+macro 1. The V store is the same. The write buffer still takes a whole token and keeps one pending
+flag per macro and store, so the two words of a token can be written in different cycles. A token
+counts as written once both flags are clear.
+
+Chunk ``c`` of a key or value is half c mod 2 of macro c/2. The score pass reads chunk ``c`` of 16
+keys in 16 cycles, so it reads macro c/2 in every cycle of chunks 2m and 2m+1 and takes the half
+through a select that is registered with the read. A K macro is therefore read for 32 cycles and
+rests for 32 in each group.
+
+The PV pass requests chunks 0 to 3 of one value in four consecutive cycles at one address. The V
+store reads the macro only for the even chunk. The macro holds its read data for one cycle, so the
+capture register takes the lower half and a 128-bit hold register the upper half in the same cycle,
+and the odd chunk's request in the next cycle is answered from the hold register. Every V word is
+read once, and the odd chunk's cycle leaves the macro free for a write. V data still arrives
+exactly three cycles after its request. An odd chunk's request that does not follow the even
+chunk of the same word in the cycle before is an RTL assertion failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Store
+     - A request that takes macro ``m``
+   * - K store
+     - a read of chunk 2m or 2m+1
+   * - V store
+     - a read of chunk 2m
+
+Reads win, and a word that waits stays in the write buffer. In spatial mode no write meets a read,
+because the next frame is held until the last pass. In temporal mode the score pass reads chunk
+``c`` for F cycles at the start of each 16-cycle chunk, so a K macro is read in at most 2F = 16 of
+every 64 cycles, in two runs of at most 8 cycles. A buffered K word thus waits at most 8 cycles. A
+V macro is read in one of every four cycles of the PV pass, so a V word waits at most one cycle.
+A held token can therefore stall the input stream for at most 8 cycles, as a bank could in the
+grades. A temporal row needs six beats of the input stream in 64 cycles, so the stall never
+delays a row. The row period stays
+ceil(K/16) x 64 cycles, 832 at K = 196 and 64 in temporal mode.
