@@ -37,6 +37,10 @@ set_design_rules -same_polarity
 # units stay apart in the netlist's names, but logic is optimised across their ports
 set_keep_hierarchy -all -across
 
+# defines of the level's design description
+foreach name [expr {[info exists env(DEFINES)] ? $env(DEFINES) : {}}] {
+  read_rtl -define $name
+}
 read_rtl -top flambeau_attn {*}$sources
 link_design
 

@@ -21,9 +21,9 @@ OPENROAD_RUN = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/xdg
 EQCHECK := eqcheck
 EQUIV_BUDGET_S := 1800
 EQUIV_REF = $(SYNTH) ref --top $(TOP) --threads 4 --remove-port scan_out $(foreach lib,$(LIBERTY),--lib $(lib)) \
-  --findings $(1)/findings.txt -o $(1)/reference.v $(2)
+  $(foreach name,$(DEFINES),-D $(name)) --findings $(1)/findings.txt -o $(1)/reference.v $(2)
 EQUIV_RUN = $(EQCHECK) --config job.yaml
 
 # four-state simulation
 SIM := poppy
-SIM_RUN = $(SIM) sim -f $(1)/files.f --top $(BENCH_TOP) --threads 4 --build-threads 4 --cache $(1)/cache $(2)
+SIM_RUN = $(SIM) sim -f $(1)/files.f $(foreach name,$(DEFINES),-D $(name)) --top $(BENCH_TOP) --threads 4 --build-threads 4 --cache $(1)/cache $(2)
