@@ -1,12 +1,14 @@
 TOP := flambeau_attn
 
 # levels
-# GRADE=1g125 (the default) is the 1.125 GHz block, GRADE=1g25 the 1.25 GHz one, and GRADE=compact
-# the 1.125 GHz derivative in the compact outline. Each has its own sign-off name, build folder and
-# views, and all share the RTL, the constraint sources and the layout scripts. The derivative takes
+# GRADE=1g125 (the default) is the 1.125 GHz block, GRADE=1g25 the 1.25 GHz one, GRADE=compact
+# the 1.125 GHz derivative in the compact outline, and GRADE=kv256 the 1.125 GHz derivative whose K
+# and V stores are built of 256x256 memories. Each has its own sign-off name, build folder and views,
+# and all share the RTL, the constraint sources and the layout scripts. The compact derivative takes
 # the 1.125 GHz grade's design description and constraints, and the layout settings of
-# flow/compact.tcl over the common ones. A target with the suffix -1g25 or -compact is the same
-# target for that level.
+# flow/compact.tcl over the common ones. The memory derivative takes the grade's constraints, its own
+# design description, whose define selects the wide stores, and flow/kv256.tcl. A target with the
+# suffix -1g25, -compact or -kv256 is the same target for that level.
 GRADE ?= 1g125
 ifeq ($(GRADE),1g125)
 SUFFIX :=
@@ -26,8 +28,14 @@ BUILD := build/compact
 MODEL_DIR := views/compact
 DESIGN := design.json
 GRADE_SDC := constraints/grade_1g125.sdc
+else ifeq ($(GRADE),kv256)
+SUFFIX := _kv256
+BUILD := build/kv256
+MODEL_DIR := views/kv256
+DESIGN := design_kv256.json
+GRADE_SDC := constraints/grade_1g125.sdc
 else
-$(error GRADE is 1g125, 1g25 or compact, not $(GRADE))
+$(error GRADE is 1g125, 1g25, compact or kv256, not $(GRADE))
 endif
 NAME := $(TOP)$(SUFFIX)
 
@@ -44,9 +52,10 @@ export SYNTH_DIR FLOW_DIR GRADE GRADE_SDC
 include tools/tools.mk
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
+export DEFINES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)')).get('defines', [])))")
 SDC_FUNC := $(GRADE_SDC) constraints/func.sdc
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/clock_leaves.tcl tools/tools.mk tools/pnr_hooks.tcl $(GRADE_SDC) \
-  $(if $(filter compact,$(GRADE)),flow/compact.tcl)
+  $(if $(filter compact,$(GRADE)),flow/compact.tcl) $(if $(filter kv256,$(GRADE)),flow/kv256.tcl)
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIBERTY := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(foreach memory,fakeram_256x128 fakeram7_256x32 fakeram7_256x256,$(LIB_DIR)/$(memory).lib)
@@ -69,7 +78,8 @@ endef
 # synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/inputs.sha: $(RTL) tools/synth.tcl $(SDC_FUNC) tools/tools.mk FORCE
+# the design description gives the defines
+$(SYNTH_DIR)/inputs.sha: $(RTL) $(DESIGN) tools/synth.tcl $(SDC_FUNC) tools/tools.mk FORCE
 	$(stamp)
 
 # The synthesis tool reads each SDC file apart, so the grade's figures go ahead of the mode's
@@ -223,7 +233,7 @@ check-floorplan: $(FLOW_DIR)/placed.odb
 # folder with its inputs one level below.
 equivalence: $(EQ_DIR)/pass
 
-$(BUILD)/equivalence.sha: $(FLOW_DIR)/placed.odb $(RTL) tools/equiv_job.yaml tools/equiv_netlist.py tools/tools.mk FORCE
+$(BUILD)/equivalence.sha: $(FLOW_DIR)/placed.odb $(RTL) $(DESIGN) tools/equiv_job.yaml tools/equiv_netlist.py tools/tools.mk FORCE
 	$(stamp)
 
 $(EQ_DIR)/pass: $(BUILD)/equivalence.sha
@@ -249,6 +259,7 @@ early: $(FLOW_DIR)/placed.odb
 ci: lock bench place equivalence early check-floorplan
 	$(MAKE) GRADE=1g25 place early check-floorplan
 	$(MAKE) GRADE=compact place early check-floorplan
+	$(MAKE) GRADE=kv256 bench place equivalence early check-floorplan
 
 # proofs that survivors of the mutant check change no output
 # Each run also takes a mutant of the same unit that does change an output, and fails unless the
@@ -430,15 +441,18 @@ check-spares:
 	python3 scripts/check_spares.py $(CHECK_DEF) --lef $(CELL_LEFS)
 
 signoff-scripts: scan-shift idle-power slvt outline check-model-ss check-model-ff check-spares check-clock \
-  check-hold-cells $(if $(filter 1g25,$(GRADE)),check-footprint) layout-digest
+  check-hold-cells $(if $(filter 1g25 kv256,$(GRADE)),check-footprint) layout-digest
 
 # targets of the other levels
-# Any target with the suffix -1g25 or -compact is made for that level, in its own build folder.
+# Any target with the suffix -1g25, -compact or -kv256 is made for that level, in its own build folder.
 %-1g25:
 	$(MAKE) GRADE=1g25 $*
 
 %-compact:
 	$(MAKE) GRADE=compact $*
+
+%-kv256:
+	$(MAKE) GRADE=kv256 $*
 
 # digest of the final layout
 # eco/layout_GRADE.sha256 holds the digest of the grade's final DEF of the current release, so that a

@@ -8,6 +8,7 @@
     "rtl/corner_turn.sv",
     "rtl/flambeau_attn.sv",
     "rtl/kv_store.sv",
+    "rtl/kv_store_wide.sv",
     "rtl/kv_write_buffer.sv",
     "rtl/layer_ctrl.sv",
     "rtl/pv_array.sv",

@@ -224,8 +224,8 @@ module flambeau_attn
   logic [1:0]         v_rd_bank;
   logic [ADDR_W-1:0]  v_rd_addr;
   logic [BANK_W-1:0]  v_rd_data;
-  logic [BANKS-1:0]   k_wr_pending;
-  logic [BANKS-1:0]   v_wr_pending;
+  logic [STORE_MACROS-1:0] k_wr_pending;
+  logic [STORE_MACROS-1:0] v_wr_pending;
   logic [ADDR_W-1:0]  wr_addr;
   logic [TOKEN_W-1:0] wr_data;
 
@@ -252,6 +252,41 @@ module flambeau_attn
     .wr_data      (wr_data)
   );
 
+`ifdef FLAMBEAU_KV256
+  kv_store_wide #(
+    .HOLD_UPPER (1'b0)
+  ) u_kstore (
+    .clk        (clk),
+    .rst        (rst),
+    .flush      (flush),
+    .scan_en    (scan_en),
+    .rd_valid   (k_rd_valid),
+    .rd_bank    (k_rd_bank),
+    .rd_addr    (k_rd_addr),
+    .rd_data    (k_rd_data),
+    .wr_pending (k_wr_pending),
+    .wr_allow   (k_wr_allow),
+    .wr_addr    (wr_addr),
+    .wr_data    (wr_data)
+  );
+
+  kv_store_wide #(
+    .HOLD_UPPER (1'b1)
+  ) u_vstore (
+    .clk        (clk),
+    .rst        (rst),
+    .flush      (flush),
+    .scan_en    (scan_en),
+    .rd_valid   (v_rd_valid),
+    .rd_bank    (v_rd_bank),
+    .rd_addr    (v_rd_addr),
+    .rd_data    (v_rd_data),
+    .wr_pending (v_wr_pending),
+    .wr_allow   (v_wr_allow),
+    .wr_addr    (wr_addr),
+    .wr_data    (wr_data)
+  );
+`else
   kv_store u_kstore (
     .clk        (clk),
     .rst        (rst),
@@ -281,6 +316,7 @@ module flambeau_attn
     .wr_addr    (wr_addr),
     .wr_data    (wr_data)
   );
+`endif
 
   // score pass
   logic                     grp_valid;

@@ -14,6 +14,14 @@ package flambeau_pkg;
   localparam int ADDR_W = 8;
   localparam int KEYS_W = 9;
 
+  // macros of a K or V store
+  // The memory derivative builds each store from two 256-bit words, each of which holds two banks.
+`ifdef FLAMBEAU_KV256
+  localparam int STORE_MACROS = 2;
+`else
+  localparam int STORE_MACROS = BANKS;
+`endif
+
   // arithmetic widths
   localparam int SCORE_W = 22;
   localparam int ACC_W = 24;

@@ -20,31 +20,42 @@ module kv_write_buffer
   input  logic                v_rd_valid,
   input  logic [1:0]          v_rd_bank,
 
-  output logic [BANKS-1:0]    k_wr_pending,
-  output logic [BANKS-1:0]    v_wr_pending,
+  output logic [STORE_MACROS-1:0] k_wr_pending,
+  output logic [STORE_MACROS-1:0] v_wr_pending,
   output logic [ADDR_W-1:0]   wr_addr,
   output logic [TOKEN_W-1:0]  wr_data
 );
 
   logic                load;
-  logic [BANKS-1:0]    k_grant;
-  logic [BANKS-1:0]    v_grant;
-  logic [BANKS-1:0]    k_left;
-  logic [BANKS-1:0]    v_left;
-  logic [BANKS-1:0]    k_pending_next;
-  logic [BANKS-1:0]    v_pending_next;
+  logic [STORE_MACROS-1:0] k_grant;
+  logic [STORE_MACROS-1:0] v_grant;
+  logic [STORE_MACROS-1:0] k_left;
+  logic [STORE_MACROS-1:0] v_left;
+  logic [STORE_MACROS-1:0] k_pending_next;
+  logic [STORE_MACROS-1:0] v_pending_next;
   logic                token_clk;
 
   assign load = kv_wr_valid && kv_wr_ready;
 
   // The store computes the same grant from the same registered inputs,
   // so both sides agree on which banks are written in this cycle.
+`ifdef FLAMBEAU_KV256
+  // A K read of chunk c takes macro c/2. A V read takes its macro on an even chunk only, since the
+  // odd chunk comes from the half that the store holds from the read before.
+  always_comb begin
+    for (int m = 0; m < STORE_MACROS; m++) begin
+      k_grant[m] = k_wr_pending[m] && k_wr_allow && !(k_rd_valid && (k_rd_bank[1] == m[0]));
+      v_grant[m] = v_wr_pending[m] && v_wr_allow && !(v_rd_valid && (v_rd_bank == {m[0], 1'b0}));
+    end
+  end
+`else
   always_comb begin
     for (int c = 0; c < BANKS; c++) begin
       k_grant[c] = k_wr_pending[c] && k_wr_allow && !(k_rd_valid && (k_rd_bank == c[1:0]));
       v_grant[c] = v_wr_pending[c] && v_wr_allow && !(v_rd_valid && (v_rd_bank == c[1:0]));
     end
   end
+`endif
 
   assign k_left = k_wr_pending & ~k_grant;
   assign v_left = v_wr_pending & ~v_grant;
