@@ -110,7 +110,8 @@ $(eval $(call layout_stage,place,$(FLOW_DIR)/scan.odb $(SDC_FUNC),placed,8))
 
 $(eval $(call layout_stage,cts,$(FLOW_DIR)/placed.odb $(SDC_FUNC) scripts/clock_report.tcl,cts,8))
 $(eval $(call layout_stage,route,$(FLOW_DIR)/cts.odb $(SDC_FUNC),repaired,8))
-$(eval $(call layout_stage,hold_trim,$(FLOW_DIR)/repaired.odb $(SDC_FUNC) constraints/shift.sdc flow/hold_cells.tcl,routed,8))
+$(eval $(call layout_stage,power_recovery,$(FLOW_DIR)/repaired.odb $(SDC_FUNC) constraints/shift.sdc flow/hold_cells.tcl,recovered,8))
+$(eval $(call layout_stage,hold_trim,$(FLOW_DIR)/recovered.odb $(SDC_FUNC) constraints/shift.sdc flow/hold_cells.tcl,routed,8))
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
@@ -256,10 +257,15 @@ bench:
 early: $(FLOW_DIR)/placed.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_DIR)/early
 
-ci: lock bench place equivalence early check-floorplan
-	$(MAKE) GRADE=1g25 place early check-floorplan
-	$(MAKE) GRADE=compact place early check-floorplan
-	$(MAKE) GRADE=kv256 bench place equivalence early check-floorplan
+# The levels run side by side, each in its own build folder.
+.PHONY: ci-level ci-levels
+
+ci: lock
+	$(MAKE) -j4 ci-levels
+
+ci-levels: ci-level ci-level-1g25 ci-level-compact ci-level-kv256
+
+ci-level: $(if $(filter 1g125 kv256,$(GRADE)),bench equivalence) place early check-floorplan
 
 # proofs that survivors of the mutant check change no output
 # Each run also takes a mutant of the same unit that does change an output, and fails unless the

@@ -49,12 +49,12 @@ proc memories_of {master scope} {
   if {$found eq {}} { error "no $master under $scope" }
   lsort -dictionary $found
 }
-set kstore [memories_of fakeram_256x128 u_kstore]
-set vstore [memories_of fakeram_256x128 u_vstore]
+set kstore [memories_of $store_memory u_kstore]
+set vstore [memories_of $store_memory u_vstore]
 set score [memories_of fakeram7_256x32 u_softmax]
 set corner_turn [memories_of fakeram7_256x256 u_corner_turn]
 foreach store {kstore vstore} {
-  if {[llength [set $store]] != 4} { error "$store has [llength [set $store]] banks" }
+  if {[llength [set $store]] != $store_macros} { error "$store has [llength [set $store]] macros" }
 }
 
 # macro row along the north edge
@@ -65,7 +65,11 @@ foreach store {kstore vstore} {
 proc width_of {name} { um [[[$::block findInst $name] getMaster] getWidth] }
 proc height_of {name} { um [[[$::block findInst $name] getMaster] getHeight] }
 set bank_w [width_of [lindex $kstore 0]]
-set store_w [expr {4 * $bank_w + 2 * $pin_channel + $pair_gap}]
+if {$store_layout eq "pairs"} {
+  set store_w [expr {$store_macros * $bank_w + $store_macros / 2 * $store_channel + ($store_macros / 2 - 1) * $pair_gap}]
+} else {
+  set store_w [expr {$store_macros * $bank_w + ($store_macros - 1) * $store_channel}]
+}
 set fixed_w [expr {$west_offset + 2 * $store_w + $pin_channel + [width_of $score] + $pin_channel \
   + [width_of $corner_turn] + $core_margin}]
 set spare [expr {$die_w - $fixed_w - 2 * $min_back_gap}]
@@ -82,12 +86,20 @@ proc place_memory {name x orientation {rounding snap_up}} {
   return [expr {$x + [width_of $name]}]
 }
 # The two pairs of a store stand back to back, a little apart: the memories draw M4 up to their
-# edges, so abutting ones break the spacing rule.
-proc place_store {banks x} {
-  foreach {left right} $banks {
-    if {$left ne [lindex $banks 0]} { set x [expr {$x + $::pair_gap}] }
-    set x [place_memory $left $x MY]
-    set x [place_memory $right [expr {$x + $::pin_channel}] R0]
+# edges, so abutting ones break the spacing rule. Where each macro has a channel of its own, every
+# macro faces west, and the first one's channel is the gap before the store.
+proc place_store {macros x} {
+  if {$::store_layout eq "pairs"} {
+    foreach {left right} $macros {
+      if {$left ne [lindex $macros 0]} { set x [expr {$x + $::pair_gap}] }
+      set x [place_memory $left $x MY]
+      set x [place_memory $right [expr {$x + $::store_channel}] R0]
+    }
+  } else {
+    foreach macro $macros {
+      if {$macro ne [lindex $macros 0]} { set x [expr {$x + $::store_channel}] }
+      set x [place_memory $macro $x R0]
+    }
   }
   return $x
 }

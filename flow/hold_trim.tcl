@@ -3,7 +3,7 @@ source flow/settings.tcl
 source flow/libraries.tcl
 source flow/hold_cells.tcl
 source $::env(PNR_HOOKS)
-read_db $out/repaired.odb
+read_db $out/recovered.odb
 set ::clock_tree_built 1
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -79,7 +79,7 @@ if {[info exists ::env(PICTURE_ROUTED)]} {
       set name [$inst getName]
       set unit [lindex [split $name .] 0]
       set text [expr {[dict exists $unit_labels $unit] ? [dict get $unit_labels $unit] : [$master getName]}]
-      if {[regexp {g_bank\\?\[([0-9]+)\\?\]} $name -> bank]} {
+      if {[regexp {g_(?:bank|macro)\\?\[([0-9]+)\\?\]} $name -> bank]} {
         append text $bank
       }
       set box [$inst getBBox]

@@ -17,9 +17,10 @@ set channels {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [$inst getOrient] ne "R0"} continue
   set box [$inst getBBox]
-  set edge [expr {[um [$box xMin]] - $pin_channel}]
+  set width [expr {[string match u_?store.* [$inst getName]] ? $store_channel : $pin_channel}]
+  set edge [expr {[um [$box xMin]] - $width}]
   lappend channels [create_blockage -region [list [expr {$edge + $macro_halo + $cap_w}] [um [$box yMin]] \
-    [expr {$edge + $pin_channel - $macro_halo - $cap_w}] [um [$box yMax]]] -max_density $channel_density]
+    [expr {$edge + $width - $macro_halo - $cap_w}] [um [$box yMax]]] -max_density $channel_density]
 }
 
 # global placement

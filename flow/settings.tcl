@@ -24,6 +24,9 @@ set aspect 2.0
 set core_margin 1.08
 set die_width 310.500
 set die_height 155.250
+set store_memory fakeram_256x128
+set store_macros 4
+set store_layout pairs
 set west_offset 20.0
 set pin_channel 12.0
 set pair_gap 0.54
@@ -124,6 +127,13 @@ set routed_setup_margin 35
 set routed_hold_margin 10.5
 set routed_hold_margin_ports 14.0
 set port_buffer BUFx2_ASAP7_75t_L
+
+# power recovery after the routed repair
+# Off unless a level turns it on. SLVT cells of the logic whose paths keep more than the step over
+# the margin become LVT, the steps from the most slack down.
+set power_recovery 0
+set recovery_margin $routed_setup_margin
+set recovery_steps {60 40 25 15 8 3}
 set hold_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
@@ -132,7 +142,15 @@ set layer_adjustments {M2 0.50 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
 # finishing
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# compact derivative
+# derivatives
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "compact"} {
   source flow/compact.tcl
+}
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "kv256"} {
+  source flow/kv256.tcl
+}
+
+# the stores' pin channels are as wide as the others unless a level sets them apart
+if {![info exists store_channel]} {
+  set store_channel $pin_channel
 }

@@ -48,11 +48,12 @@ proc memories_of {master scope} {
   lmap item [lsort -dictionary -index 0 $named] { lindex $item 1 }
 }
 set plan [list \
-  {*}[lmap inst [memories_of fakeram_256x128 u_kstore] { list $inst K }] \
+  {*}[lmap inst [memories_of $store_memory u_kstore] { list $inst K }] \
   {*}[lmap inst [memories_of fakeram7_256x32 u_softmax] { list $inst score }] \
-  {*}[lmap inst [memories_of fakeram_256x128 u_vstore] { list $inst V }] \
+  {*}[lmap inst [memories_of $store_memory u_vstore] { list $inst V }] \
   {*}[lmap inst [memories_of fakeram7_256x256 u_corner_turn] { list $inst turn }]]
-if {[llength $plan] != 10} { fault "found [llength $plan] memories, not 10" }
+set memory_count [expr {2 * $store_macros + 2}]
+if {[llength $plan] != $memory_count} { fault "found [llength $plan] memories, not $memory_count" }
 set west 0
 set index 0
 set core_uy [um [$core yMax]]
@@ -60,7 +61,7 @@ foreach item $plan {
   lassign $item inst store
   set box [$inst getBBox]
   set name [$inst getName]
-  set wanted [expr {$store in {K V} ? ($index % 2 ? "R0" : "MY") : "R0"}]
+  set wanted [expr {$store in {K V} && $store_layout eq "pairs" ? ($index % 2 ? "R0" : "MY") : "R0"}]
   if {[$inst getOrient] ne $wanted} { fault "$name is [$inst getOrient], not $wanted" }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fault "$name is not fixed" }
   if {$core_uy - [um [$box yMax]] > 2.5} { fault "$name is not on the north edge" }
