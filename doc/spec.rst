@@ -1427,3 +1427,46 @@ A held token can therefore stall the input stream for at most 8 cycles, as a ban
 grades. A temporal row needs six beats of the input stream in 64 cycles, so the stall never
 delays a row. The row period stays
 ceil(K/16) x 64 cycles, 832 at K = 196 and 64 in temporal mode.
+
+Floorplan
+~~~~~~~~~
+
+The memory row keeps the grades' place along the north edge and their data-flow order from west to
+east: K0, K1, the score memory, V0, V1 and the corner turn. The six macros take 174.6 um of the
+core's 308.3 um. A 256x256 macro carries its 256 read and 256 write pins on its west edge at a
+0.144 um pitch, twice as dense as a bank of the grades, so a mirrored pair would put about 1,040
+pins into one channel. Every macro of the derivative therefore faces west (R0) into a channel of its
+own, which takes the 512 data pins of one edge, as a pair channel of the grades takes those of two
+banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - West edge (um)
+     - Channel on its pin edge
+   * - K0
+     - 20.03
+     - 18.9 um west strip, beside the input stream's pins
+   * - K1
+     - 67.28
+     - 14.0 um
+   * - Score memory
+     - 112.54
+     - 12.0 um, as in the grades
+   * - V0
+     - 152.33
+     - 31.4 um
+   * - V1
+     - 199.58
+     - 14.0 um
+   * - Corner turn
+     - 276.16
+     - 43.3 um
+
+The store channels are 2 um wider than the grades' pair channels, for the capture and select
+registers, the hold cells of the memory inputs and a spare group inside the 1 um halos. What the
+row leaves over is shared between V0's channel and the corner turn's. The band below the row is
+68 um high and holds the units in the grades' order. The pins, the clock entry at mid-south, the
+rails, straps and bumps are those of the 1.125 GHz grade, so the abstract view equals the grade's,
+supply pins included. The spare groups stand on the grades' 21.6 um grid.

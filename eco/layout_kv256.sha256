@@ -1,0 +1,1 @@
+0614246a12e103bedfb6d7898837a6a4edc758017b53404d12bf74e070f01221
