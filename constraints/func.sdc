@@ -14,7 +14,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # the memories have a typical view only, so their derate is doubled
-set memories [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_256x256}]
+set memories [get_lib_cells */fakeram*]
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
 

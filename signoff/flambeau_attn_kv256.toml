@@ -174,7 +174,7 @@ says = "differs from the 1.125 GHz block"
 # one spare group is taken out of the final layout
 [[fault]]
 name = "spare_group_removed"
-build = "sed -i '/^ *- spare_87_/d' build/kv256/flow/final.def"
+build = "sed -i '/^ *- spare_84_/d' build/kv256/flow/final.def"
 command = "make check-spares-kv256"
 says = "beyond 25 um"
 needs = ["build/kv256/flow/final.def"]
