@@ -481,3 +481,61 @@ configuration and its spare and power records.
        RTL.
      - ``make outline-compact`` and its fault of an outline one row short,
        which fails at 65.01%
+
+Memory derivative
+-----------------
+
+The plan's memory derivative of release 1.6 was read against the requirements, the rest of the
+plan and the design of release 1.4: its stores, write buffer and schedules, the channel pin counts,
+the static drop, the footprint, and the power figures of the compact derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The standard-cell bar is release 1.4's measured 20.49 mW, with no
+       margin. The compact derivative measured 20.69 to 21.24 mW in six
+       layouts of the same source, the setup repair's SLVT choices move the
+       figure by about 0.45 mW from run to run, and the four fewer memory
+       clock pins and 20 fewer address and enable registers per store save
+       under 0.1 mW.
+     - serious
+     - A routed power recovery stage turns SLVT cells on paths above the
+       margin into LVT and times the layout again, and the first layout's
+       power is broken down by class against release 1.4's before it is
+       used. The bar stays 20.49 mW.
+     - ``make power-breakdown-kv256`` on the first and the final layout, and
+       the idle-power check of the record and release runs
+       (``runs/memory_derivative.rst``)
+   * - M2
+     - The views charge each clock edge and no read, so only the V store's
+       128 hold registers show as a cost, and a rule by power alone picks a
+       second read of each V word, which doubles the V reads in silicon.
+     - medium
+     - The V store holds the upper half one cycle and reads each word once.
+       A second read is taken only where placed timing shows that the hold
+       cannot close.
+     - the hold path's slack on the final layout, the RTL assertion
+       ``odd_after_even`` with its failing case, and the bench's twelve runs
+   * - M3
+     - Four fewer macros at 2 edges, 1.345 pJ and 1.125 GHz save 12.1 mW of
+       the views' 62.5 mW, a fifth and not a quarter.
+     - low
+     - The record gives the saving as the views' and puts the memories' share
+       by the locked macro powers beside it (28.7 mW against 30.7 mW).
+     - the breakdown's memory estimate in ``runs/memory_derivative.rst``
+   * - M4
+     - Nothing shows that the grades and the compact derivative elaborate and
+       lay out as before once the shared source carries the define.
+     - medium
+     - At the commit that adds the define, the three released levels are
+       rebuilt and their layout digests checked, before any layout work on
+       the derivative.
+     - ``make layout-digest`` (``-1g25``, ``-compact``) at that commit and in
+       the release runs of release 1.6

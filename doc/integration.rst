@@ -374,3 +374,64 @@ The committed views give the same within 4.4 ps at SS and 2.5 ps at FF.
 Power. The derivative's supply pins carry twice as much VSS metal as VDD on M8 and M9, since the
 feed rule gives its die 15 VDD and only 10 VSS bumps. Its static drop at the bumps of that rule is
 1.78% on VDD and 1.72% on VSS in the record run of release 1.5 (*Flambeau-ATTN Specification*, section Compact derivative).
+
+Memory derivative
+-----------------
+
+``flambeau_attn_kv256`` is the 1.125 GHz grade with its K and V stores built of 256x256 memories,
+for a product whose memory library has no 128-bit macro. Its cell name, function, clock, modes,
+port budgets and footprint are the grade's: ``make check-footprint-kv256`` holds its LEF equal to
+``views/flambeau_attn.lef``, outline, pins and supply pins included, so a floorplan that holds the
+grade holds the derivative in the same place and with the same wiring. Its timing is its own, so a
+top takes the derivative's Liberty views, committed under ``views/kv256/``
+(``flambeau_attn_kv256_ss.lib``, ``flambeau_attn_kv256_ff.lib``, with ``flambeau_attn.lef``), and
+``make handoff-kv256`` writes all its views to ``build/kv256/handoff/``.
+
+The derivative's tree is its own. The record run of release 1.6 measured these arrivals from the
+pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival at the registers
+     - Skew of the balanced registers
+     - Port registers from their mean
+   * - SS
+     - 229.2 ps
+     - 26.9 ps
+     - at most 16.9 ps at any corner
+   * - TT
+     - 177.5 ps
+     - not reported
+     -
+   * - FF
+     - 149.9 ps
+     - 28.0 ps
+     -
+
+The mean arrival is sign-off's and the skew that of ``make check-clock-kv256`` on the same layout.
+The derivative's mean arrival at SS is 6.3 ps under the grade's (235.5 ps), so a top that takes
+both products balances each to its own view.
+
+The port budgets are the grade's, and the derivative leaves these worst slacks at its ports, as
+``make check-model-ss-kv256`` and ``check-model-ff-kv256`` read them on the routed block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Input setup, SS
+     - Output setup, SS
+     - Input hold, FF
+     - Output hold, FF
+   * - Memory derivative
+     - +55.2 ps
+     - +122.3 ps
+     - +13.7 ps
+     - +17.7 ps
+
+The committed views give the same within 4.7 ps at SS and 2.4 ps at FF.
+
+Power. The grid, the supply pins and the bump feed are the grade's. Sign-off's static drop with the
+locked macro powers of the six memories is 1.69% on the worse rail in the record run of release 1.6.

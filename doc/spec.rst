@@ -547,7 +547,8 @@ dimension 16c+b at bits [8b+7:8b] of the word, so one address across the four
 banks is one whole key. An input beat writes two banks (beat 0 banks 0 and 1,
 beat 1 banks 2 and 3), and bits [127:0] of a beat go to the lower-numbered bank.
 The V store is the same. In temporal mode, tile ``t`` uses half t mod 2 and
-``patch`` is the patch's position within its tile.
+``patch`` is the patch's position within its tile. The memory derivative builds
+both stores of 256-bit words instead (section Memory derivative).
 
 Writes into the K and V stores are held while the addresses they overwrite are
 still read. In spatial mode the keys of frame f+1 are written only after the

@@ -61,3 +61,10 @@ release_1_5_1g25,2026-12-26 18:51,92a2f9e,release,46.6,0.0,6.5,0,0,9425,1.25 GHz
 record_1_5_compact,2026-12-26 18:56,c5ae718,sign-off,72.4,0.0,7.8,41,0,9253,compact derivative; 30 sinks within 40 um; make signoff-compact SIGNOFF_FLAGS=--record; SIGNOFF PASS (30 passed; faults 6 of 6); power_mw 83.15; IR 1.78% VDD and 1.72% VSS; standard cells 20.820 mW at full load and idle 1.5%; every project check passed
 release_1_5,2026-12-26 19:20,92a2f9e,release,68.9,0.0,7.5,0,0,9333,1.125 GHz; clean checkout; make release; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass; rebuilt DEF has the digest of eco/layout_1g125.sha256 (release 1.4's layout); 6534 s with its sign-off held about 35 min behind two others
 release_1_5_compact,2026-12-26 19:46,6569603,release,72.4,0.0,7.8,41,0,9253,compact derivative; clean checkout; make release-compact; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass (idle 1.5% against 20.820 mW); rebuilt DEF has the digest of eco/layout_compact.sha256; 4243 s with its sign-off held about 10 min behind the 1.125 GHz one
+digests_define,2026-12-26 20:55,ed63168,hold cell stage,,,,,,,the three released levels rebuilt from synthesis at the commit that adds FLAMBEAU_KV256; make layout-digest (-1g25 and -compact) pass; the 1.125 GHz netlist byte for byte release 1.5's
+kv256_fp_a,2026-12-26 20:50,ad24fdb,global route,49.8,0.0,-55.8,6,,,memory derivative; each 256x256 R0 with its own 14 um channel; first routes 16947 tracks on 11221 edges; placed slack +2.0 ps; kept
+kv256_fp_b,2026-12-26 20:50,ad24fdb,global route,41.6,0.0,-34.3,8,,,memory derivative; mirrored pairs with a 24 um channel; first routes 23784 tracks on 14209 edges; placed slack -19.0 ps
+kv256_fp_a16,2026-12-26 20:53,ad24fdb,global route,51.8,0.0,,18,,,memory derivative; as kv256_fp_a with 16 um channels; first routes 18443 tracks on 11855 edges; hot spot moved with K1's pins
+kv256_first,2026-12-26 21:07,ad24fdb,extraction,47.9,0.0,10.7,6,0,,memory derivative's first routed layout without the recovery stage; 3584 hold cells; standard cells 20.244 mW at full load by the breakdown
+kv256_recovered,2026-12-26 21:27,ad24fdb,extraction,35.5,0.0,10.6,6,0,,the same layout with the power recovery stage: 2784 of 3796 SLVT logic cells to LVT; 3580 hold cells; standard cells 20.053 mW; equal byte for byte to the make build
+compact_recovered,2026-12-26 21:40,ad24fdb,extraction,35.5,0.0,10.6,,0,,compact derivative's released layout with the power recovery stage in a scratch folder: 3909 of 4742 SLVT logic cells to LVT; 2370 hold cells; standard cells 20.500 mW against the bar of 20.49; not taken
