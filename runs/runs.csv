@@ -68,3 +68,4 @@ kv256_fp_a16,2026-12-26 20:53,ad24fdb,global route,51.8,0.0,,18,,,memory derivat
 kv256_first,2026-12-26 21:07,ad24fdb,extraction,47.9,0.0,10.7,6,0,,memory derivative's first routed layout without the recovery stage; 3584 hold cells; standard cells 20.244 mW at full load by the breakdown
 kv256_recovered,2026-12-26 21:27,ad24fdb,extraction,35.5,0.0,10.6,6,0,,the same layout with the power recovery stage: 2784 of 3796 SLVT logic cells to LVT; 3580 hold cells; standard cells 20.053 mW; equal byte for byte to the make build
 compact_recovered,2026-12-26 21:40,ad24fdb,extraction,35.5,0.0,10.6,,0,,compact derivative's released layout with the power recovery stage in a scratch folder: 3909 of 4742 SLVT logic cells to LVT; 2370 hold cells; standard cells 20.500 mW against the bar of 20.49; not taken
+record_1_6_kv256,2026-12-26 23:15,5fddc7d,sign-off,40.2,0.0,6.3,6,0,9371,memory derivative; make signoff-kv256 SIGNOFF_FLAGS=--record; SIGNOFF PASS (30 passed; faults 6 of 6); power_mw 67.89; IR 1.23% VDD and 1.69% VSS; the layout of the first record run (same digest) whose sdc check and spare fault failed before e909617

@@ -68,3 +68,26 @@ flambeau_attn_compact,setup_slack_ns,0.072441
 flambeau_attn_compact,synth_cells,43826
 flambeau_attn_compact,timed_endpoints,64248
 flambeau_attn_compact,wire_length_um,519671
+flambeau_attn_kv256,bench_idle_end_ns,294535
+flambeau_attn_kv256,bench_idle_start_ns,292757
+flambeau_attn_kv256,bench_load_end_ns,146510
+flambeau_attn_kv256,bench_load_start_ns,2279
+flambeau_attn_kv256,bench_row_cycles,832
+flambeau_attn_kv256,bench_row_cycles_frame1,832
+flambeau_attn_kv256,bench_short_row_cycles,64
+flambeau_attn_kv256,bench_short_row_cycles_frame1,64
+flambeau_attn_kv256,bench_short_temporal_row_cycles,64
+flambeau_attn_kv256,bench_temporal_row_cycles,64
+flambeau_attn_kv256,cell_area_um2,9370.95
+flambeau_attn_kv256,core_area_um2,47203.8
+flambeau_attn_kv256,die_area_um2,48205.1
+flambeau_attn_kv256,excepted_endpoints,4
+flambeau_attn_kv256,exceptions,6
+flambeau_attn_kv256,hold_slack_ns,0.006275
+flambeau_attn_kv256,max_delays_ns,0.889
+flambeau_attn_kv256,period_ns,0.889
+flambeau_attn_kv256,power_mw,67.8862
+flambeau_attn_kv256,setup_slack_ns,0.04015
+flambeau_attn_kv256,synth_cells,43856
+flambeau_attn_kv256,timed_endpoints,64506
+flambeau_attn_kv256,wire_length_um,506839
