@@ -35,10 +35,11 @@ release 1.5 (``runs/mutants.rst``), and they were not run again on the derivativ
 stay survivors.
 
 The V store's assertion ``odd_after_even`` was seen to fail: with the hold given to the K store as
-well, whose odd chunks follow even ones of other keys, the simulator's workload run stopped on it
-at 736.5 ns. On the derivative's source the workload, aborts, temporal and back-to-back runs passed
-in the four-state simulator with the assertion on. The sign-off bench runs in Verilator, which this
-record does not count on for the assertion.
+well, whose odd chunks follow even ones of other keys, the four-state simulator's workload run
+stopped on it at 736.5 ns, and a Verilator 5.046 build with the options that sign-off gives its
+bench (``--binary --timing``) stopped on it at 737.0 ns. On the derivative's source the workload,
+aborts, temporal and back-to-back runs passed in the four-state simulator with the assertion on,
+and the twelve runs of sign-off's bench pass.
 
 The released levels under the define
 ------------------------------------
@@ -99,9 +100,11 @@ congestion of the three, within the 133 um of gaps, with the memory paths shown 
 The chosen row, west edges from the die's west edge: K0 at 20.03 um, K1 at 67.28 um, the score
 memory at 112.54 um, V0 at 152.33 um, V1 at 199.58 um and the corner turn at 276.16 um. V0's channel
 is 31.4 um and the corner turn's 43.3 um, what the row leaves over. The band below the row is
-68 um high. The grid, pins and spare grid are the grade's, and the static drop was not analysed
-apart before routing: the grid and the bump feed are the grade's, and the memory row draws 2.0 mW
-less by the locked macro powers.
+68 um high. The grid, pins and spare grid are the grade's. The static drop was analysed only on
+floorplan A's routed layout, by sign-off's ir check in the record run (1.23% on VDD and 1.69% on
+VSS, against 1.72% and 1.79% for release 1.4). Floorplans B and A16 were not routed, and no drop
+was computed for them: the grid and the bump feed are the grade's in all three, and the memory row
+draws 2.0 mW less by the locked macro powers.
 
 Power
 -----
@@ -176,7 +179,7 @@ were not measured on that layout.
 Final figures
 -------------
 
-Record run ``record_1_6_kv256`` (``make signoff-kv256 SIGNOFF_FLAGS=--record``) at commit e909617,
+Record run ``record_1_6_kv256`` (``make signoff-kv256 SIGNOFF_FLAGS=--record``) at commit 5fddc7d,
 with the project's checks of the same run, against release 1.4's record at 1.125 GHz:
 
 =========================================  ==============  ======================
@@ -209,9 +212,10 @@ What went unchecked
 -------------------
 
 - The hold cells at the memory inputs (1,802 on 927 endpoints against 749 on 480 in release 1.4)
-  were counted by ``make hold-classes-kv256``, and their cause was not isolated.
+  were counted by ``make hold-classes-kv256``. ``make check-clock-kv256`` puts the memories' clock
+  up to 20.0 ps after the registers' insertion at FF, against 11.0 ps in release 1.4, which a hold
+  path into a memory input must make up. Whether that is the whole cause was not shown.
 - The mutant proofs of the two survivors were not run on the derivative's source.
-- Whether sign-off's Verilator build of the bench evaluates ``odd_after_even`` was not checked.
 - The static drop was not analysed on the floorplan, and ``scripts/ir_split.py`` was not run.
 - The recovery stage was judged by the breakdown of one layout. Downsizing was not tried.
 - The floorplans were compared at global route, not by detailed routes of each.

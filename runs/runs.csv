@@ -69,3 +69,8 @@ kv256_first,2026-12-26 21:07,ad24fdb,extraction,47.9,0.0,10.7,6,0,,memory deriva
 kv256_recovered,2026-12-26 21:27,ad24fdb,extraction,35.5,0.0,10.6,6,0,,the same layout with the power recovery stage: 2784 of 3796 SLVT logic cells to LVT; 3580 hold cells; standard cells 20.053 mW; equal byte for byte to the make build
 compact_recovered,2026-12-26 21:40,ad24fdb,extraction,35.5,0.0,10.6,,0,,compact derivative's released layout with the power recovery stage in a scratch folder: 3909 of 4742 SLVT logic cells to LVT; 2370 hold cells; standard cells 20.500 mW against the bar of 20.49; not taken
 record_1_6_kv256,2026-12-26 23:15,5fddc7d,sign-off,40.2,0.0,6.3,6,0,9371,memory derivative; make signoff-kv256 SIGNOFF_FLAGS=--record; SIGNOFF PASS (30 passed; faults 6 of 6); power_mw 67.89; IR 1.23% VDD and 1.69% VSS; the layout of the first record run (same digest) whose sdc check and spare fault failed before e909617
+release_1_6_1g25,2026-12-27 00:24,d64e126,release,46.6,0.0,6.5,,0,9425,1.25 GHz; clean checkout; make release-1g25; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass; rebuilt DEF has the digest of eco/layout_1g25.sha256 (release 1.4's layout); 4106 s
+release_1_6_compact,2026-12-27 00:46,d64e126,release,72.4,0.0,7.8,,0,9253,compact derivative; clean checkout; make release-compact; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass (idle 1.5% against 20.820 mW); rebuilt DEF has the digest of eco/layout_compact.sha256 (release 1.5's layout); 5431 s with its sign-off held about 30 min behind the 1.25 GHz one
+release_1_6_kv256,2026-12-27 01:16,d64e126,release,40.2,0.0,6.3,,0,9371,memory derivative; clean checkout; make release-kv256; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass (idle 1.5% against 20.053 mW; footprint equal); rebuilt DEF has the digest of eco/layout_kv256.sha256; 7191 s with its sign-off held about 50 min behind two others
+release_1_6_a,2026-12-27 01:15,d64e126,release,,,,,,,1.125 GHz; clean checkout; make release rebuilt the grade with the digest of eco/layout_1g125.sha256 and passed its own checks; its sign-off held stopped about 80 min behind three others and failed on two tool time-outs (size and crossings) and the checks that rest on them
+release_1_6,2026-12-27 01:49,d64e126,release,68.9,0.0,7.5,,0,9333,1.125 GHz; signoff run signoff/flambeau_attn.toml --release on the clean rebuild of release_1_6_a in the same checkout; run alone; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks of release_1_6_a pass

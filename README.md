@@ -2,52 +2,60 @@
 
 Flambeau-ATTN is the divided space-time attention engine of a video NPU, hardened as one flat macro on
 ASAP7 in two speed grades, 1.125 GHz (889 ps at SS, 0.63 V, 100 C) and 1.25 GHz (800 ps at SS), with
-the same outline, pins and function, and in a compact derivative of the 1.125 GHz grade in a smaller
-die (`flambeau_attn_compact`, 262.44 x 131.22 um). It takes INT8 query, key and value tokens (head
+the same outline, pins and function, in a compact derivative of the 1.125 GHz grade in a smaller
+die (`flambeau_attn_compact`, 262.44 x 131.22 um), and in a memory derivative of the 1.125 GHz grade
+whose key and value stores are built of 256x256 memories, with the grade's footprint
+(`flambeau_attn_kv256`). It takes INT8 query, key and value tokens (head
 dimension 64) on a 256-bit AXI4-Stream, attends each frame over its patches (spatial mode) or each patch
 over its frames (temporal mode), and returns INT8 tokens on a second 256-bit stream with a `done` pulse.
 Sixteen score lanes read keys through a 16 x 16-byte transpose array, a BF16 softmax feeds sixteen PV
 lanes, requantization is bit-exact to the reference model, and a corner turn reorders temporal output
-frame-major. Ten SRAM macros hold keys, values, scores and output.
+frame-major. Ten SRAM macros hold keys, values, scores and output, six in the memory derivative.
 
 ![Placed layout: memories along the north edge, cell density below, M9 supply straps](doc/layout_placed.png)
 
 The routed layout, with the memories, the logic band, the spare groups, the pins and the power mesh
 drawn apart, is in `doc/layout.png`, that of the 1.25 GHz grade in `doc/layout_1g25.png` and that of
-the compact derivative in `doc/layout_compact.png`:
+the compact derivative in `doc/layout_compact.png` and that of the memory derivative in
+`doc/layout_kv256.png`:
 
-![Compact derivative, routed: memories, logic band, spare groups, pins and mesh](doc/layout_compact.png)
+![Memory derivative, routed: six memories, logic band, spare groups, pins and mesh](doc/layout_kv256.png)
 
-The pictures are written by `make picture` and `make layout-picture` (`-1g25`, `-compact`) from the
-flow's DEF.
+The pictures are written by `make picture` and `make layout-picture` (`-1g25`, `-compact`, `-kv256`)
+from the flow's DEF.
 
 ## Status
 
-**Release 1.5 (compact derivative): the 1.125 GHz grade in a 28.6% smaller die, beside both grades.**
-`flambeau_attn_compact` is release 1.4's block at 1.125 GHz, with its RTL, bench, constraints and flow
-scripts, laid out in a 262.44 x 131.22 um die (34,437 um2, 64.88% at the floorplan) with a memory row
-of narrower channels, a denser VSS mesh for the sparser bump feed, its own spare grid and wider
-tree clusters (`runs/compact_derivative.rst`). It closes every target of the
-1.125 GHz grade but one: its standard cells draw 20.82 mW at full load against release 1.4's 20.49 mW,
-after eight layouts that tried the tree's clusters, the placement density and the repair margin,
-and that miss is listed in `signoff/pending` as the project's own row. In clean checkouts of
-commit 92a2f9e, `make release` and `make release-1g25` gave **SIGNOFF PASS** with the release bars
-(31 passed, record 25 of 25; runs `release_1_5`, `release_1_5_1g25`) and rebuilt both grades'
-layouts with release 1.4's digests, and in a clean checkout of commit 6569603
-`make release-compact` gave **SIGNOFF PASS** with the release bars (31 passed, record 25 of 25; run
-`release_1_5_compact`). Every project check passed in all three. Commit 6569603 adds to 92a2f9e only
-the derivative's settings, views, digest and spare fault, its record rows and the pending row,
-none of which the grades read, and the grades were not run again there. Later commits change only
-documents and run records.
+**Release 1.6 (memory derivative): the 1.125 GHz grade with its K and V stores in 256x256 memories,
+beside the three released levels.** `flambeau_attn_kv256` is release 1.4's block at 1.125 GHz whose K
+and V stores are two `fakeram7_256x256` each instead of four `fakeram_256x128`, six macros in all,
+selected by the define `FLAMBEAU_KV256` of `design_kv256.json`. The V store holds the upper half of
+each word for one cycle, so every V word is read once. Its footprint equals `views/flambeau_attn.lef`,
+and every memory of the row faces a channel of its own (`runs/memory_derivative.rst`). It closes every
+target of the 1.125 GHz grade, the standard-cell power at full load with 20.05 mW against release
+1.4's 20.49 mW, after a new routed power recovery stage (`flow/power_recovery.tcl`) that turns SLVT
+cells with slack into LVT. The first layout drew 20.24 mW without it. In clean checkouts of commit
+d64e126, `make release-1g25`, `make release-compact` and `make release-kv256` gave **SIGNOFF PASS**
+with the release bars (31 passed, record 25 of 25 in each; runs `release_1_6_1g25`,
+`release_1_6_compact`, `release_1_6_kv256`), and `make release` rebuilt the 1.125 GHz grade there and
+passed every project check, but its sign-off was held stopped behind the other three for about 80
+minutes, which its tools' 60-minute time-outs counted, so the `size` and `crossings` checks ended in
+time-outs and the run failed. Its release sign-off was then run again on that clean rebuild, alone,
+and gave **SIGNOFF PASS** with the release bars (31 passed, record 25 of 25; run `release_1_6`). Every
+project check passed in all four levels, and the rebuilt final DEFs of all four have the digests in
+`eco/`. Later commits change only documents and run records.
 
-The two grades keep release 1.4's layouts: the scripts that the derivative changed rebuild both
-grades' final DEFs with the digests in `eco/`. Release 1.5 also answers the mutant survivors: case
-`random_3` catches `r3_product[14]` stuck at 1, and the sequential proofs of the two others are
-undecided, so they stay survivors (`runs/mutants.rst`).
+The derivative's figures come from the record run `record_1_6_kv256` at commit 5fddc7d
+(`make signoff-kv256 SIGNOFF_FLAGS=--record`) and the project's checks in the same run. The
+grades' figures are those of release 1.4 (`record_1_4`, `record_1_4_1g25` at commit c4ee2de) and
+the compact derivative's those of release 1.5 (`record_1_5_compact` at commit c5ae718): the three
+released levels keep their layouts, which the shared scripts rebuild with the digests in `eco/`,
+also at commit ed63168, which adds the define.
 
-The derivative's figures come from the record run `record_1_5_compact` at commit c5ae718
-(`make signoff-compact SIGNOFF_FLAGS=--record`) and the project's checks in the same run; the
-grades' figures are those of release 1.4 (`record_1_4`, `record_1_4_1g25` at commit c4ee2de).
+The recovery stage ran once on the compact derivative's layout and brought its standard cells from
+20.82 mW to 20.50 mW, 0.01 mW over the bar, so that derivative keeps release 1.5's layout and its
+miss stays listed in `signoff/pending` with the stage's figure. The stage is off in the other three
+levels.
 
 ### Releases
 
@@ -59,15 +67,16 @@ grades' figures are those of release 1.4 (`record_1_4`, `record_1_4_1g25` at com
 | 1.3 | 9aefe4a | `make ECO=1 release`, `make ECO=1 release-1g25` | `done` at the end of an abort, metal-only |
 | 1.4 | db0c793, 093d14e | `make release`, `make release-1g25` | release 1.3's change in the source, power recovery |
 | 1.5 | 92a2f9e (grades), 6569603 (derivative) | `make release`, `make release-1g25`, `make release-compact` | the compact derivative, the grades as in 1.4 |
+| 1.6 | d64e126 | `make release`, `make release-1g25`, `make release-compact`, `make release-kv256` | the memory derivative, the other levels as released |
 
 An earlier release is rebuilt in a clean checkout of its commit with the targets named. The lock now
-holds release 1.4's testbench and cases and the derivative's limits, so at the commits of releases
-1.0 to 1.4 `signoff lock` fails, and with it the lock check of their sign-off. At db0c793 and
-093d14e (release 1.4) `signoff lock` was run and fails on the derivative's limits file alone, and at
-9aefe4a and f3c0616 on that file and the 8 files that release 1.4 changed. Those layouts were not
-rebuilt again in this release. Release 1.5 carries release 1.4's layouts of both grades byte for
-byte: the digests of all three levels' final DEFs are in `eco/`, and `make layout-digest` (`-1g25`,
-`-compact`) checks them.
+holds release 1.4's testbench and cases and the limits files of both derivatives, so at the commits
+of releases 1.0 to 1.5 `signoff lock` fails, and with it the lock check of their sign-off. At
+92a2f9e and 6569603 (release 1.5) `signoff lock` was run and fails on the memory derivative's
+limits file alone. Those layouts were not rebuilt at their own commits in this release. Release 1.6
+carries release 1.4's layouts of both grades and release 1.5's layout of the compact derivative byte
+for byte: the digests of all four levels' final DEFs are in `eco/`, and `make layout-digest`
+(`-1g25`, `-compact`, `-kv256`) checks them.
 
 A change that needs a new register is a respin: there is no spare flop, since every flop must be a
 scan flop on a chain and a sink of the tree (*Flambeau-ATTN Specification*, section Spare cells).
@@ -164,6 +173,40 @@ The derivative's bumps follow the grades' feed rule, which gives its die 15 VDD 
 with the 1.125 GHz grade's macro power. Its mutant figures are those of release 1.5's bench, which
 the grades share.
 
+### Memory derivative (`flambeau_attn_kv256`; run `record_1_6_kv256`)
+
+| Target | Limit | 1.125 GHz grade, release 1.4 | Memory derivative |
+|---|---|---|---|
+| Memories | six, K and V stores in `fakeram7_256x256` | ten | six |
+| Outline (`die_area_um2`) and footprint | 48,205.0 to 48,205.3 um2, equal to `views/flambeau_attn.lef` | 310.500 x 155.250 um | 310.500 x 155.250 um, equal |
+| Throughput, 196-key row (`bench_row_cycles`) | at most 832 cycles | 832 | 832 |
+| Temporal row (`bench_temporal_row_cycles`) | at most 64 cycles | 64 | 64 |
+| Total power at TT (`power_mw`) | at most 87.5 mW | 82.9 mW | 67.9 mW |
+| Standard cells at full load (idle-power check) | at most 20.49 mW | 20.49 mW | 20.05 mW (20.24 mW before the recovery stage) |
+| Setup, func, SS / TT / FF | +30 ps or more at SS | +68.9 / +160.7 / +199.7 ps | +40.2 / +155.1 / +210.5 ps |
+| Setup, shift, SS | 0 ps or more | +581.8 ps | +583.7 ps |
+| Hold, FF / TT / SS (both modes) | 0 ps or more | +7.5 / +9.9 / +12.3 ps | +6.3 / +15.3 / +22.1 ps |
+| Insertion of the balanced registers at SS (`make check-clock`) | at most 250 ps | 234.4 ps | 226.6 ps |
+| Skew of the balanced registers, SS / FF | at most 40 ps | 25.4 / 33.9 ps | 26.9 / 28.0 ps |
+| Port-register skew, worst corner | at most 44.5 ps | 18.5 ps | 16.9 ps |
+| Clock slew at TT | at most 60 ps | 39.8 ps | 38.9 ps |
+| Hold cells (`make check-hold-cells`) | none that its path does without | 2,409 | 3,580 |
+| Utilization after routing |  | 50.7% (51,362 cells, 9,333 um2) | 50.5% (52,182 cells, 9,371 um2) |
+| Spares: farthest register, share of cell area | 25 um, 1% to 3% | 14.0 um, 1.73% | 14.0 um, 1.66% |
+| Static IR drop, VDD / VSS | at most 3% | 1.72% / 1.79% | 1.23% / 1.69% |
+| SLVT share | at most 25% of cells | 9.5% (4,857 of 51,362) | 3.8% (2,006 of 52,182) |
+| Idle standard-cell power | at most 15% of full load | 1.7% | 1.5% (0.301 mW against 20.053 mW) |
+| Router markers, DRC beyond stock rules, LVS | none | 0, 0, pass | 0, 0, pass |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
+| Mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 30 of 30, 18 of 20 |
+| Cells at synthesis (planned size) | about 50,000 | 43,826 (15,152 registers) | 43,856 (15,236 registers) |
+| Timing models against the block, SS / FF | at most 5 ps apart | 4.6 / 2.6 ps | 4.7 / 2.4 ps |
+
+Most of the drop in total power is the memory views': they charge every clock edge of every macro
+and nothing for a read, so four fewer macros save 12.6 mW there. By the locked macro powers of the
+static drop analysis the six memories take 28.7 mW against the grade's 30.7 mW. The mutant figures
+are those of the derivative's own source.
+
 The static drop is fed at package bumps on a 50 um grid, each moved to the nearest M9 strap of its rail,
 with each grade's macro power (3.0, 5.5 and 1.2 mW at 1.125 GHz; 3.4, 6.2 and 1.4 mW at 1.25 GHz).
 Power is at TT on the workload at the grade's own clock. The memories have typical views only, so
@@ -174,14 +217,17 @@ and their power (62.5 mW of the 82.9 mW at 1.125 GHz) does not follow their enab
 
 `make handoff` writes the 1.125 GHz grade's GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of
 both modes (`flambeau_attn_func.sdc`, `flambeau_attn_shift.sdc`) to `build/handoff/`,
-`make handoff-1g25` the 1.25 GHz grade's to `build/1g25/handoff/` and `make handoff-compact` the
-compact derivative's to `build/compact/handoff/`. The LEF and both Liberty files of each level are
-committed, under `views/`, `views/1g25/` and `views/compact/`, with the Liberty named after the level
-(`flambeau_attn_ss.lib`, `flambeau_attn_1g25_ss.lib`, `flambeau_attn_compact_ss.lib` and their FF
-twins), and each level's sign-off checks that they equal the rebuilt ones. The cell is `flambeau_attn`
-in all three, and `make check-footprint` holds the 1.25 GHz LEF equal to `views/flambeau_attn.lef`.
-The derivative's footprint is its own, so a top takes its LEF and Liberty, places it in its own
-outline and balances its tree to its insertion (`doc/integration.rst`).
+`make handoff-1g25` the 1.25 GHz grade's to `build/1g25/handoff/`, `make handoff-compact` the
+compact derivative's to `build/compact/handoff/` and `make handoff-kv256` the memory derivative's to
+`build/kv256/handoff/`. The LEF and both Liberty files of each level are committed, under `views/`,
+`views/1g25/`, `views/compact/` and `views/kv256/`, with the Liberty named after the level
+(`flambeau_attn_ss.lib`, `flambeau_attn_1g25_ss.lib`, `flambeau_attn_compact_ss.lib`,
+`flambeau_attn_kv256_ss.lib` and their FF twins), and each level's sign-off checks that they equal
+the rebuilt ones. The cell is `flambeau_attn` in all four, and `make check-footprint` (`-1g25`,
+`-kv256`) holds the 1.25 GHz and the memory derivative's LEF equal to `views/flambeau_attn.lef`.
+The compact derivative's footprint is its own, so a top takes its LEF and Liberty, places it in its
+own outline and balances its tree to its insertion. The memory derivative drops into the grade's
+place, with its own Liberty (`doc/integration.rst`).
 
 ## Repository
 
@@ -199,7 +245,7 @@ outline and balances its tree to its insertion (`doc/integration.rst`).
 | `flow/` | one Tcl script per layout stage, and their settings |
 | `tools/` | everything that names the team's synthesis, place-and-route, simulation and equivalence tools |
 | `signoff/` | sign-off configuration of each level, the locked limits and the pending list |
-| `views/` | committed LEF and SS and FF Liberty of each level, written by `make views` (`-1g25`, `-compact`) |
+| `views/` | committed LEF and SS and FF Liberty of each level, written by `make views` (`-1g25`, `-compact`, `-kv256`) |
 | `scripts/` | the project's own checks |
 | `runs/` | run table (`runs.csv`), sign-off figures (`signoff.csv`) and run records |
 
@@ -208,11 +254,14 @@ outline and balances its tree to its insertion (`doc/integration.rst`).
 The project needs the installed `signoff` command, which is its sign-off, the tools named in
 `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3 and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`. Every result goes to `build/`, which may be a link to a cache
-folder. The 1.125 GHz grade builds in `build/`, the 1.25 GHz grade in `build/1g25/` and the compact
-derivative in `build/compact/`. Every target below builds the 1.125 GHz grade, and the same target with
-the suffix `-1g25` (or `GRADE=1g25`) the 1.25 GHz grade and with `-compact` (or `GRADE=compact`) the
-derivative, side by side. The derivative takes the 1.125 GHz grade's design description and
-constraints, and the layout settings of `flow/compact.tcl` over the common ones.
+folder. The 1.125 GHz grade builds in `build/`, the 1.25 GHz grade in `build/1g25/`, the compact
+derivative in `build/compact/` and the memory derivative in `build/kv256/`. Every target below builds
+the 1.125 GHz grade, and the same target with the suffix `-1g25` (or `GRADE=1g25`) the 1.25 GHz
+grade, with `-compact` (or `GRADE=compact`) the compact derivative and with `-kv256`
+(`GRADE=kv256`) the memory derivative, side by side. The compact derivative takes the 1.125 GHz
+grade's design description and constraints, and the layout settings of `flow/compact.tcl` over the
+common ones. The memory derivative takes the grade's constraints, `design_kv256.json` with its
+define, and `flow/kv256.tcl`.
 
 The test command, which CI runs, is:
 
@@ -222,19 +271,24 @@ It checks the locked limits, runs the testbench, coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, runs the flow through placement (failing on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply),
 proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design and checks
-the floorplan and scan targets. It then places the 1.25 GHz grade and runs its early sign-off and
-floorplan check too, and then those of the compact derivative.
+the floorplan and scan targets. Beside it, in four jobs, it places the other three levels and runs
+their early sign-off and floorplan check, and for the memory derivative also its testbench,
+coverage, mutants and equivalence check on its own source.
 
-The layout stages are floorplan, grid, scan, placement, clock tree, routing (with the routed repair)
-and the hold cell stage (`flow/hold_trim.tcl`), which takes out or shrinks the hold cells that their
-paths do without and then fills the rows. `make signoff` rebuilds the grade to GDS and the hand-off
+The layout stages are floorplan, grid, scan, placement, clock tree, routing (with the routed repair),
+power recovery (`flow/power_recovery.tcl`), which turns SLVT cells whose paths keep slack over the
+routed margin into LVT where a level's settings turn it on and else passes the database on, and the
+hold cell stage (`flow/hold_trim.tcl`), which takes out or shrinks the hold cells that their paths do
+without and then fills the rows. `make signoff` rebuilds the grade to GDS and the hand-off
 views, runs the whole sign-off, then the project's own checks: the scan shift simulation through
 every chain, the four-state simulation (`make xcheck`), idle power, the SLVT share, the outline on the
 grid stage, the timing models against the block (`make check-model-ss`, `make check-model-ff`), the
 spare groups (`make check-spares`), the clock tree's insertion and balanced skew (`make check-clock`),
 the hold cells (`make check-hold-cells`), the layout's digest (`make layout-digest`) and, for the
-1.25 GHz grade, the footprint against the 1.125 GHz LEF (`make check-footprint`). The floorplan check
-holds the grades at no more than 47.5% at the floorplan and the derivative at no more than 65.0%.
+1.25 GHz grade and the memory derivative, the footprint against the 1.125 GHz LEF
+(`make check-footprint`). The floorplan check
+holds the grades and the memory derivative at no more than 47.5% at the floorplan and the compact
+derivative at no more than 65.0%.
 `make signoff SIGNOFF_FLAGS=--record` renews the grade's rows of `runs/signoff.csv`, and
 `make release` does the same from a clean build with the release bars of the sign-off command, which
 compare the figures with `runs/signoff.csv`. `make power-breakdown` splits the standard-cell power of
@@ -284,8 +338,9 @@ channels of the memory row. `make mutant-proofs` runs the sequential proofs of t
 - Compact derivative: its standard cells draw 20.82 mW at full load, over release 1.4's 20.49 mW, the
   one target it misses (`signoff/pending`, as a row of the project's own). Eight layouts were tried;
   the power followed the SLVT cells that the setup repairs pick, which no layout setting held, and
-  the 43 um band stretches gated register groups into longer clock leaves. A routed power recovery
-  was not tried. The two layouts placed at a density of 0.68, the lowest power of the runs, missed
+  the 43 um band stretches gated register groups into longer clock leaves. The routed power
+  recovery stage of release 1.6, run once on its released layout, brought it to 20.50 mW, still over,
+  so that layout was not taken and its other targets were not measured on it. The two layouts placed at a density of 0.68, the lowest power of the runs, missed
   the SS timing model's input setup by 7.8 and 13.3 ps, for a cause not found.
 - Compact derivative: only the first floorplan's memory row was laid out. Taking the score memory or
   the corner turn off the row was judged from the first layout's path classes, where the key and
@@ -293,5 +348,18 @@ channels of the memory row. `make mutant-proofs` runs the sequential proofs of t
 - `scripts/ir_split.py` rebuilds the derivative's VSS grid to 0.01 mV at the worst pin but differs
   from the ir check by up to 1.19 mV near one bump, over its 0.5 mV bar, so its split on VSS stands
   on the worst pin alone.
-- Sign-off's drc check counts markers in rules that stock blocks break too (62,316 at 1.125 GHz) and
-  does not judge them.
+- Sign-off's drc check counts markers in rules that stock blocks break too (62,316 at 1.125 GHz,
+  61,441 in the memory derivative) and does not judge them.
+- Memory derivative: the layout keeps 3,580 hold cells against release 1.4's 2,409. The memory inputs
+  take 1,802 of them on 927 endpoints, against 749 on 480, although both memories' views ask the
+  same 50 ps of hold. The memories' clock arrives up to 20.0 ps after the registers' insertion at FF,
+  against 11.0 ps, which a hold path into a memory must make up. Whether that is the whole cause was
+  not shown. The cells cost 0.03 mW more.
+- Memory derivative: the two control survivors of the mutant check are release 1.5's, in units that
+  it shares, and their proofs were not run again on its source.
+- Memory derivative: the SS timing model's output setup is 4.7 ps under the block's, near the 5 ps
+  bar, for the same cause as in the grades.
+- The power recovery stage changes threshold voltage only. Smaller sizes, which would move pins and
+  need the wires routed again before the hold cell stage, were not tried.
+- Memory derivative: the static drop was analysed by sign-off on the routed layouts only, not on the
+  floorplan, since the grid and bump feed are the grade's and the memories draw less.
