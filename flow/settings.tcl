@@ -134,6 +134,12 @@ set port_buffer BUFx2_ASAP7_75t_L
 set power_recovery 0
 set recovery_margin $routed_setup_margin
 set recovery_steps {60 40 25 15 8 3}
+# After the swaps, cells of the logic whose paths keep more than the step over the margin take the
+# next smaller drive of the same function and threshold, the steps from the most slack down. Off
+# unless a level turns it on.
+set recovery_sizing 0
+set sizing_steps {60 40 25 15 8}
+set sizing_rounds 8
 set hold_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
