@@ -387,6 +387,20 @@ hold-classes: $(FLOW_DIR)/final.spef
 	  > $(FLOW_DIR)/hold_classes.log 2>&1 || (tail -20 $(FLOW_DIR)/hold_classes.log; exit 1)
 	cat $(FLOW_DIR)/hold_classes.txt
 
+# clock of each memory against its tap, buffer, wire and launching registers, with its channel,
+# input wires, hold check and hold cells
+# MEMORY_CLOCK_REPORT puts the report elsewhere. The build folder of another checkout is read by
+# running the script with the variables that make sets: made from this checkout, that folder's
+# stamps name other paths and its stages run again.
+.PHONY: memory-clock
+
+MEMORY_CLOCK_REPORT ?= $(FLOW_DIR)/memory_clock.txt
+MEMORY_CLOCK_LOG = $(basename $(MEMORY_CLOCK_REPORT)).log
+memory-clock: $(FLOW_DIR)/final.spef
+	MEMORY_CLOCK_REPORT=$(MEMORY_CLOCK_REPORT) $(call PNR_RUN,4) scripts/memory_clock.tcl > $(MEMORY_CLOCK_LOG) 2>&1 \
+	  || (grep '^memory-clock' $(MEMORY_CLOCK_LOG) || tail -20 $(MEMORY_CLOCK_LOG); exit 1)
+	cat $(MEMORY_CLOCK_REPORT)
+
 # hold in both modes at both corners on the final layout, and no hold cell that its paths do without
 .PHONY: check-hold-cells
 
