@@ -138,7 +138,7 @@ set recovery_steps {60 40 25 15 8 3}
 # next smaller drive of the same function and threshold, the steps from the most slack down. Off
 # unless a level turns it on.
 set recovery_sizing 0
-set sizing_steps {60 40 25 15 8 3}
+set sizing_steps {60 40 25 15 8}
 set sizing_rounds 8
 set hold_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
