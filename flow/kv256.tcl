@@ -10,10 +10,3 @@ set store_channel 14.0
 
 # power recovery after the routed repair
 set power_recovery 1
-
-# memory clock
-# No register outside the unit gates lies near the K store, so its memories' buffers tap the tree up
-# to 121 um away, and their wires made them the latest sinks. Each taps one level higher, a stage
-# ahead of its wire. The clock check then holds the latest memory at FF to release 1.4's grade.
-set clock_memory_lead_levels 2
-set clock_memory_late_max 11.0
