@@ -31,3 +31,7 @@ set clock_cluster_diameter 40
 # At the grades' pitch this die gets 54 groups, about 1.0% of the cell area. A pitch of 18.9 um
 # gives about 70, and brings every register nearer to one.
 set spare_pitch 18.9
+
+# power recovery after the routed repair
+set power_recovery 1
+set recovery_sizing 1
