@@ -189,7 +189,9 @@ if {$recovery_sizing} {
 
   # Clock gates keep their size. Registers may take a smaller drive, since their clock pins load the
   # routed tree alike at every drive (0.45 to 0.47 fF). Cells without a timed path in either mode
-  # have no slack to judge.
+  # have no slack to judge. A driver of a hold cell or of a memory pin keeps its size too: the hold
+  # cell stage that follows takes out hold cells that shield a long wire, and a smaller driver then
+  # left 15 memory inputs over the slew limit.
   proc sizing_candidates {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -207,6 +209,11 @@ if {$recovery_sizing} {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         if {[$net getBTermCount] > 0} { set skip 1 }
         if {[$net getSigType] eq "CLOCK" && !($register && [$term isInputSignal] && [[$term getMTerm] getName] eq "CLK")} { set skip 1 }
+        if {[$term isOutputSignal]} {
+          foreach load [$net getITerms] {
+            if {[string match hold* [[$load getInst] getName]] || [[[$load getInst] getMaster] isBlock]} { set skip 1 }
+          }
+        }
       }
       if {$skip || [cell_slack $inst] >= 1e29} continue
       lappend found $name
