@@ -226,3 +226,128 @@ derivative's routed database, with the clock pin of ``u_kstore.g_macro[0]`` disc
 written to a folder of its own beside the released ``final.spef`` and ``cts.log``, gave ``the clock
 pin of u_kstore.g_macro\[0\].u_sram.u_macro is not connected``. A folder with no ``final.spef``
 gave ``no FOLDER/final.spef``.
+
+The change
+----------
+
+The cause is the K store's tap. No register outside the unit gates lies near the K store, so the
+tree stage taps its memories from the leaf of the store's own address register, 93 um from macro
+0's clock pin, and the buffer beside that tap drives 124 um of wire. No tree buffer one or two
+levels above an ungated leaf lies nearer (121.5 and 121.1 um, the same query on the tree stage's
+database), so a nearer tap at the same depth does not exist. The wire's delay is what the memory
+has to be clocked ahead of: with ``clock_memory_lead_levels`` at 2 in ``flow/kv256.tcl``, each
+memory buffer joins the tree one level higher, a stage ahead of its wire, beside the same buffers.
+The setting was tried in the derivative's settings alone (commit e3a9942), so the other levels
+kept one level and their layouts.
+
+``scripts/check_clock.tcl`` fails a level that sets ``clock_memory_late_max`` when its latest memory
+is clocked later than that after the insertion at FF. Set to release 1.4's 11.0 ps, it fails on
+release 1.6's layout with ``memories' clock 20.0 ps after the insertion at FF, over 11.0 ps``, and
+passes on ``kv_lead2``. Since the derivative keeps release 1.6's layout (below), no level sets it in
+release 1.7.
+
+The change was judged after the tree and after routing (run ``kv_lead2``, the derivative's
+settings with the one line changed, from release 1.6's placement, which it does not touch):
+
+=====================================  ===============  ===============
+Figure                                 Release 1.6      One level higher
+=====================================  ===============  ===============
+memories at FF, tree stage estimate    -6.0 / +81.4     -19.1 / +63.7
+memories at FF, routed (min / max)     -6.9 / +20.0     -25.9 / +2.8
+memories at SS, routed (min / max)     -12.6 / +14.5    -43.4 / -14.7
+hold cells in all                      3,580            2,491
+hold cells at the memory inputs        1,802 on 927     807 on 637
+setup at SS after the hold cell stage  +35.5 ps         +35.5 ps
+hold at FF, flow margin 10.5 ps        +10.6 ps         +10.7 ps
+balanced skew SS / FF (routed)         26.9 / 28.0 ps   29.5 / 28.7 ps
+SS timing model, worst difference      4.7 ps           4.5 ps
+standard cells at full load            20.053 mW        20.117 mW
+=====================================  ===============  ===============
+
+The tree stage's estimates read the memories' wires far later than they route, as before, but the
+routed clock moved by the stage's delay at every memory: the K store's macro 0 now arrives +2.8 ps
+after the insertion at FF and the corner turn -0.7 ps. The memory inputs lost 995 hold cells, 369
+at the K store's macro 0, 271 at macro 1, 232 at the corner turn and 86 at the V store's macro 0.
+Their hold check stays 50.0 ps on every input, and the paths from the launchers stay as they were;
+the clock alone moved.
+
+The standard cells drew 0.064 mW more than release 1.6's layout, over the 20.05 mW that a new
+layout must keep. The breakdown put the difference in the registers (clock pins +0.032 mW, data
++0.043 mW), and the hold cells' saving is 0.001 mW. The route stage's repair on global routes made
+it. There four endpoints in the PV lanes' accumulators stood at +35.3 ps, under that repair's
+margin of 40 ps, where release 1.6's worst was +49.8 ps, and the repair resized 6,999 cells (2,280
+of them up) to reach +49.3 ps, against 308 in release 1.6. The final layout kept 896 registers
+above the smallest drive against 476. The layouts part at the tree stage: on the two tree
+databases the worst path into ``u_pv_array.g_lane[14].u_lane.g_chunk[1].chunk_acc[22]`` has the
+same clock arrivals at both ends to 0.2 ps, and a data path 46.1 ps longer after the tree stage's
+setup repair and power recovery, which read the memories' new clock. No single cause for those
+repairs' choices was isolated.
+
+The layouts tried
+-----------------
+
+The derivative then took the power recovery stage's sizing step (``runs/downsizing.rst``), which
+shrinks the registers that the routed repair left large. Each run started from ``kv_lead2``'s routed
+repair:
+
+================  ==========  ============  ============  ======  ======  ==========
+Run               Memories    Memory-input  Hold cells    Setup   Hold    Standard
+                  at FF, max  hold cells    in all        at SS   at FF   cells (mW)
+================  ==========  ============  ============  ======  ======  ==========
+release 1.6       +20.0 ps    1,802 on 927  3,580         +35.5   +10.6   20.053
+kv_lead2          +2.8 ps     807 on 637    2,491         +35.5   +10.7   20.117
+kv_logic          +2.8 ps     734 on 572    2,420         +35.5   +10.6   20.111
+kv_registers      +2.6 ps     730 on 570    2,363         +35.5   +10.7   20.058
+kv_steps6         +2.5 ps     734 on 572    2,376         +35.6   +10.5   20.058
+kv_own_first      +2.8 ps     730 on 567    2,395         +35.5   +10.5   20.063
+================  ==========  ============  ============  ======  ======  ==========
+
+Setup and hold are the flow's extraction after the hold cell stage, in ps. Every run met the clock
+target (11.0 ps) and the hold cell target (824), and none met 20.05 mW: the best drew 20.058 mW,
+0.005 mW over release 1.6's 20.053 mW. The memory derivative therefore keeps release 1.6's layout,
+views and digest (``eco/layout_kv256.sha256``), and ``flow/kv256.tcl`` keeps one level; the clock
+and hold cell targets of this change are listed as missed in the README. The new layouts' SS timing
+model, static drop and sign-off were not measured, since their power had already ruled them out.
+The spare fault's group 84 was judged again on ``kv_registers``: without it a register lies 29.2 um
+from the nearest group, beyond 25 um, as on release 1.6's layout.
+
+The 1.25 GHz grade
+------------------
+
+The grade's memories arrive up to +14.1 ps after the insertion at FF (V store bank 0) and its
+memory inputs take 1,408 hold cells, 852 of them at the K and V banks. Its late banks are late in
+two ways (tables above): the K banks through a tap that arrives 15.6 ps later against the
+insertion than the 1.125 GHz grade's, and V banks 0 and 1 through wires of 110.0 and 98.5 um.
+The same setting was tried once on the grade in a scratch run (``g25_lead2``, from release 1.4's
+placement, not kept), read on its routed database before the hold cell stage:
+
+=======================  ==============  ==============
+Memory, FF, from the     Released        One level
+insertion (ps)                           higher
+=======================  ==============  ==============
+u_kstore.g_bank[0]       +7.0            +4.0
+u_kstore.g_bank[2]       +13.8           -12.0
+u_vstore.g_bank[0]       +14.1           +15.5
+u_vstore.g_bank[1]       +10.6           +9.9
+all ten, min / max       -4.4 / +14.1    -19.6 / +15.5
+=======================  ==============  ==============
+
+The K banks moved 3 to 26 ps earlier, but V bank 0 arrived 3.6 ps later (164.7 against 161.1 ps),
+with the insertion 2.1 ps later; its tap and wire on that database were not read apart. The hold
+cell stage then stopped with a register path of the requant unit (``r2_high`` to ``r3_product``)
+at +3.6 ps of hold at FF, under the 10.5 ps margin, which its setup of +34.7 ps at SS could not
+pad. So the setting alone gains nothing on the grade's latest memory, and a change there would
+have to shorten V banks 0 and 1's wires with a nearer tap, and take a layout that closes that
+path. The grade's layout stays released; no such change was tried.
+
+What went unchecked
+-------------------
+
+- The new layouts were judged by the flow's extraction, the clock and hold class reports and the
+  idle-power check. Their sign-off, timing models, static drop and faults were not run.
+- The hold cells at the memory inputs were not read without the corner turn, whose registers sit
+  at its pins and keep 422 of the 730 cells at a clock 0.7 ps ahead of the insertion.
+- Taps for the far memories alone, with the V store and score store at one level, were reasoned
+  about and not run: at one level the V store's macro 0 kept 127 hold cells, which would bring the
+  count to about 860, over 824.
+- The repairs at the tree stage and on global routes were not made to repeat release 1.6's choices.
