@@ -539,3 +539,73 @@ the static drop, the footprint, and the power figures of the compact derivative.
        the derivative.
      - ``make layout-digest`` (``-1g25``, ``-compact``) at that commit and in
        the release runs of release 1.6
+
+Recovery after release 1.6
+--------------------------
+
+The plan's recovery of release 1.7 was read against the records of release 1.6: the memory
+derivative's memory clock and hold cells, a sizing step in the power recovery stage as the third
+attempt at the compact derivative's standard-cell bar, and the release runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The late memory clock was put down to the 256x256 macro's clock pin,
+       but both macros carry it at the north end of the west pin edge, and
+       the grade already clocks a 256x256 macro, the corner turn. The
+       memory inputs' setup was quoted from release 1.4.
+     - serious
+     - The cause is measured per memory before the tree is changed: the
+       clock arrival against the launching registers at FF and SS, the
+       tap, buffer, wire and load, the tapped register and its distance,
+       the channel and input wires, and the view's hold.
+     - ``make memory-clock`` on release 1.6's databases and the cause
+       tables of ``runs/memory_clock.rst``; ``make check-clock-kv256``
+       with its memory bar, seen to fail on release 1.6's layout
+   * - R2
+     - A take-back of a downsized cell puts a wider cell on nets routed to
+       the narrower one's pins, and the timing read after it is stale.
+     - serious
+     - Every step and every round of take-backs is legalized, routed
+       again and extracted before timing is read, until nothing fails; a
+       route that leaves a violation stops the stage.
+     - the stage's log in ``runs/downsizing.rst``, and sign-off's
+       placement and routing checks on a scratch layout with take-backs in
+       every step, then the record runs
+   * - R3
+     - Scan enable is a constant in both modes, so its buffers read
+       infinite slack and would be shrunk first.
+     - serious
+     - The scan-enable tree and every cell with no timed path in either
+       mode are left out, and slew, load and fanout are read at both
+       corners in both modes after every round.
+     - the candidate rules of ``flow/power_recovery.tcl``, sign-off's
+       electrical check and ``make scan-shift`` in the record runs
+   * - R4
+     - The memory derivative's new layout may lose the thin margins of
+       release 1.6 (the SS model at 4.7 ps, the standard cells at
+       20.05 mW), and its spare fault names a group of the old layout.
+     - serious
+     - The new layout is taken only if every target holds with no less
+       margin there and its faults still fail; the spare fault's group is
+       judged again on the new layout. Otherwise release 1.6's layout
+       stays.
+     - ``runs/memory_clock.rst`` and the record run of the memory
+       derivative
+   * - R5
+     - A sizing step that ends just over 20.49 mW would leave release 1.5's
+       worse layout in the release, with a pending figure from a layout
+       whose other targets were never measured.
+     - serious
+     - Every target is measured on the lowest-power layout, which is
+       released if the requirements' targets hold and its sign-off
+       passes, whether or not it meets the project's own bar.
+     - ``runs/downsizing.rst`` and the record run of the compact
+       derivative
