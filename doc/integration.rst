@@ -324,8 +324,10 @@ The pins keep their layers (M4 and M6 on the west and east edges, M5 on the sout
 the supplies) and their order along each edge, so a top's wiring to the block keeps its order but
 not its pitch. The LEF obstructs M1 to M9 over the whole die, as the grades' do.
 
-The derivative's tree is its own, and a top balances its clock to the derivative's insertion. The
-record run of release 1.5 measured these arrivals from the pin:
+The derivative's tree is its own, and a top balances its clock to the derivative's insertion.
+Release 1.7 lays the derivative out again with the power recovery stage, which changes cells'
+threshold and drive but not the tree, so its views are new and its arrivals move by tenths of a
+picosecond. The record run of release 1.7 measured these arrivals from the pin:
 
 .. list-table::
    :header-rows: 1
@@ -335,16 +337,16 @@ record run of release 1.5 measured these arrivals from the pin:
      - Skew of the balanced registers
      - Port registers from their mean
    * - SS
-     - 230.2 ps
-     - 33.0 ps
-     - at most 24.6 ps at any corner
+     - 230.5 ps
+     - 33.2 ps
+     - at most 25.9 ps at any corner
    * - TT
-     - 179.7 ps
+     - 179.9 ps
      - not reported
      -
    * - FF
-     - 153.0 ps
-     - 35.7 ps
+     - 153.2 ps
+     - 36.0 ps
      -
 
 The mean arrival is sign-off's, the skew that of ``make check-clock-compact`` on the same layout,
@@ -364,12 +366,14 @@ block:
      - Input hold, FF
      - Output hold, FF
    * - Compact derivative
-     - +95.4 ps
-     - +155.5 ps
-     - +14.3 ps
-     - +12.1 ps
+     - +39.7 ps
+     - +118.9 ps
+     - +12.6 ps
+     - +11.0 ps
 
-The committed views give the same within 4.4 ps at SS and 2.5 ps at FF.
+The committed views give the same within 4.4 ps at SS and 2.5 ps at FF. The input setup at SS is
+56 ps under release 1.5's, since the recovery stage gives the slack of the paths from the input
+ports to power down to the routed margin; the budgets are unchanged.
 
 Power. The derivative's supply pins carry twice as much VSS metal as VDD on M8 and M9, since the
 feed rule gives its die 15 VDD and only 10 VSS bumps. Its static drop at the bumps of that rule is

@@ -1,1 +1,1 @@
-1447618e43eb803ad05f48b753ead8022b3dd72b8955d36b73795fbdee1dbeff
+3caa81c00ea523931192933c2e01f1e01a1fcba8b164ebe50116fd4ccbeae2d3

@@ -74,3 +74,17 @@ release_1_6_compact,2026-12-27 00:46,d64e126,release,72.4,0.0,7.8,,0,9253,compac
 release_1_6_kv256,2026-12-27 01:16,d64e126,release,40.2,0.0,6.3,,0,9371,memory derivative; clean checkout; make release-kv256; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks pass (idle 1.5% against 20.053 mW; footprint equal); rebuilt DEF has the digest of eco/layout_kv256.sha256; 7191 s with its sign-off held about 50 min behind two others
 release_1_6_a,2026-12-27 01:15,d64e126,release,,,,,,,1.125 GHz; clean checkout; make release rebuilt the grade with the digest of eco/layout_1g125.sha256 and passed its own checks; its sign-off held stopped about 80 min behind three others and failed on two tool time-outs (size and crossings) and the checks that rest on them
 release_1_6,2026-12-27 01:49,d64e126,release,68.9,0.0,7.5,,0,9333,1.125 GHz; signoff run signoff/flambeau_attn.toml --release on the clean rebuild of release_1_6_a in the same checkout; run alone; SIGNOFF PASS with the release bars (31 passed; record 25 of 25); own checks of release_1_6_a pass
+kv_lead2,2026-12-27 02:37,e3a9942,final,35.5,0.0,10.7,,0,,memory derivative; memory buffers one level higher (clock_memory_lead_levels 2) from release 1.6's placement; memories at FF -25.9 to +2.8 ps from the insertion (release 1.6 +20.0); 2491 hold cells; 807 on 637 at the memory inputs (1802 on 927); SS model 4.5 ps; standard cells 20.117 mW (release 1.6 20.053); the route stage's repair on global routes resized 6999 cells after four PV endpoints fell to +35.3 ps under its 40 ps margin; not taken
+kv_logic,2026-12-27 03:36,working tree,final,35.5,0.0,10.6,,0,,memory derivative; kv_lead2 with the sizing step without registers (1585 smaller cells); 734 hold cells at the memory inputs; standard cells 20.111 mW; not taken
+kv_registers,2026-12-27 04:01,working tree,final,35.5,0.0,10.7,,0,,memory derivative; kv_lead2 with the sizing step of 67ae72c (2124 smaller cells; 583 registers); memories at FF +2.6 ps; 730 on 570 hold cells at the memory inputs; standard cells 20.058 mW against 20.05 mW; spare group 84 still faults (29.2 um); not taken
+kv_steps6,2026-12-27 04:52,working tree,final,35.6,0.0,10.5,,0,,memory derivative; kv_registers with a sixth sizing step of 3 ps (2140 smaller cells); standard cells 20.058 mW; not taken
+kv_own_first,2026-12-27 05:11,working tree,final,35.5,0.0,10.5,,0,,memory derivative; kv_steps6 with take-backs of the path's own cells first (2196 smaller cells); standard cells 20.063 mW; not taken
+cz_logic,2026-12-27 03:32,working tree,final,35.5,0.0,10.6,,0,,compact derivative; release 1.5's routed repair with the swaps and the sizing step without registers (1491 smaller cells); 2306 hold cells; standard cells 20.504 mW
+cz_registers,2026-12-27 04:03,72d6306,final,36.0,0.0,10.6,,0,,compact derivative; the swaps and the sizing step with registers (1891 smaller cells; 410 registers); 2311 hold cells; standard cells 20.493 mW against 20.49 mW; signoff --only routing,placement PASS on it (take-backs in every step); the lowest-power layout
+cz_steps6,2026-12-27 04:59,3bde886,final,35.7,0.0,10.6,,0,,compact derivative; cz_registers with a sixth sizing step of 3 ps (1888 smaller cells); standard cells 20.504 mW
+cz_own_first,2026-12-27 05:12,working tree,final,35.6,0.0,10.6,,0,,compact derivative; cz_steps6 with take-backs of the path's own cells first (1931 smaller cells); standard cells 20.502 mW
+g25_lead2,2026-12-27 04:29,working tree,routing,34.7,0.0,3.6,,,,1.25 GHz scratch; memory buffers one level higher; memories at FF -19.6 to +15.5 ps before the hold cell stage (released -4.4 to +14.1); the hold cell stage stopped at +3.6 ps on a requant register path; not kept
+digest_3bde886,2026-12-27 04:51,3bde886,final,,,,,,,make layout-digest; -1g25; -compact from clean at the commit that changes the shared scripts: all three are the released layouts
+digest_72d6306,2026-12-27 06:00,72d6306,final,,,,,,,make layout-digest; -1g25; -kv256 from clean with the shared scripts of release 1.7 and the memory derivative back at one level: all three are the released layouts
+record_1_7_compact_a,2026-12-27 06:30,72d6306,signoff,,,,,,9180.7,compact derivative; clean rebuild of cz_registers (same final DEF); signoff --record failed electrical: 9 pins over the slew limit at SS on the write buffer's paths into the memories (INVx1 after the step; hold cells taken out by the hold cell stage); run stopped after the failure; fixed in f43d3e7
+record_1_7_compact,2026-12-27 07:58,f43d3e7,signoff,40.6,0.0,8.3,,0,9205,compact derivative; clean rebuild in the project's build folder with the sizing step's rule of f43d3e7; make signoff-compact SIGNOFF_FLAGS=--record: SIGNOFF PASS (30 passed; faults 6 of 6); own checks pass (idle 1.3% against 20.498 mW; SS model 4.4 ps; 2387 hold cells; SLVT 3.7%)
