@@ -26,36 +26,43 @@ from the flow's DEF.
 
 ## Status
 
-**Release 1.6 (memory derivative): the 1.125 GHz grade with its K and V stores in 256x256 memories,
-beside the three released levels.** `flambeau_attn_kv256` is release 1.4's block at 1.125 GHz whose K
-and V stores are two `fakeram7_256x256` each instead of four `fakeram_256x128`, six macros in all,
-selected by the define `FLAMBEAU_KV256` of `design_kv256.json`. The V store holds the upper half of
-each word for one cycle, so every V word is read once. Its footprint equals `views/flambeau_attn.lef`,
-and every memory of the row faces a channel of its own (`runs/memory_derivative.rst`). It closes every
-target of the 1.125 GHz grade, the standard-cell power at full load with 20.05 mW against release
-1.4's 20.49 mW, after a new routed power recovery stage (`flow/power_recovery.tcl`) that turns SLVT
-cells with slack into LVT. The first layout drew 20.24 mW without it. In clean checkouts of commit
-d64e126, `make release-1g25`, `make release-compact` and `make release-kv256` gave **SIGNOFF PASS**
-with the release bars (31 passed, record 25 of 25 in each; runs `release_1_6_1g25`,
-`release_1_6_compact`, `release_1_6_kv256`), and `make release` rebuilt the 1.125 GHz grade there and
-passed every project check, but its sign-off was held stopped behind the other three for about 80
-minutes, which its tools' 60-minute time-outs counted, so the `size` and `crossings` checks ended in
-time-outs and the run failed. Its release sign-off was then run again on that clean rebuild, alone,
-and gave **SIGNOFF PASS** with the release bars (31 passed, record 25 of 25; run `release_1_6`). Every
-project check passed in all four levels, and the rebuilt final DEFs of all four have the digests in
-`eco/`. Later commits change only documents and run records.
+**Release 1.7 (recovery after release 1.6): the compact derivative re-laid with a sizing step in the
+power recovery stage; the grades and the memory derivative keep their layouts.** The release
+commit is 12a763b; its four release runs (`make release`,
+`make release-1g25`, `make release-compact`, `make release-kv256`, one after another in clean
+checkouts of that commit) are not yet run, so release 1.7 is not yet signed off as a release.
 
-The derivative's figures come from the record run `record_1_6_kv256` at commit 5fddc7d
-(`make signoff-kv256 SIGNOFF_FLAGS=--record`) and the project's checks in the same run. The
-grades' figures are those of release 1.4 (`record_1_4`, `record_1_4_1g25` at commit c4ee2de) and
-the compact derivative's those of release 1.5 (`record_1_5_compact` at commit c5ae718): the three
-released levels keep their layouts, which the shared scripts rebuild with the digests in `eco/`,
-also at commit ed63168, which adds the define.
+- Compact derivative: the power recovery stage now runs for it, with release 1.6's threshold swaps
+  and a new sizing step, which gives cells of the logic, registers included, the next smaller drive
+  of the same function and threshold where their paths keep slack over the routed margin, and
+  legalizes, routes and extracts the layout again after each step and each round of take-backs
+  (`flow/power_recovery.tcl`, `runs/downsizing.rst`). Its standard cells draw 20.498 mW at full
+  load against release 1.5's 20.820 mW, 0.008 mW over the project's bar of 20.49 mW (release 1.4's
+  20.487 mW), which stays a listed miss after three attempts (`signoff/pending`). The record run
+  `record_1_7_compact` (commit f43d3e7 with the views and digest that 12a763b commits) gave SIGNOFF PASS (30 passed, faults 6 of 6), every
+  project check passed, and release 1.7 takes that layout with new views and digest. A first layout
+  with the step (20.493 mW) failed sign-off's electrical check: the hold
+  cell stage took out hold cells that shielded long wires into the memories behind inverters that
+  the step had shrunk, and 9 pins went over the slew limit at SS. Drivers of hold cells and memory
+  pins now keep their size.
+- Memory derivative: the cause of its late memory clock was measured (`make memory-clock`,
+  `runs/memory_clock.rst`). No register outside the unit gates lies near the K store, so its
+  memories' buffers tap the tree beside the store's own address register, 93 um from macro 0, and
+  drive up to 124 um of wire. Tapping one level higher brought the latest memory to +2.6 ps after
+  the insertion at FF (target 11.0 ps) and the memory inputs to 730 hold cells (target 824), but the
+  best of five such layouts drew 20.058 mW of standard cells against the 20.05 mW that a new layout
+  must keep (release 1.6's 20.053 mW). The derivative therefore keeps release 1.6's layout, views
+  and digest, and the two targets are listed below as missed.
+- The 1.125 and 1.25 GHz grades keep release 1.4's layouts. `make layout-digest`, `-1g25` and
+  `-compact` rebuilt the released layouts from clean at commit 3bde886, and `make layout-digest`,
+  `-1g25` and `-kv256` at commit 72d6306, both of which carry the shared scripts' changes with the
+  step off. Commit f43d3e7 changed the step's candidate rules once more; the digests at the release
+  commit are checked by its release runs, not yet made.
 
-The recovery stage ran once on the compact derivative's layout and brought its standard cells from
-20.82 mW to 20.50 mW, 0.01 mW over the bar, so that derivative keeps release 1.5's layout and its
-miss stays listed in `signoff/pending` with the stage's figure. The stage is off in the other three
-levels.
+The compact derivative's figures below come from `record_1_7_compact`, the memory derivative's from
+`record_1_6_kv256` (commit 5fddc7d), and the grades' from release 1.4 (`record_1_4`,
+`record_1_4_1g25` at commit c4ee2de). Release 1.6's release runs of all four levels passed at
+commit d64e126, with the 1.125 GHz grade's sign-off run a second time alone.
 
 ### Releases
 
@@ -68,15 +75,16 @@ levels.
 | 1.4 | db0c793, 093d14e | `make release`, `make release-1g25` | release 1.3's change in the source, power recovery |
 | 1.5 | 92a2f9e (grades), 6569603 (derivative) | `make release`, `make release-1g25`, `make release-compact` | the compact derivative, the grades as in 1.4 |
 | 1.6 | d64e126 | `make release`, `make release-1g25`, `make release-compact`, `make release-kv256` | the memory derivative, the other levels as released |
+| 1.7 | 12a763b (release runs not yet made) | `make release`, `make release-1g25`, `make release-compact`, `make release-kv256` | the compact derivative with the sizing step, the other levels as released |
 
 An earlier release is rebuilt in a clean checkout of its commit with the targets named. The lock now
 holds release 1.4's testbench and cases and the limits files of both derivatives, so at the commits
 of releases 1.0 to 1.5 `signoff lock` fails, and with it the lock check of their sign-off. At
 92a2f9e and 6569603 (release 1.5) `signoff lock` was run and fails on the memory derivative's
-limits file alone. Those layouts were not rebuilt at their own commits in this release. Release 1.6
-carries release 1.4's layouts of both grades and release 1.5's layout of the compact derivative byte
-for byte: the digests of all four levels' final DEFs are in `eco/`, and `make layout-digest`
-(`-1g25`, `-compact`, `-kv256`) checks them.
+limits file alone. Those layouts were not rebuilt at their own commits in this release. Release 1.7
+carries release 1.4's layouts of both grades and release 1.6's layout of the memory derivative byte
+for byte, and a new layout of the compact derivative: the digests of all four levels' final DEFs are
+in `eco/`, and `make layout-digest` (`-1g25`, `-compact`, `-kv256`) checks them.
 
 A change that needs a new register is a respin: there is no spare flop, since every flop must be a
 scan flop on a chain and a sink of the tree (*Flambeau-ATTN Specification*, section Spare cells).
@@ -140,34 +148,37 @@ scan flop on a chain and a sink of the tree (*Flambeau-ATTN Specification*, sect
 | Cells at synthesis (planned size) | about 50,000 | 47,392 (15,152 registers) | 43,980 (15,152 registers) |
 | Timing models against the block, SS / FF | at most 5 ps apart | 4.5 / 2.3 ps | 4.9 / 2.7 ps |
 
-### Compact derivative (`flambeau_attn_compact`; run `record_1_5_compact`)
+### Compact derivative (`flambeau_attn_compact`; runs `record_1_5_compact`, `record_1_7_compact`)
 
-| Target | Limit | 1.125 GHz grade, release 1.4 | Compact derivative |
-|---|---|---|---|
-| Outline (`die_area_um2`) | at most 34,437.5 um2, 2:1 | 310.500 x 155.250 um, 48,205 um2 | 262.440 x 131.220 um, 34,437 um2 |
-| Utilization at the floorplan (`make outline`) | at most 65.0% | 46.17% | 64.88% |
-| Throughput, 196-key row (`bench_row_cycles`) | at most 832 cycles | 832 | 832 |
-| Temporal row (`bench_temporal_row_cycles`) | at most 64 cycles | 64 | 64 |
-| Total power at TT (`power_mw`) | at most 87.5 mW | 82.9 mW | 83.2 mW |
-| Standard cells at full load (idle-power check) | at most 20.49 mW | 20.49 mW | 20.82 mW (missed) |
-| Setup, func, SS / TT / FF | +30 ps or more at SS | +68.9 / +160.7 / +199.7 ps | +72.4 / +180.1 / +220.2 ps |
-| Setup, shift, SS | 0 ps or more | +581.8 ps | +593.6 ps |
-| Hold, FF / TT / SS (both modes) | 0 ps or more | +7.5 / +9.9 / +12.3 ps | +7.8 / +13.4 / +17.3 ps |
-| Insertion of the balanced registers at SS (`make check-clock`) | at most 250 ps | 234.4 ps | 228.6 ps |
-| Skew of the balanced registers, SS / FF | at most 40 ps | 25.4 / 33.9 ps | 33.0 / 35.7 ps |
-| Port-register skew, worst corner | at most 44.5 ps | 18.5 ps | 24.6 ps |
-| Clock slew at TT | at most 60 ps | 39.8 ps | 39.8 ps |
-| Hold cells (`make check-hold-cells`) | none that its path does without | 2,409 | 2,422 |
-| Utilization after routing |  | 50.7% (51,362 cells, 9,333 um2) | 70.9% (50,700 cells, 9,253 um2) |
-| Spares: farthest register, share of cell area | 25 um, 1% to 3% | 14.0 um, 1.73% | 16.4 um, 1.21% |
-| Static IR drop, VDD / VSS | at most 3% | 1.72% / 1.79% | 1.78% / 1.72% |
-| SLVT share | at most 25% of cells | 9.5% (4,857 of 51,362) | 11.4% (5,760 of 50,700) |
-| Idle standard-cell power | at most 15% of full load | 1.7% | 1.5% (0.321 mW against 20.820 mW) |
-| Router markers, DRC beyond stock rules, LVS | none | 0, 0, pass | 0, 0, pass |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
-| Mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 30 of 30, 18 of 20 |
-| Cells at synthesis (planned size) | about 50,000 | 43,826 (15,152 registers) | 43,826 (15,152 registers) |
-| Timing models against the block, SS / FF | at most 5 ps apart | 4.6 / 2.6 ps | 4.4 / 2.5 ps |
+| Target | Limit | 1.125 GHz grade, release 1.4 | Compact, release 1.5 | Compact, release 1.7 |
+|---|---|---|---|---|
+| Outline (`die_area_um2`) | at most 34,437.5 um2, 2:1 | 310.500 x 155.250 um, 48,205 um2 | 262.440 x 131.220 um, 34,437 um2 | the same |
+| Utilization at the floorplan (`make outline`) | at most 65.0% | 46.17% | 64.88% | 64.88% |
+| Throughput, 196-key row (`bench_row_cycles`) | at most 832 cycles | 832 | 832 | 832 |
+| Temporal row (`bench_temporal_row_cycles`) | at most 64 cycles | 64 | 64 | 64 |
+| Total power at TT (`power_mw`) | at most 87.5 mW | 82.9 mW | 83.2 mW | 82.8 mW |
+| Standard cells at full load (idle-power check) | at most 20.49 mW | 20.49 mW | 20.82 mW (missed) | 20.498 mW (missed) |
+| Setup, func, SS / TT / FF | +30 ps or more at SS | +68.9 / +160.7 / +199.7 ps | +72.4 / +180.1 / +220.2 ps | +40.6 / +148.9 / +197.4 ps |
+| Setup, shift, SS | 0 ps or more | +581.8 ps | +593.6 ps | +594.1 ps |
+| Hold, FF / TT / SS (both modes) | 0 ps or more | +7.5 / +9.9 / +12.3 ps | +7.8 / +13.4 / +17.3 ps | +8.3 / +13.4 / +17.4 ps |
+| Insertion of the balanced registers at SS (`make check-clock`) | at most 250 ps | 234.4 ps | 228.6 ps | 228.6 ps |
+| Skew of the balanced registers, SS / FF | at most 40 ps | 25.4 / 33.9 ps | 33.0 / 35.7 ps | 33.2 / 36.0 ps |
+| Port-register skew, worst corner | at most 44.5 ps | 18.5 ps | 24.6 ps | 25.9 ps |
+| Hold cells (`make check-hold-cells`) | none that its path does without | 2,409 | 2,422 | 2,387 |
+| Utilization after routing |  | 50.7% (51,362 cells, 9,333 um2) | 70.9% (50,700 cells, 9,253 um2) | 70.5% (9,205 um2) |
+| Spares: farthest register, share of cell area | 25 um, 1% to 3% | 14.0 um, 1.73% | 16.4 um, 1.21% | 16.4 um, 1.21% |
+| Static IR drop, VDD / VSS | at most 3% | 1.72% / 1.79% | 1.78% / 1.72% | 1.78% / 1.72% |
+| SLVT share | at most 25% of cells | 9.5% (4,857 of 51,362) | 11.4% (5,760 of 50,700) | 3.7% (1,900 of 50,668) |
+| Idle standard-cell power | at most 15% of full load | 1.7% | 1.5% (0.321 mW against 20.820 mW) | 1.3% (0.267 mW against 20.498 mW) |
+| Router markers, DRC beyond stock rules, LVS | none | 0, 0, pass | 0, 0, pass | 0, 0, pass |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
+| Cells at synthesis (planned size) | about 50,000 | 43,826 (15,152 registers) | 43,826 (15,152 registers) | 43,826 |
+| Timing models against the block, SS / FF | at most 5 ps apart | 4.6 / 2.6 ps | 4.4 / 2.5 ps | 4.4 / 2.5 ps |
+
+Release 1.7's record run `record_1_7_compact` gave SIGNOFF PASS (30 passed, faults 6 of 6); sign-off's
+drc check found 51,936 markers in rules that stock blocks break too, which it does not judge. The
+clock slew check passed and its figure was not read again.
 
 The derivative's bumps follow the grades' feed rule, which gives its die 15 VDD and 10 VSS bumps,
 with the 1.125 GHz grade's macro power. Its mutant figures are those of release 1.5's bench, which
@@ -335,13 +346,14 @@ channels of the memory row. `make mutant-proofs` runs the sequential proofs of t
   sized at RTL freeze, since the gated RTL needs fewer cells. The floorplan check holds it from above
   only. The derivative is at 64.88% against its 65.0% with no tolerance, which leaves 41 um2 of cells
   for any later change of the shared RTL.
-- Compact derivative: its standard cells draw 20.82 mW at full load, over release 1.4's 20.49 mW, the
-  one target it misses (`signoff/pending`, as a row of the project's own). Eight layouts were tried;
-  the power followed the SLVT cells that the setup repairs pick, which no layout setting held, and
-  the 43 um band stretches gated register groups into longer clock leaves. The routed power
-  recovery stage of release 1.6, run once on its released layout, brought it to 20.50 mW, still over,
-  so that layout was not taken and its other targets were not measured on it. The two layouts placed at a density of 0.68, the lowest power of the runs, missed
-  the SS timing model's input setup by 7.8 and 13.3 ps, for a cause not found.
+- Compact derivative: its standard cells draw 20.498 mW at full load, over release 1.4's 20.49 mW
+  (20.487 mW), the one target it misses (`signoff/pending`, as a row of the project's own). Three
+  attempts were made: eight layouts with other settings (release 1.5, 20.69 to 21.24 mW where measured), the
+  routed threshold swaps (release 1.6, 20.50 mW on release 1.5's layout) and the sizing step
+  (release 1.7). Scratch runs of the step with a sixth step or with fewer take-backs kept more cells
+  smaller and drew 20.504 and 20.502 mW against 20.493 mW with five steps, and the released layout
+  draws 20.498 mW (`runs/downsizing.rst`):
+  the figures move by about 0.01 mW with the routed repairs that each round calls.
 - Compact derivative: only the first floorplan's memory row was laid out. Taking the score memory or
   the corner turn off the row was judged from the first layout's path classes, where the key and
   score paths keep more slack than the PV multiplier, and not run.
@@ -350,16 +362,24 @@ channels of the memory row. `make mutant-proofs` runs the sequential proofs of t
   on the worst pin alone.
 - Sign-off's drc check counts markers in rules that stock blocks break too (62,316 at 1.125 GHz,
   61,441 in the memory derivative) and does not judge them.
-- Memory derivative: the layout keeps 3,580 hold cells against release 1.4's 2,409. The memory inputs
-  take 1,802 of them on 927 endpoints, against 749 on 480, although both memories' views ask the
-  same 50 ps of hold. The memories' clock arrives up to 20.0 ps after the registers' insertion at FF,
-  against 11.0 ps, which a hold path into a memory must make up. Whether that is the whole cause was
-  not shown. The cells cost 0.03 mW more.
+- Memory derivative: its memories' clock arrives up to 20.0 ps after the registers' insertion at FF
+  (target 11.0 ps, `make check-clock-kv256` with `clock_memory_late_max`) and its memory inputs take
+  1,802 hold cells (target 824), both missed in the release. The cause is the K store's far tap
+  (`runs/memory_clock.rst`). Its memory buffers one level higher met both targets (+2.6 ps, 730
+  cells) in five layouts, but none kept the standard cells at 20.05 mW (best 20.058 mW): the route
+  stage's repair on global routes resized 6,999 cells once four PV endpoints fell under its 40 ps
+  margin, which the sizing step recovered only in part. So the derivative keeps release 1.6's
+  layout, and no level sets the clock check's memory bar.
+- 1.25 GHz grade: its memory inputs take 1,408 hold cells, with K banks late through their tap and
+  V banks 0 and 1 through wires of 110 and 98 um. One level higher in a scratch run moved the K
+  banks earlier but not V bank 0, and the hold cell stage stopped on a requant path at +3.6 ps
+  (`runs/memory_clock.rst`); its layout stays released.
 - Memory derivative: the two control survivors of the mutant check are release 1.5's, in units that
   it shares, and their proofs were not run again on its source.
 - Memory derivative: the SS timing model's output setup is 4.7 ps under the block's, near the 5 ps
   bar, for the same cause as in the grades.
-- The power recovery stage changes threshold voltage only. Smaller sizes, which would move pins and
-  need the wires routed again before the hold cell stage, were not tried.
+- The sizing step saves mostly in the registers that the routed repair left large. Smaller inverters
+  and buffers on long wires saved nothing, and drivers of hold cells and memory pins keep their size,
+  since the hold cell stage after the step may take out the hold cell that shields the wire.
 - Memory derivative: the static drop was analysed by sign-off on the routed layouts only, not on the
   floorplan, since the grid and bump feed are the grade's and the memories draw less.
