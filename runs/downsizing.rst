@@ -244,6 +244,7 @@ What went unchecked
 - The step on the grades was not run: they keep release 1.4's layouts. With the step off their
   layouts rebuilt with their digests at commits 3bde886 and 72d6306 (``make layout-digest``,
   ``-1g25``, and ``-compact`` or ``-kv256``). Commit f43d3e7 changed the step's candidate rules
-  again; the other levels' digests at that commit rest on the release runs, which were not yet made.
+  again; at that commit both grades rebuilt with their digests, and the memory derivative was not
+  rebuilt.
 - The released layout's step was judged by its own logs and the record run; the scratch runs'
   layouts were not signed off, and the released layout (``cz_final``) was not broken down by class.

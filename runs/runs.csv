@@ -88,3 +88,4 @@ digest_3bde886,2026-12-27 04:51,3bde886,final,,,,,,,make layout-digest; -1g25; -
 digest_72d6306,2026-12-27 06:00,72d6306,final,,,,,,,make layout-digest; -1g25; -kv256 from clean with the shared scripts of release 1.7 and the memory derivative back at one level: all three are the released layouts
 record_1_7_compact_a,2026-12-27 06:30,72d6306,signoff,,,,,,9180.7,compact derivative; clean rebuild of cz_registers (same final DEF); signoff --record failed electrical: 9 pins over the slew limit at SS on the write buffer's paths into the memories (INVx1 after the step; hold cells taken out by the hold cell stage); run stopped after the failure; fixed in f43d3e7
 record_1_7_compact,2026-12-27 07:58,f43d3e7,signoff,40.6,0.0,8.3,,0,9205,compact derivative; clean rebuild in the project's build folder with the sizing step's rule of f43d3e7; make signoff-compact SIGNOFF_FLAGS=--record: SIGNOFF PASS (30 passed; faults 6 of 6); own checks pass (idle 1.3% against 20.498 mW; SS model 4.4 ps; 2387 hold cells; SLVT 3.7%)
+digest_f43d3e7,2026-12-27 07:58,f43d3e7,final,,,,,,,make layout-digest; -1g25 from clean after the sizing step's last rule change: both are the released layouts; the memory derivative not rebuilt at this commit

@@ -56,8 +56,9 @@ checkouts of that commit) are not yet run, so release 1.7 is not yet signed off 
 - The 1.125 and 1.25 GHz grades keep release 1.4's layouts. `make layout-digest`, `-1g25` and
   `-compact` rebuilt the released layouts from clean at commit 3bde886, and `make layout-digest`,
   `-1g25` and `-kv256` at commit 72d6306, both of which carry the shared scripts' changes with the
-  step off. Commit f43d3e7 changed the step's candidate rules once more; the digests at the release
-  commit are checked by its release runs, not yet made.
+  step off. Commit f43d3e7 changed the step's candidate rules once more, and `make layout-digest` and
+  `-1g25` rebuilt both grades' released layouts from clean there too; the memory derivative was not
+  rebuilt at that commit, and the release runs check all four.
 
 The compact derivative's figures below come from `record_1_7_compact`, the memory derivative's from
 `record_1_6_kv256` (commit 5fddc7d), and the grades' from release 1.4 (`record_1_4`,
