@@ -578,7 +578,7 @@ attempt at the compact derivative's standard-cell bar, and the release runs.
        route that leaves a violation stops the stage.
      - the stage's log in ``runs/downsizing.rst``, and sign-off's
        placement and routing checks on a scratch layout with take-backs in
-       every step, then the record runs
+       every step, then ``record_1_7_compact`` and ``release_1_7_compact``
    * - R3
      - Scan enable is a constant in both modes, so its buffers read
        infinite slack and would be shrunk first.
@@ -587,7 +587,8 @@ attempt at the compact derivative's standard-cell bar, and the release runs.
        mode are left out, and slew, load and fanout are read at both
        corners in both modes after every round.
      - the candidate rules of ``flow/power_recovery.tcl``, sign-off's
-       electrical check and ``make scan-shift`` in the record runs
+       electrical check and ``make scan-shift`` in ``record_1_7_compact``
+       and ``release_1_7_compact``
    * - R4
      - The memory derivative's new layout may lose the thin margins of
        release 1.6 (the SS model at 4.7 ps, the standard cells at
@@ -597,8 +598,9 @@ attempt at the compact derivative's standard-cell bar, and the release runs.
        margin there and its faults still fail; the spare fault's group is
        judged again on the new layout. Otherwise release 1.6's layout
        stays.
-     - ``runs/memory_clock.rst`` and the record run of the memory
-       derivative
+     - ``runs/memory_clock.rst``, where no new layout kept 20.05 mW and
+       none was taken, and ``release_1_7_kv256``, which rebuilt release
+       1.6's layout with its digest, faults 6 of 6
    * - R5
      - A sizing step that ends just over 20.49 mW would leave release 1.5's
        worse layout in the release, with a pending figure from a layout
@@ -607,5 +609,5 @@ attempt at the compact derivative's standard-cell bar, and the release runs.
      - Every target is measured on the lowest-power layout, which is
        released if the requirements' targets hold and its sign-off
        passes, whether or not it meets the project's own bar.
-     - ``runs/downsizing.rst`` and the record run of the compact
-       derivative
+     - ``runs/downsizing.rst``, ``record_1_7_compact`` and
+       ``release_1_7_compact`` (``runs/release_1_7.rst``)

@@ -89,3 +89,7 @@ digest_72d6306,2026-12-27 06:00,72d6306,final,,,,,,,make layout-digest; -1g25; -
 record_1_7_compact_a,2026-12-27 06:30,72d6306,signoff,,,,,,9180.7,compact derivative; clean rebuild of cz_registers (same final DEF); signoff --record failed electrical: 9 pins over the slew limit at SS on the write buffer's paths into the memories (INVx1 after the step; hold cells taken out by the hold cell stage); run stopped after the failure; fixed in f43d3e7
 record_1_7_compact,2026-12-27 07:58,f43d3e7,signoff,40.6,0.0,8.3,,0,9205,compact derivative; clean rebuild in the project's build folder with the sizing step's rule of f43d3e7; make signoff-compact SIGNOFF_FLAGS=--record: SIGNOFF PASS (30 passed; faults 6 of 6); own checks pass (idle 1.3% against 20.498 mW; SS model 4.4 ps; 2387 hold cells; SLVT 3.7%)
 digest_f43d3e7,2026-12-27 07:58,f43d3e7,final,,,,,,,make layout-digest; -1g25 from clean after the sizing step's last rule change: both are the released layouts; the memory derivative not rebuilt at this commit
+release_1_7,2026-12-27 09:19,12a763b,release,68.9,0.0,7.5,,0,9333,1.125 GHz; clean checkout; make release; SIGNOFF PASS with the release bars (31 passed; record 25 of 25; faults 5 of 5); own checks pass; rebuilt DEF has the digest of eco/layout_1g125.sha256 (release 1.4's layout); 4246 s (runs/release_1_7.rst)
+release_1_7_1g25,2026-12-27 09:56,12a763b,release,46.6,0.0,6.5,,0,9425,1.25 GHz; clean checkout; make release-1g25; SIGNOFF PASS with the release bars (31 passed; record 25 of 25; faults 6 of 6); own checks pass (footprint equal); rebuilt DEF has the digest of eco/layout_1g25.sha256 (release 1.4's layout); 5505 s with its sign-off held 18 min behind the 1.125 GHz one
+release_1_7_compact,2026-12-27 10:21,12a763b,release,40.6,0.0,8.3,,0,9205,compact derivative; clean checkout; make release-compact; SIGNOFF PASS with the release bars (31 passed; record 25 of 25; faults 6 of 6); own checks pass (idle 1.3% against 20.498 mW); rebuilt DEF has the new digest of eco/layout_compact.sha256 (record_1_7_compact's layout); 5119 s with its sign-off held 9 min behind the 1.25 GHz one
+release_1_7_kv256,2026-12-27 10:51,12a763b,release,40.2,0.0,6.3,,0,9371,memory derivative; clean checkout; make release-kv256; SIGNOFF PASS with the release bars (31 passed; record 25 of 25; faults 6 of 6); own checks pass (idle 1.5% against 20.053 mW; footprint equal); rebuilt DEF has the digest of eco/layout_kv256.sha256 (release 1.6's layout); 4796 s with its sign-off held 12 min behind the compact one

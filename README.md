@@ -28,9 +28,12 @@ from the flow's DEF.
 
 **Release 1.7 (recovery after release 1.6): the compact derivative re-laid with a sizing step in the
 power recovery stage; the grades and the memory derivative keep their layouts.** The release
-commit is 12a763b; its four release runs (`make release`,
-`make release-1g25`, `make release-compact`, `make release-kv256`, one after another in clean
-checkouts of that commit) are not yet run, so release 1.7 is not yet signed off as a release.
+commit is 12a763b. Its four release runs, `make release`, `make release-1g25`,
+`make release-compact` and `make release-kv256` in clean checkouts of that commit with one
+sign-off at a time, each gave SIGNOFF PASS with the release bars (31 passed, record 25 of 25) and
+passed every project check, each level's rebuilt layout with the digest of its file in `eco/`
+(runs `release_1_7`, `release_1_7_1g25`, `release_1_7_compact`, `release_1_7_kv256`,
+`runs/release_1_7.rst`). Release 1.7 is signed off in all four levels.
 
 - Compact derivative: the power recovery stage now runs for it, with release 1.6's threshold swaps
   and a new sizing step, which gives cells of the logic, registers included, the next smaller drive
@@ -58,12 +61,14 @@ checkouts of that commit) are not yet run, so release 1.7 is not yet signed off 
   `-1g25` and `-kv256` at commit 72d6306, both of which carry the shared scripts' changes with the
   step off. Commit f43d3e7 changed the step's candidate rules once more, and `make layout-digest` and
   `-1g25` rebuilt both grades' released layouts from clean there too; the memory derivative was not
-  rebuilt at that commit, and the release runs check all four.
+  rebuilt at that commit. The release runs at 12a763b rebuilt all four levels with their digests;
+  those of the grades and the memory derivative are release 1.6's, unchanged.
 
 The compact derivative's figures below come from `record_1_7_compact`, the memory derivative's from
 `record_1_6_kv256` (commit 5fddc7d), and the grades' from release 1.4 (`record_1_4`,
-`record_1_4_1g25` at commit c4ee2de). Release 1.6's release runs of all four levels passed at
-commit d64e126, with the 1.125 GHz grade's sign-off run a second time alone.
+`record_1_4_1g25` at commit c4ee2de); the release runs of 12a763b gave the same figures
+(`runs/release_1_7.rst`). Release 1.6's release runs of all four levels passed at commit d64e126,
+with the 1.125 GHz grade's sign-off run a second time alone.
 
 ### Releases
 
@@ -76,7 +81,7 @@ commit d64e126, with the 1.125 GHz grade's sign-off run a second time alone.
 | 1.4 | db0c793, 093d14e | `make release`, `make release-1g25` | release 1.3's change in the source, power recovery |
 | 1.5 | 92a2f9e (grades), 6569603 (derivative) | `make release`, `make release-1g25`, `make release-compact` | the compact derivative, the grades as in 1.4 |
 | 1.6 | d64e126 | `make release`, `make release-1g25`, `make release-compact`, `make release-kv256` | the memory derivative, the other levels as released |
-| 1.7 | 12a763b (release runs not yet made) | `make release`, `make release-1g25`, `make release-compact`, `make release-kv256` | the compact derivative with the sizing step, the other levels as released |
+| 1.7 | 12a763b | `make release`, `make release-1g25`, `make release-compact`, `make release-kv256` | the compact derivative with the sizing step, the other levels as released |
 
 An earlier release is rebuilt in a clean checkout of its commit with the targets named. The lock now
 holds release 1.4's testbench and cases and the limits files of both derivatives, so at the commits
