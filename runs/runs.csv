@@ -93,3 +93,4 @@ release_1_7,2026-12-27 09:19,12a763b,release,68.9,0.0,7.5,,0,9333,1.125 GHz; cle
 release_1_7_1g25,2026-12-27 09:56,12a763b,release,46.6,0.0,6.5,,0,9425,1.25 GHz; clean checkout; make release-1g25; SIGNOFF PASS with the release bars (31 passed; record 25 of 25; faults 6 of 6); own checks pass (footprint equal); rebuilt DEF has the digest of eco/layout_1g25.sha256 (release 1.4's layout); 5505 s with its sign-off held 18 min behind the 1.125 GHz one
 release_1_7_compact,2026-12-27 10:21,12a763b,release,40.6,0.0,8.3,,0,9205,compact derivative; clean checkout; make release-compact; SIGNOFF PASS with the release bars (31 passed; record 25 of 25; faults 6 of 6); own checks pass (idle 1.3% against 20.498 mW); rebuilt DEF has the new digest of eco/layout_compact.sha256 (record_1_7_compact's layout); 5119 s with its sign-off held 9 min behind the 1.25 GHz one
 release_1_7_kv256,2026-12-27 10:51,12a763b,release,40.2,0.0,6.3,,0,9371,memory derivative; clean checkout; make release-kv256; SIGNOFF PASS with the release bars (31 passed; record 25 of 25; faults 6 of 6); own checks pass (idle 1.5% against 20.053 mW; footprint equal); rebuilt DEF has the digest of eco/layout_kv256.sha256 (release 1.6's layout); 4796 s with its sign-off held 12 min behind the compact one
+ci_1_7,2026-12-27 11:00,42abf4f,ci,,,,,,,local .ci/run in a fresh clone with an empty HOME; passed in 493 s; placed netlists EQUIVALENT; bench 15 of 15; mutants 30 of 30 and 18 of 20 in the 1.125 GHz grade and the memory derivative; the later commit 1abb8b0 changes records and documents only
