@@ -401,6 +401,26 @@ memory-clock: $(FLOW_DIR)/final.spef
 	  || (grep '^memory-clock' $(MEMORY_CLOCK_LOG) || tail -20 $(MEMORY_CLOCK_LOG); exit 1)
 	cat $(MEMORY_CLOCK_REPORT)
 
+# the tree stage and the route stage's repair on global routes step by step, with the worst setup
+# path into each of TREE_STEPS_ENDPOINTS after each step
+# The stages run in TREE_STEPS_DIR from a copy of the placed database, so the level's own folder is
+# only read. TREE_STEPS_SET replaces settings, as name value pairs.
+.PHONY: tree-steps
+
+TREE_STEPS_DIR ?= $(FLOW_DIR)/tree_steps
+TREE_STEPS_ENDPOINTS ?= {u_pv_array.g_lane[14].u_lane.g_chunk[1].chunk_acc[22]$$_DFF_P_}
+TREE_STEPS_SET ?=
+tree-steps: $(FLOW_DIR)/placed.odb
+	rm -rf $(TREE_STEPS_DIR) && mkdir -p $(TREE_STEPS_DIR)
+	cp $(FLOW_DIR)/placed.odb $(TREE_STEPS_DIR)/
+	for stage in cts route; do \
+	  FLOW_DIR=$(TREE_STEPS_DIR) TREE_STEPS_STAGE=$$stage TREE_STEPS_REPORT=$(TREE_STEPS_DIR)/$$stage.txt \
+	  TREE_STEPS_ENDPOINTS='$(TREE_STEPS_ENDPOINTS)' TREE_STEPS_SET='$(TREE_STEPS_SET)' \
+	  $(call PNR_RUN,8) scripts/tree_steps.tcl > $(TREE_STEPS_DIR)/$$stage.log 2>&1 \
+	  || { grep '^tree-steps' $(TREE_STEPS_DIR)/$$stage.log || tail -20 $(TREE_STEPS_DIR)/$$stage.log; exit 1; }; \
+	done
+	cat $(TREE_STEPS_DIR)/cts.txt $(TREE_STEPS_DIR)/route.txt
+
 # hold in both modes at both corners on the final layout, and no hold cell that its paths do without
 .PHONY: check-hold-cells
 
