@@ -1,8 +1,7 @@
 module kv_unit
   import flambeau_pkg::*;
 #(
-  parameter int RESET_CYCLES = 3,
-  parameter bit STORES = 1'b1
+  parameter int RESET_CYCLES = 3
 ) (
   input  logic               clk,
   input  logic               rst_request,
@@ -64,7 +63,7 @@ module kv_unit
   input  logic [1:0]         v_rd_bank,
   input  logic [ADDR_W-1:0]  v_rd_addr,
   output logic [BANK_W-1:0]  v_rd_data,
-  output logic [16:0]        write_seen
+  output logic [2*STORE_MACROS+8:0] write_seen
 );
 
   // Once it rises, the main reset lasts RESET_CYCLES cycles at least: the interface holds rst_n
@@ -187,45 +186,76 @@ module kv_unit
   );
 
   // The stores take the token register only for a bank that is pending, and no token is loaded
-  // while one is, so without the stores the register counts only while a bank is pending.
+  // while one is.
   logic pending;
 
   assign pending = (k_wr_pending != '0) | (v_wr_pending != '0);
   assign write_seen = {k_wr_pending, v_wr_pending, pending ? {wr_addr, wr_data[0]} : 9'd0};
 
-  if (STORES) begin : g_stores
-    kv_store u_kstore (
-      .clk        (clk),
-      .rst        (rst),
-      .flush      (flush),
-      .scan_en    (1'b0),
-      .rd_valid   (k_rd_valid),
-      .rd_bank    (k_rd_bank),
-      .rd_addr    (k_rd_addr),
-      .rd_data    (k_rd_data),
-      .wr_pending (k_wr_pending),
-      .wr_allow   (k_wr_allow),
-      .wr_addr    (wr_addr),
-      .wr_data    (wr_data)
-    );
+`ifdef FLAMBEAU_KV256
+  kv_store_wide #(
+    .HOLD_UPPER (1'b0)
+  ) u_kstore (
+    .clk        (clk),
+    .rst        (rst),
+    .flush      (flush),
+    .scan_en    (1'b0),
+    .rd_valid   (k_rd_valid),
+    .rd_bank    (k_rd_bank),
+    .rd_addr    (k_rd_addr),
+    .rd_data    (k_rd_data),
+    .wr_pending (k_wr_pending),
+    .wr_allow   (k_wr_allow),
+    .wr_addr    (wr_addr),
+    .wr_data    (wr_data)
+  );
 
-    kv_store u_vstore (
-      .clk        (clk),
-      .rst        (rst),
-      .flush      (flush),
-      .scan_en    (1'b0),
-      .rd_valid   (v_rd_valid),
-      .rd_bank    (v_rd_bank),
-      .rd_addr    (v_rd_addr),
-      .rd_data    (v_rd_data),
-      .wr_pending (v_wr_pending),
-      .wr_allow   (v_wr_allow),
-      .wr_addr    (wr_addr),
-      .wr_data    (wr_data)
-    );
-  end else begin : g_no_stores
-    assign k_rd_data = '0;
-    assign v_rd_data = '0;
-  end
+  kv_store_wide #(
+    .HOLD_UPPER (1'b1)
+  ) u_vstore (
+    .clk        (clk),
+    .rst        (rst),
+    .flush      (flush),
+    .scan_en    (1'b0),
+    .rd_valid   (v_rd_valid),
+    .rd_bank    (v_rd_bank),
+    .rd_addr    (v_rd_addr),
+    .rd_data    (v_rd_data),
+    .wr_pending (v_wr_pending),
+    .wr_allow   (v_wr_allow),
+    .wr_addr    (wr_addr),
+    .wr_data    (wr_data)
+  );
+`else
+  kv_store u_kstore (
+    .clk        (clk),
+    .rst        (rst),
+    .flush      (flush),
+    .scan_en    (1'b0),
+    .rd_valid   (k_rd_valid),
+    .rd_bank    (k_rd_bank),
+    .rd_addr    (k_rd_addr),
+    .rd_data    (k_rd_data),
+    .wr_pending (k_wr_pending),
+    .wr_allow   (k_wr_allow),
+    .wr_addr    (wr_addr),
+    .wr_data    (wr_data)
+  );
+
+  kv_store u_vstore (
+    .clk        (clk),
+    .rst        (rst),
+    .flush      (flush),
+    .scan_en    (1'b0),
+    .rd_valid   (v_rd_valid),
+    .rd_bank    (v_rd_bank),
+    .rd_addr    (v_rd_addr),
+    .rd_data    (v_rd_data),
+    .wr_pending (v_wr_pending),
+    .wr_allow   (v_wr_allow),
+    .wr_addr    (wr_addr),
+    .wr_data    (wr_data)
+  );
+`endif
 
 endmodule
