@@ -268,10 +268,11 @@ ci-levels: ci-level ci-level-1g25 ci-level-compact ci-level-kv256
 ci-level: $(if $(filter 1g125 kv256,$(GRADE)),bench equivalence) place early check-floorplan
 
 # proofs that survivors of the mutant check change no output
-# Each run also takes a mutant of the same unit that does change an output, and fails unless the
-# proof finds the difference. An undecided proof fails too. The five take about 80 minutes.
+# Each survivor is proved in both builds of its unit, and each unit also takes a mutant that does
+# change an output after a legal reset, which fails the run unless the proof finds the difference.
+# An undecided proof fails too. Each task is bounded at 900 s.
 PROOF_DIR := $(BUILD)/proofs
-PROOF_MUTANTS := 102 102_buffer 102_short_reset 109 109_mac_last
+PROOF_MUTANTS := 102 102_kv256 102_buffer_reset 102_buffer_reset_kv256 102_short_reset 109 109_lane_reset
 
 mutant-proofs:
 	status=0; for name in $(PROOF_MUTANTS); do \
