@@ -126,3 +126,145 @@ README is back to its locked copy, the case is described here and in the generat
 ``signoff lock`` passes on main. The derivative shares ``design.json`` with the 1.125 GHz grade; its
 own run of the same checks (``make bench-compact``) passed the bench (15 of 15), coverage and
 mutants with the same survivors.
+
+Release 1.8
+-----------
+
+The proofs of release 1.5 started both copies from zeros, so a mutant that drops a reset term could
+not differ in them: the register that the dropped term must clear never held anything else. They
+are replaced. Each proof now starts both copies from one arbitrary state, in which every register
+and memory word has a free value that is the same in both copies. The main reset is applied for the
+first three cycles, as the interface's four cycles of ``rst_n`` give, and the unit's outputs are
+compared from the fourth cycle on. The macro pins are compared in every cycle. ``make
+mutant-proofs`` runs the seven proofs below in 89 s, against about 80 minutes before, and fails on
+any verdict other than the expected one.
+
+Each proof has three steps, all on the SMT engine with z3, since the score proof covers the lane
+accumulators (Yices decides nothing here):
+
+- base: a bounded search of five cycles from the start, in which every invariant must hold once
+  the reset has ended;
+- step: from any state after the reset that meets the invariants, they hold in the next cycle
+  (one-step induction, run on the model alone because its own base case is empty);
+- miter: the outputs and macro pins are equal, with the invariants assumed (induction of depth 2).
+
+A proof is "proved" only when all three pass. Where it does not close, a bounded search of 24
+cycles looks for a difference, and "differs" needs a trace from that search. Each step is bounded
+at 900 s. Anything else is "undecided" and fails the rule.
+
+The invariants are in the miter files, ``tests/proofs/kv_miter.sv`` and
+``tests/proofs/score_miter.sv``. The first of each is generated from the unit's netlist. It says
+that every register is equal in both copies except the few that the mutant can leave unequal,
+which the script lists. The others relate those registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers left unequal
+     - Invariants that relate them
+   * - ``kv_unit``
+     - ``kv_wr_valid``, the write buffer's token register ``wr_addr`` and ``wr_data``, the
+       stores' ``macro_addr``
+     - ``kv_wr_valid`` differs only in a cycle of reset that follows another, with
+       ``kv_wr_ready`` high in both copies; a cycle after a reset has the buffer ready and empty,
+       and ``rst_run`` is 0 after a cycle without reset; ``kv_wr_ready`` is high exactly when no
+       bank is pending; in the abort state ``kv_wr_valid`` is low; the token register is equal
+       while a bank is pending or a macro is written, and a macro's address while it is enabled
+   * - ``score_unit``
+     - ``mac_valid``, the 16 lane scores
+     - a monitor ``first_pending`` is set by a reset or flush and cleared by the first byte of a
+       group; ``mac_valid`` differs only while it is set, with ``mac_valid`` and ``lane_active``
+       low in the design; the scores are equal while it is clear; while it is set no group ends,
+       and the block, wait and lane stages hold at most the first block of a row, at chunk 0 and
+       in the phases that lead to that first byte; ``row_ready`` is high only in phase 15 with no
+       block running or the last block
+
+Both units keep release 1.5's models. In ``kv_unit`` a reset that rises lasts at least
+``RESET_CYCLES`` cycles, ``tok_valid`` is low after a reset edge as the input slice clears it, and
+one free bit stands for each bit of the written token. Every other input of both units is free
+and shared by both copies, so a later reset of any length and a flush in any cycle are covered in
+the score unit. Three parts are cut, each to a free value that is taken as equal in both copies:
+
+- The macros' read data. Both copies start with the same contents and drive the same pins, which
+  the proof compares from the first cycle, so the same macro reads the same data in both.
+- The transpose array's key bytes. The array is loaded from the shared read data under
+  ``shift`` and ``vertical``, which come from the array control pipe outside the mutant's fan-out,
+  so they are equal in every cycle from the equal start, and the array feeds only the lanes. The
+  cut also removes the 256 write ports whose build took 16 minutes.
+- Each lane's product, equal in both copies wherever its key and query bytes are. The multiplier
+  is a function of its two bytes, so every behaviour of the real pair is one of the cut pair. The
+  accumulators are kept whole.
+
+The memory derivative's store checks, in its own source, that an odd V chunk follows its even chunk.
+The check reads only the PV unit's reads, which are free here, so it is taken out of both copies
+and no logic goes with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Build and mutant
+     - Expected
+     - Verdict and time (base, step, miter or search)
+   * - ``102``
+     - grades' source (also the compact derivative's), ``layer_ctrl.sv:370``, ``rst | act_start``
+       dropped from the clear of ``kv_wr_valid``
+     - proved
+     - proved, 3 s, 8 s, 2 s
+   * - ``102_kv256``
+     - memory derivative's source with ``FLAMBEAU_KV256``, its write buffer's grants and the
+       ``kv_store_wide`` stores, the same mutant
+     - proved
+     - proved, 3 s, 10 s, 2 s
+   * - ``102_buffer_reset``
+     - grades' source, ``kv_write_buffer.sv:76``, ``rst`` dropped from the clear of the bank state
+     - differs
+     - differs at cycle 3, base fails in 2 s, search 2 s
+   * - ``102_buffer_reset_kv256``
+     - memory derivative's source, the same mutant
+     - differs
+     - differs at cycle 3, base fails in 3 s, search 2 s
+   * - ``102_short_reset``
+     - grades' source, mutant ``102`` under resets of one cycle
+     - differs
+     - base passes in 2 s, step fails in 1 s, differs at cycle 8 in the search (6 s)
+   * - ``109``
+     - ``score_array.sv:270``, ``rst || flush`` dropped from the clear of ``mac_valid``; the
+       score unit has no define, so this covers all four levels
+     - proved
+     - proved, 2 s, 7 s, 2 s
+   * - ``109_lane_reset``
+     - ``score_array.sv:215``, ``rst`` dropped from the clear of ``wait_active`` and
+       ``lane_active``
+     - differs
+     - differs at cycle 8, base fails in 2 s, search 4 s
+
+Both survivors are therefore decided in every build: proved equal at the unit's outputs under the
+assumptions above, with the reset of at least three cycles that the interface gives. In 102 the
+mutant's ``kv_wr_valid`` can stay high only into the second cycle of a reset, where the buffer's
+own reset has raised ``kv_wr_ready``, which clears it. Its other dropped term, ``act_start``, can
+never meet a high ``kv_wr_valid``, since a token is judged only while it is low and the abort state
+holds it low. In 109 the extra ``mac_valid`` after a reset or flush adds one product to the lanes
+that are on, and the first byte of the next group replaces every lane's score before any group
+ends. No proof found a difference under a legal reset, so no case was added and the bench's runs
+are unchanged.
+
+The two companions that drop a reset term from the write buffer and from the lanes' stage
+(``102_buffer_reset``, ``109_lane_reset``) differ only because the start is arbitrary; from zeros
+they would pass. Release 1.5's companion ``109_mac_last`` is replaced by ``109_lane_reset``,
+because its difference needs a flush in the last byte of a group, about a hundred cycles after the
+reset, beyond the 24-cycle search. Release 1.5's ``102_buffer`` (the unit without its stores) is
+not kept, since ``102`` now closes with the stores.
+
+The checks were also seen to fail on weakened invariants. Without the relation of the two copies'
+``kv_wr_valid``, the step of ``102`` fails at once. Without "the wait stage with the first block
+past phase 3 has the lane stage active", the step of ``109`` fails in 3 s. Both proofs are then
+undecided, and ``make mutant-proofs`` with the weakened ``109`` exits with an error.
+
+Three attempts on the score unit were stopped before the form above, because none was converging.
+Induction of depth 5 across the reset phase with the real multipliers had not answered after
+7 minutes, with three of its five depths done. Property directed reachability on the same miter
+was at frame 43 after 220 s, with its clause count still growing. One-step induction with the real
+multipliers ran 8 minutes without an answer. Splitting off the base and cutting the products gave
+the 7 s step.
