@@ -246,11 +246,13 @@ def write_include(unit, ports, names, memories, settings, out):
 
 # The invariants hold in the first cycles after the start (base) and, from any state after the
 # reset that meets them, in the next cycle (step); the outputs then follow with the invariants
-# assumed. A search for a difference runs only where the proof does not close.
+# assumed, and a cover under the same assumptions shows that they leave the unit some work to do
+# after the reset. A search for a difference runs only where the proof does not close.
 TASKS = {
     "base": ("bmc", 5, "-D INVARIANTS"),
     "step": ("prove", 1, "-D INVARIANTS -D STEP"),
     "miter": ("prove", 2, "-D INVARIANTS -D ASSUME_INVARIANTS -D OUTPUTS"),
+    "reach": ("cover", 24, "-D INVARIANTS -D ASSUME_INVARIANTS -D OUTPUTS -D REACH"),
     "search": ("bmc", 24, "-D OUTPUTS"),
 }
 
@@ -319,9 +321,9 @@ def main():
 
     results = {}
     for task in TASKS:
-        if task == "search" and results.get("miter") == "PASS":
+        if task == "search" and results.get("reach") == "PASS":
             break
-        if task in ("step", "miter") and any(status != "PASS" for status in results.values()):
+        if task in ("step", "miter", "reach") and any(status != "PASS" for status in results.values()):
             continue
         if task == "step":
             code = run(["yosys", "-q", "-l", str(out / "step_model.log"), "-s", str(out / "step.ys")],
@@ -337,7 +339,7 @@ def main():
             continue
         code = run(["sby", "-f", "proof.sby", task], out / f"{task}.log", args.seconds, cwd=out)
         results[task] = "TIMEOUT" if code is None else task_status(out, task)
-    if all(results.get(task) == "PASS" for task in ("base", "step", "miter")):
+    if all(results.get(task) == "PASS" for task in ("base", "step", "miter", "reach")):
         verdict = "proved"
     elif results.get("search") == "FAIL":
         verdict = "differs"

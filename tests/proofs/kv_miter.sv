@@ -130,6 +130,13 @@ module kv_miter
   end
 `endif
 
+  // a token written after the reset
+`ifdef REACH
+  always_comb begin
+    cover (after_reset & gold.kv_release & gold.kv_wr_store);
+  end
+`endif
+
   // strengthening invariants
   // Every register outside kv_wr_valid, the token register and the macro addresses is the same
   // in both copies. The mutant's kv_wr_valid can differ only in the second cycle of a reset, and

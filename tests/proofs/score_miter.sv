@@ -63,6 +63,13 @@ module score_miter
   end
 `endif
 
+  // a key read after the reset
+`ifdef REACH
+  always_comb begin
+    cover (after_reset & gold.k_rd_valid);
+  end
+`endif
+
   // strengthening invariants
   // first_pending is set by a reset or a flush and cleared by the first byte of a group. Only
   // while it is set can mac_valid and the scores differ, and then no group can end before the
