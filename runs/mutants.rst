@@ -136,19 +136,22 @@ are replaced. Each proof now starts both copies from one arbitrary state, in whi
 and memory word has a free value that is the same in both copies. The main reset is applied for the
 first three cycles, as the interface's four cycles of ``rst_n`` give, and the unit's outputs are
 compared from the fourth cycle on. The macro pins are compared in every cycle. ``make
-mutant-proofs`` runs the seven proofs below in 89 s, against about 80 minutes before, and fails on
+mutant-proofs`` runs the seven proofs below in 141 s, against about 80 minutes before, and fails on
 any verdict other than the expected one.
 
-Each proof has three steps, all on the SMT engine with z3, since the score proof covers the lane
+Each proof has four steps, all on the SMT engine with z3, since the score proof covers the lane
 accumulators (Yices decides nothing here):
 
 - base: a bounded search of five cycles from the start, in which every invariant must hold once
   the reset has ended;
 - step: from any state after the reset that meets the invariants, they hold in the next cycle
   (one-step induction, run on the model alone because its own base case is empty);
-- miter: the outputs and macro pins are equal, with the invariants assumed (induction of depth 2).
+- miter: the outputs and macro pins are equal, with the invariants assumed (induction of depth 2);
+- reach: under the same assumptions the unit still does work after the reset, which rules out
+  assumptions that contradict each other (a token written to the V store in ``kv_unit``, a key
+  read in ``score_unit``, within 24 cycles).
 
-A proof is "proved" only when all three pass. Where it does not close, a bounded search of 24
+A proof is "proved" only when all four pass. Where it does not close, a bounded search of 24
 cycles looks for a difference, and "differs" needs a trace from that search. Each step is bounded
 at 900 s. Anything else is "undecided" and fails the rule.
 
@@ -206,34 +209,34 @@ and no logic goes with it.
    * - Proof
      - Build and mutant
      - Expected
-     - Verdict and time (base, step, miter or search)
+     - Verdict and time (base, step, miter and reach, or search)
    * - ``102``
      - grades' source (also the compact derivative's), ``layer_ctrl.sv:370``, ``rst | act_start``
        dropped from the clear of ``kv_wr_valid``
      - proved
-     - proved, 3 s, 8 s, 2 s
+     - proved, 3 s, 8 s, 2 s, 4 s (cycle 9)
    * - ``102_kv256``
      - memory derivative's source with ``FLAMBEAU_KV256``, its write buffer's grants and the
        ``kv_store_wide`` stores, the same mutant
      - proved
-     - proved, 3 s, 10 s, 2 s
+     - proved, 1 s, 7 s, 2 s, 44 s (cycle 20), 4 s (cycle 9)
    * - ``102_buffer_reset``
      - grades' source, ``kv_write_buffer.sv:76``, ``rst`` dropped from the clear of the bank state
      - differs
-     - differs at cycle 3, base fails in 2 s, search 2 s
+     - differs at cycle 3, base fails in 3 s, search 3 s
    * - ``102_buffer_reset_kv256``
      - memory derivative's source, the same mutant
      - differs
-     - differs at cycle 3, base fails in 3 s, search 2 s
+     - differs at cycle 3, base fails in 2 s, search 3 s
    * - ``102_short_reset``
      - grades' source, mutant ``102`` under resets of one cycle
      - differs
-     - base passes in 2 s, step fails in 1 s, differs at cycle 8 in the search (6 s)
+     - base passes in 2 s, step fails in 2 s, differs at cycle 8 in the search (5 s)
    * - ``109``
      - ``score_array.sv:270``, ``rst || flush`` dropped from the clear of ``mac_valid``; the
        score unit has no define, so this covers all four levels
      - proved
-     - proved, 2 s, 7 s, 2 s
+     - proved, 1 s, 7 s, 2 s, 44 s (cycle 20)
    * - ``109_lane_reset``
      - ``score_array.sv:215``, ``rst`` dropped from the clear of ``wait_active`` and
        ``lane_active``
@@ -257,10 +260,12 @@ because its difference needs a flush in the last byte of a group, about a hundre
 reset, beyond the 24-cycle search. Release 1.5's ``102_buffer`` (the unit without its stores) is
 not kept, since ``102`` now closes with the stores.
 
-The checks were also seen to fail on weakened invariants. Without the relation of the two copies'
+The checks were also seen to fail on weakened invariants and on a cover that cannot be reached. Without the relation of the two copies'
 ``kv_wr_valid``, the step of ``102`` fails at once. Without "the wait stage with the first block
 past phase 3 has the lane stage active", the step of ``109`` fails in 3 s. Both proofs are then
-undecided, and ``make mutant-proofs`` with the weakened ``109`` exits with an error.
+undecided, and ``make mutant-proofs`` with the weakened ``109`` exits with an error. A cover of a
+token released in a cycle after a reset, which the input slice never allows, left ``reach``
+failing and ``102`` undecided.
 
 Three attempts on the score unit were stopped before the form above, because none was converging.
 Induction of depth 5 across the reset phase with the real multipliers had not answered after
