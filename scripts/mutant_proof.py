@@ -250,24 +250,13 @@ def write_include(unit, ports, names, memories, settings, out):
 # after the reset. A search for a difference runs only where the proof does not close.
 TASKS = {
     "base": ("bmc", 5, "-D INVARIANTS"),
-    "step": ("prove", 1, "-D INVARIANTS -D STEP"),
+    "step": ("bmc", 1, "-D INVARIANTS -D STEP"),
     "miter": ("prove", 2, "-D INVARIANTS -D ASSUME_INVARIANTS -D OUTPUTS"),
     "reach": ("cover", 24, "-D INVARIANTS -D ASSUME_INVARIANTS -D OUTPUTS -D REACH"),
     "search": ("bmc", 24, "-D OUTPUTS"),
 }
 
-# The step's own base case is empty, since it assumes a state after the reset and the start is
-# before it. The step's model is therefore built as the proof tool builds it, and only its
-# induction is run.
-STEP_MODEL = [
-    "hierarchy -smtcheck", "scc -select", "simplemap", "select -clear", "memory_nordff", "async2sync",
-    "chformal -assume -early", "opt_clean", "formalff -setundef -clk2ff -ff2anyinit -hierarchy",
-    "chformal -live -fair -cover -remove", "opt_clean", "check", "setundef -undriven -anyseq", "opt -fast",
-    "formalff -assume", "dffunmap",
-]
-
-
-def write_sby(unit, files, defines, settings, out):
+def write_sby(unit, files, defines, out):
     miter = UNITS[unit]["miter"].removesuffix(".sv")
     names = " ".join(file.name for file in files)
     lines = ["[tasks]"] + list(TASKS) + ["", "[options]"]
@@ -280,9 +269,6 @@ def write_sby(unit, files, defines, settings, out):
     # undefined and fold the registers that they load.
     front = [f"hierarchy -top {miter}", "proc", "flatten", "setundef -undriven -anyseq", f"prep -top {miter}",
              "memory_map", "opt -fast -keepdc"]
-    step = [f"read_slang {defines} {TASKS['step'][2]} -I {out} --top {miter} {' '.join(str(file) for file in files)}"]
-    step += front + STEP_MODEL + [f"write_smt2 -wires {out / 'step.smt2'}"]
-    (out / "step.ys").write_text("\n".join(step) + "\n")
     lines += front + ["",
               "[files]"] + [str(file) for file in files] + [str(out / "miter.svh"), ""]
     (out / "proof.sby").write_text("\n".join(lines))
@@ -317,7 +303,7 @@ def main():
     ports, names, memories = unit_netlist(unit, [package] + gold, defines, out)
     state, control = write_include(unit, ports, names, memories, settings, out)
     files = [package] + gold + gate + [miter]
-    write_sby(unit, files, defines, settings, out)
+    write_sby(unit, files, defines, out)
 
     results = {}
     for task in TASKS:
@@ -326,13 +312,16 @@ def main():
         if task in ("step", "miter", "reach") and any(status != "PASS" for status in results.values()):
             continue
         if task == "step":
-            code = run(["yosys", "-q", "-l", str(out / "step_model.log"), "-s", str(out / "step.ys")],
-                       out / "step_model.out", args.seconds)
-            if code != 0:
+            # The step's own base case is empty, since it assumes a state after the reset and
+            # the start is before it. Its task only builds the model, of which the induction
+            # alone is run.
+            run(["sby", "-f", "proof.sby", task], out / "step_model.log", args.seconds, cwd=out)
+            model = out / "proof_step" / "model" / "design_smt2.smt2"
+            if not model.exists():
                 results[task] = "ERROR"
                 continue
-            code = run(["yosys-smtbmc", "-s", "z3", "--presat", "-i", "-t", str(TASKS["step"][1]),
-                        str(out / "step.smt2")], out / "step.log", args.seconds)
+            code = run(["yosys-smtbmc", "-s", "z3", "--presat", "-i", "-t", str(TASKS["step"][1]), str(model)],
+                       out / "step.log", args.seconds)
             log = (out / "step.log").read_text()
             passed = code == 0 and "Temporal induction successful." in log
             results[task] = "TIMEOUT" if code is None else "PASS" if passed else "FAIL"
