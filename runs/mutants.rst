@@ -136,7 +136,7 @@ are replaced. Each proof now starts both copies from one arbitrary state, in whi
 and memory word has a free value that is the same in both copies. The main reset is applied for the
 first three cycles, as the interface's four cycles of ``rst_n`` give, and the unit's outputs are
 compared from the fourth cycle on. The macro pins are compared in every cycle. ``make
-mutant-proofs`` runs the seven proofs below in 141 s, against about 80 minutes before, and fails on
+mutant-proofs`` runs the seven proofs below in 153 s, against about 80 minutes before, and fails on
 any verdict other than the expected one.
 
 Each proof has four steps, all on the SMT engine with z3, since the score proof covers the lane
@@ -145,7 +145,7 @@ accumulators (Yices decides nothing here):
 - base: a bounded search of five cycles from the start, in which every invariant must hold once
   the reset has ended;
 - step: from any state after the reset that meets the invariants, they hold in the next cycle
-  (one-step induction, run on the model alone because its own base case is empty);
+  (one-step induction, run on the task's model alone, because the task's own base case is empty);
 - miter: the outputs and macro pins are equal, with the invariants assumed (induction of depth 2);
 - reach: under the same assumptions the unit still does work after the reset, which rules out
   assumptions that contradict each other (a token written to the V store in ``kv_unit``, a key
@@ -214,12 +214,12 @@ and no logic goes with it.
      - grades' source (also the compact derivative's), ``layer_ctrl.sv:370``, ``rst | act_start``
        dropped from the clear of ``kv_wr_valid``
      - proved
-     - proved, 3 s, 8 s, 2 s, 4 s (cycle 9)
+     - proved, 3 s, 4 s, 3 s, 5 s (cycle 9)
    * - ``102_kv256``
      - memory derivative's source with ``FLAMBEAU_KV256``, its write buffer's grants and the
        ``kv_store_wide`` stores, the same mutant
      - proved
-     - proved, 1 s, 7 s, 2 s, 44 s (cycle 20), 4 s (cycle 9)
+     - proved, 3 s, 8 s, 3 s, 4 s (cycle 9)
    * - ``102_buffer_reset``
      - grades' source, ``kv_write_buffer.sv:76``, ``rst`` dropped from the clear of the bank state
      - differs
@@ -227,16 +227,16 @@ and no logic goes with it.
    * - ``102_buffer_reset_kv256``
      - memory derivative's source, the same mutant
      - differs
-     - differs at cycle 3, base fails in 2 s, search 3 s
+     - differs at cycle 3, base fails in 3 s, search 3 s
    * - ``102_short_reset``
      - grades' source, mutant ``102`` under resets of one cycle
      - differs
-     - base passes in 2 s, step fails in 2 s, differs at cycle 8 in the search (5 s)
+     - base passes in 3 s, step fails in 6 s, differs at cycle 8 in the search (5 s)
    * - ``109``
      - ``score_array.sv:270``, ``rst || flush`` dropped from the clear of ``mac_valid``; the
        score unit has no define, so this covers all four levels
      - proved
-     - proved, 1 s, 7 s, 2 s, 44 s (cycle 20)
+     - proved, 2 s, 10 s, 2 s, 42 s (cycle 20)
    * - ``109_lane_reset``
      - ``score_array.sv:215``, ``rst`` dropped from the clear of ``wait_active`` and
        ``lane_active``
@@ -272,4 +272,4 @@ Induction of depth 5 across the reset phase with the real multipliers had not an
 7 minutes, with three of its five depths done. Property directed reachability on the same miter
 was at frame 43 after 220 s, with its clause count still growing. One-step induction with the real
 multipliers ran 8 minutes without an answer. Splitting off the base and cutting the products gave
-the 7 s step.
+a step of 7 to 10 s.
