@@ -148,16 +148,16 @@ accumulators (Yices decides nothing here):
   (one-step induction, run on the task's model alone, because the task's own base case is empty);
 - miter: the outputs and macro pins are equal, with the invariants assumed (induction of depth 2);
 - reach: under the same assumptions the unit still does work after the reset, which rules out
-  assumptions that contradict each other (a token written to the V store in ``kv_unit``, a key
-  read in ``score_unit``, within 24 cycles).
+  assumptions that contradict each other (a value token taken by the write buffer in ``kv_unit``,
+  a key read in ``score_unit``, within 24 cycles).
 
 A proof is "proved" only when all four pass. Where it does not close, a bounded search of 24
 cycles looks for a difference, and "differs" needs a trace from that search. Each step is bounded
 at 900 s. Anything else is "undecided" and fails the rule.
 
 The invariants are in the miter files, ``tests/proofs/kv_miter.sv`` and
-``tests/proofs/score_miter.sv``. The first of each is generated from the unit's netlist. It says
-that every register is equal in both copies except the few that the mutant can leave unequal,
+``tests/proofs/score_miter.sv``. The first invariant of each is generated from the unit's
+netlist. It says that every register is equal in both copies except the few that the mutant can leave unequal,
 which the script lists. The others relate those registers.
 
 .. list-table::
