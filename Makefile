@@ -257,11 +257,11 @@ bench:
 early: $(FLOW_DIR)/placed.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_DIR)/early
 
-# The levels run side by side, each in its own build folder.
+# The levels run side by side, each in its own build folder, and the mutant proofs beside them.
 .PHONY: ci-level ci-levels
 
 ci: lock
-	$(MAKE) -j4 ci-levels
+	$(MAKE) -j4 ci-levels mutant-proofs
 
 ci-levels: ci-level ci-level-1g25 ci-level-compact ci-level-kv256
 
