@@ -611,3 +611,69 @@ attempt at the compact derivative's standard-cell bar, and the release runs.
        passes, whether or not it meets the project's own bar.
      - ``runs/downsizing.rst``, ``record_1_7_compact`` and
        ``release_1_7_compact`` (``runs/release_1_7.rst``)
+
+Memory derivative's clock and the surviving mutants after release 1.7
+---------------------------------------------------------------------
+
+The plan of release 1.8 was read against the memory clock, downsizing and mutant records of
+release 1.7: the memory derivative laid out again with its memory buffers one level higher and the
+sizing step, and another kind of proof for the two surviving control mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The power condition assumed a run-to-run spread that a deterministic
+       flow does not have; relaxed to the 20.49 mW bar it would have taken
+       a layout with most of the headroom gone.
+     - serious
+     - A cap of release 1.6's 20.053 mW plus the 0.011 mW measured between
+       step rules: at most 20.064 mW by the idle-power check.
+     - the idle-power check on ``kv18_sizing`` (20.075 mW) and
+       ``kv18_route_local`` (20.066 mW) in ``runs/memory_clock.rst``;
+       neither was taken
+   * - K2
+     - Proof 102 was built without the memory derivative's define, so its
+       verdict would cover three levels of four.
+     - serious
+     - Proof 102 runs on both builds, and each mutant ends decided or
+       listed per build.
+     - ``make mutant-proofs`` (``102`` and ``102_kv256``, both proved, with
+       the companions ``102_buffer_reset`` and ``102_buffer_reset_kv256``
+       failing), ``runs/mutants.rst``
+   * - K3
+     - A proof from a start of zeros never reaches the state that a dropped
+       reset term must clear.
+     - serious
+     - Both copies start from the same arbitrary state, take the reset of
+       three cycles, and are compared after it; the record states the
+       assumption.
+     - ``make mutant-proofs`` (``102``, ``102_kv256`` and ``109`` proved;
+       ``102_short_reset`` differs under a one-cycle reset), and
+       ``runs/mutants.rst``
+   * - K4
+     - With the new settings left in ``flow/kv256.tcl`` the fallback would
+       rebuild another layout and fail its digest, and a layout that missed
+       only a project bar fell under neither branch.
+     - serious
+     - Any missed condition means fallback, which restores release 1.6's
+       settings with no memory bar and rewrites the pending rows.
+     - ``flow/kv256.tcl`` as in release 1.6, the two
+       ``own/flambeau_attn_kv256`` rows of ``signoff/pending``, and
+       ``release_1_8_kv256`` with release 1.6's digest
+   * - K5
+     - A fix in the tree stage, which every level runs, would move the
+       other levels' digests.
+     - serious
+     - A fix is a setting that is off unless a level sets it; a commit that
+       changes a shared script rebuilds the other three levels.
+     - ``make tree-steps-kv256`` readings in ``runs/memory_clock.rst``; the
+       repair setting found there stayed in a scratch branch, since its
+       layout was not taken, so no shared script changed; the release runs
+       rebuilt all four levels with their digests

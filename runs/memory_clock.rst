@@ -351,3 +351,123 @@ What went unchecked
   about and not run: at one level the V store's macro 0 kept 127 hold cells, which would bring the
   count to about 860, over 824.
 - The repairs at the tree stage and on global routes were not made to repeat release 1.6's choices.
+
+Release 1.8
+-----------
+
+Release 1.8 lays the derivative out again with the memory buffers one level higher and the sizing
+step with registers. A new layout may draw at most 20.064 mW of standard cells, release 1.6's
+20.053 mW plus the 0.011 mW measured between step rules. It is taken only if it also meets the
+memory clock (11.0 ps), the hold cells at the memory inputs (824) and every other target.
+
+The repair on global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/tree_steps.tcl`` (``make tree-steps-kv256``) runs the tree stage and the route stage up to
+the detailed route from a copy of the derivative's placed database, in a folder of its own. It runs
+``flow/cts.tcl`` and ``flow/route.tcl`` step by step, splitting them at their step labels. After
+each step it reports the worst setup path at SS into the named registers, the cells that the step
+resized, added or removed, and the five worst ends. ``TREE_STEPS_SET`` replaces settings after the
+stage reads them. Its tree database with the memory buffers one level higher is byte for byte the
+tree stage's own (``cts.def``), so the readings do not change the run they read. Given a register
+that does not exist, it stops with ``tree-steps: FAIL: u_pv_array.no_such_register names 0 cells``.
+
+It was run on release 1.6's placement of the derivative (commit 0f8c016), once with release 1.6's
+one level and once with ``clock_memory_lead_levels 2``. The endpoint is
+``u_pv_array.g_lane[14].u_lane.g_chunk[1].chunk_acc[22]``. *Data* is its data path from the
+launching register's clock pin, and all figures are in ps.
+
+=======================================  ======================  ======================
+Step                                     One level               Two levels
+                                         slack / data / cells    slack / data / cells
+=======================================  ======================  ======================
+tree                                     69.4 / 688.0 / 24       69.4 / 688.0 / 24
+accumulators one buffer later            98.2 / 688.1 / 24       98.2 / 688.1 / 24
+port budgets (clocks propagated)         98.2 / 688.1 / 24       98.2 / 688.1 / 24
+scan chains by clock leaf                36.7 / 653.7 / 22       36.7 / 653.7 / 22
+setup repair                             108.6 / 661.8 / 20      62.9 / 707.2 / 23
+power recovery                           108.6 / 661.8 / 20      62.9 / 707.2 / 23
+global route, before its repair          88.2 / 676.2 / 20       35.3 / 729.6 / 23
+after the repair on global routes        104.5 / 660.2 / 20      100.8 / 660.9 / 22
+=======================================  ======================  ======================
+
+- Every step before the setup repair gives the same path to 0.1 ps at both settings. The launch
+  and capture clock arrivals stay within 0.6 ps at every step. The memory buffers' tap moves only
+  the memories' clock, and the worst slack after the port budgets is -52.3 and -53.7 ps.
+- The two runs part at the tree stage's setup repair. It changed the master of 3,305 cells, added
+  1,212 and removed 785 at one level, and 3,563, 1,048 and 691 at two levels. At two levels the
+  endpoint's worst path runs through another cone of the lane's adder inputs, three cells longer
+  and 45.4 ps slower, and the chain's last full adder stays LVT.
+- The tree stage's power recovery changed no cell at either setting.
+- On global routes the path loses 27.6 ps at two levels, against 20.4 ps at one. With three more
+  ends of the same lane, it then stands under the repair's 40 ps margin.
+- The repair on global routes then resized all the paths near the margin in one sizing pass: 4,854
+  cells in its first row and 6,999 in all (2,280 up, 902 down, 3,817 to another threshold). The
+  probe counts 2,978 cells whose master differs after the step, since many were changed more than
+  once. At one level the same repair resized 308.
+- The same repair also padded hold on global routes. At one level it inserted 286 and then 1,661
+  hold buffers, until it reached its buffer limit, mostly at the memory inputs (worst
+  ``u_corner_turn`` ``wd_in``). At two levels it inserted 91. The two layouts below keep 121 and 119
+  BUFx2 and BUFx4 hold cells. Whether release 1.6's BUFx2 and BUFx4 cells at the memory inputs are
+  those buffers was not checked cell by cell.
+
+The cause of the 6,999 resizes is the repair's single sizing pass, which reaches the four ends only
+by resizing the whole near-critical cone. Without that pass, the repair's steps that change a few
+cells at a time (the router's own option, given in a hook of ``tools/pnr_hooks.tcl`` behind a
+setting ``route_repair_local`` that only the derivative set) lifted the same ends from +35.3 to
++46.5 ps with 23 resized and 41 added cells (run ``kv18_route_local``). No cause of the setup
+repair's other choices at the tree stage was isolated. It reacts to the changed memory paths, and
+no setting was found that makes it repeat release 1.6's choices.
+
+The layouts tried
+~~~~~~~~~~~~~~~~~
+
+Both runs start from release 1.6's placement (the placed database is the same byte for byte) and
+use the recovery stage's sizing step with the rules of f43d3e7, registers included. They were
+judged by the flow's extraction, ``make check-clock-kv256`` with the memory bar,
+``make hold-classes-kv256`` and the idle-power check:
+
+==================================  ================  ============  =================
+Figure                              Release 1.6       kv18_sizing   kv18_route_local
+==================================  ================  ============  =================
+memory buffers                      one level         two levels    two levels
+repair on global routes             one pass          one pass      small steps
+cells resized on global routes      308               6,999         23
+smaller cells, sizing step          none              1,467         1,129
+memories at FF, from insertion      -6.9 / +20.0      -25.9 / +3.1  -25.8 / +3.3
+hold cells at the memory inputs     1,802 on 927      806 on 639    803 on 632
+hold cells in all                   3,580             2,469         2,454
+setup at SS, flow extraction        +35.5             +35.5         +35.5
+hold at FF, flow extraction         +10.6             +10.5         +10.6
+insertion at SS                     226.6             227.0         226.6
+balanced skew SS / FF               26.9 / 28.0       30.3 / 28.6   28.1 / 28.0
+standard cells at full load (mW)    20.053            20.075        20.066
+==================================  ================  ============  =================
+
+Both layouts met the clock target and the hold cell target, and both drew more than 20.064 mW.
+By ``make power-breakdown`` the second drew, against release 1.6's final layout, 0.031 mW more in
+the logic and 0.008 mW more at the register clock pins, and 0.012 mW less in the tree, 0.007 mW
+less in the register data and 0.003 mW less in leakage (20.067 mW in all, 0.0005 mW over the
+check's figure). The logic and register sizes come from the tree stage's setup repair, which the
+readings above show parting from release 1.6's.
+
+Decision
+~~~~~~~~
+
+Neither layout is taken. The memory derivative keeps release 1.6's layout, views and digest
+(``eco/layout_kv256.sha256``), ``flow/kv256.tcl`` keeps release 1.6's settings, and no level sets
+the clock check's memory bar. The repair setting and its hook stayed in the scratch branch of
+``kv18_route_local``, so no shared script changed in release 1.8. The pending rows
+``own/flambeau_attn_kv256:memory_clock`` and ``memory_input_hold_cells`` give the new figures.
+
+What went unchecked
+~~~~~~~~~~~~~~~~~~~
+
+- Neither layout had a record run, timing models, static drop, spares or faults, since the power
+  cap had already ruled both out. Their SLVT shares and idle power were not compared with the bars
+  beyond the idle-power check's pass (1.5%).
+- The breakdown of ``kv18_sizing`` was not run. The breakdown of release 1.6's layout by unit was
+  not run again, so the logic's +0.031 mW was not placed in a unit.
+- Settings of the tree stage's setup repair were not tried.
+- The release 1.6 readings of the route stage come from the probe's own route, not from a
+  released database.
