@@ -26,49 +26,40 @@ from the flow's DEF.
 
 ## Status
 
-**Release 1.7 (recovery after release 1.6): the compact derivative re-laid with a sizing step in the
-power recovery stage; the grades and the memory derivative keep their layouts.** The release
-commit is 12a763b. Its four release runs, `make release`, `make release-1g25`,
-`make release-compact` and `make release-kv256` in clean checkouts of that commit with one
-sign-off at a time, each gave SIGNOFF PASS with the release bars (31 passed, record 25 of 25) and
-passed every project check, each level's rebuilt layout with the digest of its file in `eco/`
-(runs `release_1_7`, `release_1_7_1g25`, `release_1_7_compact`, `release_1_7_kv256`,
-`runs/release_1_7.rst`). Release 1.7 is signed off in all four levels.
+**Release 1.8 (the memory derivative's clock and the surviving mutants): every level keeps its
+layout; both surviving control mutants are proved to change no output after the interface's
+reset.** The release commit is 773dfe7. Its release runs in clean checkouts of that commit, one sign-off at
+a time, are not yet recorded here, so release 1.8 is not yet shown signed off; release 1.7's runs
+(`runs/release_1_7.rst`) passed in all four levels with the same layouts.
 
-- Compact derivative: the power recovery stage now runs for it, with release 1.6's threshold swaps
-  and a new sizing step, which gives cells of the logic, registers included, the next smaller drive
-  of the same function and threshold where their paths keep slack over the routed margin, and
-  legalizes, routes and extracts the layout again after each step and each round of take-backs
-  (`flow/power_recovery.tcl`, `runs/downsizing.rst`). Its standard cells draw 20.498 mW at full
-  load against release 1.5's 20.820 mW, 0.008 mW over the project's bar of 20.49 mW (release 1.4's
-  20.487 mW), which stays a listed miss after three attempts (`signoff/pending`). The record run
-  `record_1_7_compact` (commit f43d3e7 with the views and digest that 12a763b commits) gave SIGNOFF PASS (30 passed, faults 6 of 6), every
-  project check passed, and release 1.7 takes that layout with new views and digest. A first layout
-  with the step (20.493 mW) failed sign-off's electrical check: the hold
-  cell stage took out hold cells that shielded long wires into the memories behind inverters that
-  the step had shrunk, and 9 pins went over the slew limit at SS. Drivers of hold cells and memory
-  pins now keep their size.
-- Memory derivative: the cause of its late memory clock was measured (`make memory-clock`,
-  `runs/memory_clock.rst`). No register outside the unit gates lies near the K store, so its
-  memories' buffers tap the tree beside the store's own address register, 93 um from macro 0, and
-  drive up to 124 um of wire. Tapping one level higher brought the latest memory to +2.6 ps after
-  the insertion at FF (target 11.0 ps) and the memory inputs to 730 hold cells (target 824), but the
-  best of five such layouts drew 20.058 mW of standard cells against the 20.05 mW that a new layout
-  must keep (release 1.6's 20.053 mW). The derivative therefore keeps release 1.6's layout, views
-  and digest, and the two targets are listed below as missed.
-- The 1.125 and 1.25 GHz grades keep release 1.4's layouts. `make layout-digest`, `-1g25` and
-  `-compact` rebuilt the released layouts from clean at commit 3bde886, and `make layout-digest`,
-  `-1g25` and `-kv256` at commit 72d6306, both of which carry the shared scripts' changes with the
-  step off. Commit f43d3e7 changed the step's candidate rules once more, and `make layout-digest` and
-  `-1g25` rebuilt both grades' released layouts from clean there too; the memory derivative was not
-  rebuilt at that commit. The release runs at 12a763b rebuilt all four levels with their digests;
-  those of the grades and the memory derivative are release 1.6's, unchanged.
+- Memory derivative: laid out again with its memory buffers one level higher and the sizing step
+  with registers, from release 1.6's placement (`runs/memory_clock.rst`). Two layouts met the
+  memory clock (+3.1 and +3.3 ps after the insertion at FF, target 11.0 ps) and the memory-input
+  hold cells (806 and 803, target 824), but drew 20.075 and 20.066 mW of standard cells at full
+  load, over the 20.064 mW that a new layout may draw (release 1.6's 20.053 mW plus 0.011 mW).
+  Neither was taken: the derivative keeps release 1.6's layout, views, digest and settings, no
+  level sets the clock check's memory bar, and both targets stay listed as missed
+  (`signoff/pending`).
+- The tree stage was read step by step on both settings (`make tree-steps-kv256`). The two runs give
+  the same path into the PV accumulators up to the tree stage's setup repair, where they part; on
+  global routes four PV ends then fall under the 40 ps margin, and the repair there resized 6,999
+  cells in one sizing pass. The same repair in small steps lifted them with 23 cells (the second
+  layout), which was not enough for the cap. That setting stayed in a scratch branch, so release
+  1.8 changes no layout script.
+- Surviving mutants: `mac_valid` without its `rst || flush` and `kv_wr_valid` without
+  `rst | act_start` are proved equal to the design at their units' outputs, from an arbitrary
+  start state that both copies share, after the interface's reset of three cycles, the second in
+  both the grades' and the memory derivative's source (`make mutant-proofs`, about 2.5 minutes,
+  `runs/mutants.rst`). The induction is closed with strengthening invariants, proved first, and
+  rests on the assumptions and cuts that the record lists. A companion mutant in each unit that
+  drops a reset term is found to differ, and so is 102 under a one-cycle reset. CI now runs the
+  proofs.
+- The 1.125 and 1.25 GHz grades keep release 1.4's layouts and the compact derivative release
+  1.7's.
 
 The compact derivative's figures below come from `record_1_7_compact`, the memory derivative's from
 `record_1_6_kv256` (commit 5fddc7d), and the grades' from release 1.4 (`record_1_4`,
-`record_1_4_1g25` at commit c4ee2de); the release runs of 12a763b gave the same figures
-(`runs/release_1_7.rst`). Release 1.6's release runs of all four levels passed at commit d64e126,
-with the 1.125 GHz grade's sign-off run a second time alone.
+`record_1_4_1g25` at commit c4ee2de).
 
 ### Releases
 
@@ -82,6 +73,7 @@ with the 1.125 GHz grade's sign-off run a second time alone.
 | 1.5 | 92a2f9e (grades), 6569603 (derivative) | `make release`, `make release-1g25`, `make release-compact` | the compact derivative, the grades as in 1.4 |
 | 1.6 | d64e126 | `make release`, `make release-1g25`, `make release-compact`, `make release-kv256` | the memory derivative, the other levels as released |
 | 1.7 | 12a763b | `make release`, `make release-1g25`, `make release-compact`, `make release-kv256` | the compact derivative with the sizing step, the other levels as released |
+| 1.8 | 773dfe7 | `make release`, `make release-1g25`, `make release-compact`, `make release-kv256` | proofs of the surviving mutants, every level as released |
 
 An earlier release is rebuilt in a clean checkout of its commit with the targets named. The lock now
 holds release 1.4's testbench and cases and the limits files of both derivatives, so at the commits
@@ -90,7 +82,8 @@ of releases 1.0 to 1.5 `signoff lock` fails, and with it the lock check of their
 limits file alone. Those layouts were not rebuilt at their own commits in this release. Release 1.7
 carries release 1.4's layouts of both grades and release 1.6's layout of the memory derivative byte
 for byte, and a new layout of the compact derivative: the digests of all four levels' final DEFs are
-in `eco/`, and `make layout-digest` (`-1g25`, `-compact`, `-kv256`) checks them.
+in `eco/`, and `make layout-digest` (`-1g25`, `-compact`, `-kv256`) checks them. Release 1.8 carries
+all four of release 1.7's layouts byte for byte.
 
 A change that needs a new register is a respin: there is no spare flop, since every flop must be a
 scan flop on a chain and a sink of the tree (*Flambeau-ATTN Specification*, section Spare cells).
@@ -290,7 +283,7 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro or a
 proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design and checks
 the floorplan and scan targets. Beside it, in four jobs, it places the other three levels and runs
 their early sign-off and floorplan check, and for the memory derivative also its testbench,
-coverage, mutants and equivalence check on its own source.
+coverage, mutants and equivalence check on its own source, and it runs the mutant proofs.
 
 The layout stages are floorplan, grid, scan, placement, clock tree, routing (with the routed repair),
 power recovery (`flow/power_recovery.tcl`), which turns SLVT cells whose paths keep slack over the
@@ -314,8 +307,8 @@ value stays, `make path-classes` gives the worst setup path at SS of each path c
 (`CLASS_STAGE=placed`, `cts` or `routed`), `make hold-classes` breaks the routed block's hold cells
 down by endpoint, `scripts/ir_split.py` splits the static drop by layer, `scripts/bump_feed.py`
 writes the bump feed of a layout's M9 straps and `scripts/channel_usage.py` counts the cells in the
-channels of the memory row. `make mutant-proofs` runs the sequential proofs of the surviving mutants
-(about 80 minutes; it fails today, since two proofs are undecided).
+channels of the memory row. `make mutant-proofs` runs the proofs of the surviving mutants (about 2.5
+minutes), and `make tree-steps` reads the tree stage and the repair on global routes step by step.
 `make layout-digest-write` renews the digests in `eco/` after a new release.
 
 ## Open points
@@ -323,9 +316,14 @@ channels of the memory row. `make mutant-proofs` runs the sequential proofs of t
 - The block is hardened flat, so flat timing across a hierarchy does not apply.
 - Sign-off's `rtl` check is not a full proof: some of its compare points rest on random cycles. The
   equivalence check of the placed netlist in CI is a full proof.
-- Two mutants survive within the bars, in the control draw: `mac_valid` without its `rst || flush`
-  and `kv_wr_valid` without `rst | act_start`. Their sequential proofs (`make mutant-proofs`) are
-  undecided after 800 to 1,150 s, so neither is shown to change no output; the second does change
+- Two mutants survive the bench within the bars, in the control draw: `mac_valid` without its
+  `rst || flush` and `kv_wr_valid` without `rst | act_start`. `make mutant-proofs` proves each equal
+  to the design at its unit's outputs, from an arbitrary start state after the interface's reset of
+  at least three cycles, the second in both the grades' and the memory derivative's source. The
+  proofs are of the units, not the block, and rest on the assumptions and cuts of
+  `runs/mutants.rst`: the reset model of the proof unit, `tok_valid` low after a reset edge (read
+  from `axis_in.sv`, not proved), macro read data and lane products cut to values equal in both
+  copies. Their searches for a difference are bounded at 24 cycles. The second mutant does change
   an output under a one-cycle reset, shorter than the interface allows. The third survivor of
   release 1.4, `r3_product[14]` stuck at 1, is caught by the new case `random_3`. The locked bench
   takes at most twelve runs and reads new cases only as random seeds, so `+test=random +seed=3`
@@ -371,17 +369,19 @@ channels of the memory row. `make mutant-proofs` runs the sequential proofs of t
 - Memory derivative: its memories' clock arrives up to 20.0 ps after the registers' insertion at FF
   (target 11.0 ps, `make check-clock-kv256` with `clock_memory_late_max`) and its memory inputs take
   1,802 hold cells (target 824), both missed in the release. The cause is the K store's far tap
-  (`runs/memory_clock.rst`). Its memory buffers one level higher met both targets (+2.6 ps, 730
-  cells) in five layouts, but none kept the standard cells at 20.05 mW (best 20.058 mW): the route
-  stage's repair on global routes resized 6,999 cells once four PV endpoints fell under its 40 ps
-  margin, which the sizing step recovered only in part. So the derivative keeps release 1.6's
-  layout, and no level sets the clock check's memory bar.
+  (`runs/memory_clock.rst`). Its memory buffers one level higher met both targets in five layouts
+  of release 1.7 and two of release 1.8, and none drew 20.064 mW of standard cells or less (best
+  20.058 mW in release 1.7, 20.066 mW in release 1.8 with the sizing step's later rules). The runs
+  part at the tree stage's setup repair, whose choices no setting was found to repeat. So the
+  derivative keeps release 1.6's layout, and no level sets the clock check's memory bar.
+- The route stage's repair on global routes also pads hold: on release 1.6's placement of the
+  memory derivative it inserted 1,947 hold buffers at one level of memory buffers, up to its buffer
+  limit, although the flow means to pad hold only on the routed block (`runs/memory_clock.rst`).
+  The grades' databases were not read for it.
 - 1.25 GHz grade: its memory inputs take 1,408 hold cells, with K banks late through their tap and
   V banks 0 and 1 through wires of 110 and 98 um. One level higher in a scratch run moved the K
   banks earlier but not V bank 0, and the hold cell stage stopped on a requant path at +3.6 ps
   (`runs/memory_clock.rst`); its layout stays released.
-- Memory derivative: the two control survivors of the mutant check are release 1.5's, in units that
-  it shares, and their proofs were not run again on its source.
 - Memory derivative: the SS timing model's output setup is 4.7 ps under the block's, near the 5 ps
   bar, for the same cause as in the grades.
 - The sizing step saves mostly in the registers that the routed repair left large. Smaller inverters
