@@ -94,3 +94,11 @@ release_1_7_1g25,2026-12-27 09:56,12a763b,release,46.6,0.0,6.5,,0,9425,1.25 GHz;
 release_1_7_compact,2026-12-27 10:21,12a763b,release,40.6,0.0,8.3,,0,9205,compact derivative; clean checkout; make release-compact; SIGNOFF PASS with the release bars (31 passed; record 25 of 25; faults 6 of 6); own checks pass (idle 1.3% against 20.498 mW); rebuilt DEF has the new digest of eco/layout_compact.sha256 (record_1_7_compact's layout); 5119 s with its sign-off held 9 min behind the 1.25 GHz one
 release_1_7_kv256,2026-12-27 10:51,12a763b,release,40.2,0.0,6.3,,0,9371,memory derivative; clean checkout; make release-kv256; SIGNOFF PASS with the release bars (31 passed; record 25 of 25; faults 6 of 6); own checks pass (idle 1.5% against 20.053 mW; footprint equal); rebuilt DEF has the digest of eco/layout_kv256.sha256 (release 1.6's layout); 4796 s with its sign-off held 12 min behind the compact one
 ci_1_7,2026-12-27 11:00,42abf4f,ci,,,,,,,local .ci/run in a fresh clone with an empty HOME; passed in 493 s; placed netlists EQUIVALENT; bench 15 of 15; mutants 30 of 30 and 18 of 20 in the 1.125 GHz grade and the memory derivative; the later commit 1abb8b0 changes records and documents only
+tree_steps_kv256,2026-12-27 11:35,0f8c016,global_route,,,,,,,memory derivative; make tree-steps-kv256 on release 1.6's placement at one and two levels of memory buffers; both runs give the same path into u_pv_array.g_lane[14].u_lane.g_chunk[1].chunk_acc[22] to 0.1 ps up to the tree stage's setup repair; after it +108.6 against +62.9 ps (data 661.8 against 707.2 ps); on global routes +88.2 against +35.3 ps; the repair on global routes resized 308 against 6999 cells and inserted 1947 against 91 hold buffers; tree database equal to the stage's own
+kv18_sizing,2026-12-27 12:01,working tree,final,35.5,0.0,10.5,,0,,memory derivative; release 1.6's placement with memory buffers one level higher (clock_memory_lead_levels 2) and the sizing step with the rules of f43d3e7 (1467 smaller cells); memories at FF +3.1 ps; 806 on 639 hold cells at the memory inputs; 2469 in all; standard cells 20.075 mW against 20.064 mW; not taken
+kv18_route_local,2026-12-27 12:01,working tree,final,35.5,0.0,10.6,,0,,memory derivative; kv18_sizing with the repair on global routes in small steps (23 cells resized against 6999); 1129 smaller cells; memories at FF +3.3 ps; 803 on 632 hold cells at the memory inputs; 2454 in all; standard cells 20.066 mW against 20.064 mW (breakdown 20.067 mW); not taken
+release_1_8,2026-12-27 13:51,773dfe7,release,68.9,0.0,7.5,,0,9333,1.125 GHz; clean checkout; make release; SIGNOFF PASS with the release bars (31 passed; record 25 of 25; faults 5 of 5); own checks pass; rebuilt DEF has the digest of eco/layout_1g125.sha256 (release 1.4's layout); 3715 s
+release_1_8_1g25,2026-12-27 14:22,773dfe7,release,46.6,0.0,6.5,,0,9425,1.25 GHz; clean checkout; make release-1g25; SIGNOFF PASS with the release bars (31 passed; record 25 of 25; faults 6 of 6); own checks pass (footprint equal); rebuilt DEF has the digest of eco/layout_1g25.sha256 (release 1.4's layout); 4609 s with its sign-off held 15 min behind the 1.125 GHz one
+release_1_8_compact,2026-12-27 14:42,773dfe7,release,40.6,0.0,8.3,,0,9205,compact derivative; clean checkout; make release-compact; SIGNOFF PASS with the release bars (31 passed; record 25 of 25; faults 6 of 6); own checks pass (idle 1.3% against 20.498 mW); rebuilt DEF has the digest of eco/layout_compact.sha256 (release 1.7's layout); 4174 s with its sign-off held 7 min behind the 1.25 GHz one
+release_1_8_kv256,2026-12-27 15:03,773dfe7,release,40.2,0.0,6.3,,0,9371,memory derivative; clean checkout; make release-kv256; SIGNOFF PASS with the release bars (31 passed; record 25 of 25; faults 6 of 6); own checks pass (idle 1.5% against 20.053 mW; memories at FF +20.0 ps with no memory bar set; footprint equal); rebuilt DEF has the digest of eco/layout_kv256.sha256 (release 1.6's layout); 3660 s with its sign-off held 9 min behind the compact one
+ci_1_8,2026-12-27 15:05,60fdc91,ci,,,,,,,local .ci/run in a fresh clone with an empty HOME; passed in 363 s; placed netlists EQUIVALENT; mutant proofs 102 and 102_kv256 and 109 proved and their four companions differ as expected; the release commit 773dfe7 and two commits of records and the README

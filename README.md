@@ -28,9 +28,13 @@ from the flow's DEF.
 
 **Release 1.8 (the memory derivative's clock and the surviving mutants): every level keeps its
 layout; both surviving control mutants are proved to change no output after the interface's
-reset.** The release commit is 773dfe7. Its release runs in clean checkouts of that commit, one sign-off at
-a time, are not yet recorded here, so release 1.8 is not yet shown signed off; release 1.7's runs
-(`runs/release_1_7.rst`) passed in all four levels with the same layouts.
+reset.** The release commit is 773dfe7. Its four release runs, `make release`, `make release-1g25`,
+`make release-compact` and `make release-kv256` in clean checkouts of that commit with one
+sign-off at a time, each gave SIGNOFF PASS with the release bars (31 passed, record 25 of 25) and
+passed every project check, each level's rebuilt layout with the digest of its file in `eco/`
+(runs `release_1_8`, `release_1_8_1g25`, `release_1_8_compact`, `release_1_8_kv256`,
+`runs/release_1_8.rst`). Release 1.8 is signed off in all four levels. Later commits change
+records and documents only.
 
 - Memory derivative: laid out again with its memory buffers one level higher and the sizing step
   with registers, from release 1.6's placement (`runs/memory_clock.rst`). Two layouts met the
@@ -59,7 +63,8 @@ a time, are not yet recorded here, so release 1.8 is not yet shown signed off; r
 
 The compact derivative's figures below come from `record_1_7_compact`, the memory derivative's from
 `record_1_6_kv256` (commit 5fddc7d), and the grades' from release 1.4 (`record_1_4`,
-`record_1_4_1g25` at commit c4ee2de).
+`record_1_4_1g25` at commit c4ee2de); the release runs of 773dfe7 gave the same figures
+(`runs/release_1_8.rst`).
 
 ### Releases
 
