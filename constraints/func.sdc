@@ -14,9 +14,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # the memories have a typical view only, so their derate is doubled
+# A delay derate leaves their setup and hold checks as the view gives them, so the checks get the
+# same 10% of their own.
 set memories [get_lib_cells */fakeram*]
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
+set_timing_derate -early 1.10 -cell_check $memories
+set_timing_derate -late 1.10 -cell_check $memories
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]

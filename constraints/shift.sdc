@@ -4,10 +4,6 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# scan shifting
-# scan_en stays high for the whole shift, so every flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -15,9 +11,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # the memories have a typical view only, so their derate is doubled
+# A delay derate leaves their setup and hold checks as the view gives them, so the checks get the
+# same 10% of their own.
 set memories [get_lib_cells */fakeram*]
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
+set_timing_derate -early 1.10 -cell_check $memories
+set_timing_derate -late 1.10 -cell_check $memories
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
@@ -30,10 +30,12 @@ set_load 4 [get_ports scan_out*]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# scan chain ends
-# The tester drives scan_in and samples scan_out within a fifth of the shift period.
-set_input_delay {*}$outside -max 2000 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+# scan chain ends and enable
+# The tester drives scan_in and scan_en and samples scan_out within a fifth of the shift period.
+# scan_en is timed, not held at 1, so that its change between shift and capture reaches every SE
+# pin and clock gate within one shift period.
+set_input_delay {*}$outside -max 2000 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

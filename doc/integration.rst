@@ -222,6 +222,12 @@ the inversion along each chain are those of the delivered netlist. ``scan_en``
 must be low in functional operation, and ``rst_n`` must be held high during
 shift, because the reset synchronizer is on the chains.
 
+``scan_en``, ``scan_in`` and ``scan_out`` have a budget of 2 ns from the
+registers' mean clock arrival in the shift mode, which the delivered
+``flambeau_attn_shift.sdc`` gives. ``scan_en`` drives every SE pin and clock
+gate through its own tree, and the Liberty models carry its setup and hold arcs,
+so a top times its change between shift and capture against ``core_clk``.
+
 Reset
 -----
 

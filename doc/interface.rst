@@ -107,19 +107,19 @@ port registers. The minimum external delay is 0 ps on every port.
      - in
      - 1
      - south
-     - shift mode
+     - 2 ns, shift mode
      - Scan shift enable, low in functional operation.
    * - ``scan_in``
      - in
      - 12
      - south
-     - shift mode
+     - 2 ns, shift mode
      - Scan chain inputs.
    * - ``scan_out``
      - out
      - 12
      - south
-     - shift mode
+     - 2 ns, shift mode
      - Scan chain outputs.
 
 Both streams follow the AXI4-Stream protocol. A beat is transferred at a rising
@@ -129,7 +129,10 @@ byte of a beat is valid. The output stream has no TUSER.
 
 In the RTL, ``scan_in`` is not read and ``scan_out`` is tied low, because the
 chains are inserted in the layout. ``scan_en`` must be low in functional
-operation, since it forces every clock gate open.
+operation, since it forces every clock gate open. It is timed in the shift mode
+with the scan ports' 2 ns budget, so that a change between shift and capture
+settles at every scan flop and clock gate within one shift period, and the
+block's Liberty models carry its setup and hold arcs.
 
 Input stream
 ------------

@@ -681,10 +681,14 @@ Clock and modes
      - 10 ns
      - 27 ps
      - 8 ps
-     - ``scan_en`` at 1
+     - ``scan_en`` timed, within 2 ns of the clock
 
 Timing uses 5% OCV derates, early and late, on cells and nets, and 10% on the
-macros, which have only a typical view. ``core_clk`` enters at the middle of the
+macros, which have only a typical view. The macros' 10% applies to their delays
+and to their setup and hold checks. In the shift mode ``scan_en`` is not held
+at 1 but timed like ``scan_in``, with an input delay of up to 2 ns from the
+registers' mean clock arrival, so that its change between shift and capture
+reaches every SE pin and clock gate within one shift period. ``core_clk`` enters at the middle of the
 south edge, and the tree is described in section Clock tree. The macro clock
 pins hang on the register tree, not on a tree of their own. Each macro has its
 own clock buffer, which joins the tree one level above the leaf of the nearest
@@ -1027,9 +1031,9 @@ Macros
 ~~~~~~
 
 A macro read costs 240 ps (218 ps plus 10%) before any wire, so macro outputs are
-registered next to the macro. Every macro input has a 50 ps hold check (55 ps
-with the derate) at every corner, which the macros' early clock covers for most
-inputs. The plan budgeted 4,200 hold buffers for the 1,412 macro inputs, with
+registered next to the macro. Every macro input has 50 ps setup and hold checks
+(55 ps with the derate) at every corner, and the macros' early clock covers the
+hold check for most inputs. The plan budgeted 4,200 hold buffers for the 1,412 macro inputs, with
 row space for them in the channels. These figures rest on the typical-only macro
 views and are estimates.
 

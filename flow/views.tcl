@@ -32,6 +32,10 @@ if {$view in {slow fast}} {
   set ::clock_tree_built 1
   read_sdc $::env(HANDOFF_DIR)/views.sdc
   set_propagated_clock [all_clocks]
+
+  # scan_en is held at 0 in the functional mode, which would leave it without arcs. Its setup and
+  # hold arcs hold for the shift mode too, since they don't depend on the period.
+  unset_case_analysis [get_ports scan_en]
   read_spef $out/final.spef
   set name [file rootname [file tail $file]]
   write_timing_model -library_name $name -cell_name $design $file.written

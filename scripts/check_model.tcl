@@ -9,8 +9,19 @@ source flow/settings.tcl
 set input_patterns {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast m_axis_tready}
 set output_patterns {s_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tlast done error}
 
+# scan enable
+# scan_en is held at 0 in the functional mode. Its arcs are compared with no budget, at an input
+# delay of 0 on both sides, since its own budget belongs to the shift mode.
+set enable_patterns {scan_en}
+
 proc port_slacks {input_patterns output_patterns} {
   set slacks {}
+  foreach port [get_ports $::enable_patterns] {
+    foreach {figure delay} {enable_setup max enable_hold min} {
+      set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -sort_by_slack]
+      if {[llength $ends]} { dict set slacks $figure [get_full_name $port] [get_property [lindex $ends 0] slack] }
+    }
+  }
   foreach port [get_ports $input_patterns] {
     foreach {figure delay} {input_setup max input_hold min} {
       set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -sort_by_slack]
@@ -35,6 +46,9 @@ if {$::env(CHECK_SIDE) eq "block"} {
   set ::clock_tree_built 1
   read_constraints func
   set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports $enable_patterns]
+  set_input_delay {*}[at_mean_arrival core_clk] -max 0 [get_ports $enable_patterns]
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports $enable_patterns]
 
   # arrival of the register that the port budgets count from
   set reference [lindex [at_mean_arrival core_clk] end]
@@ -88,7 +102,6 @@ create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 set_propagated_clock [get_clocks core_clk]
-set_case_analysis 0 [get_ports scan_en]
 
 # outside clock
 # The model's arcs count from the block's clock pin and so hold its insertion delay, while the
@@ -128,6 +141,8 @@ set_output_delay -clock outside -max 445 $east_out
 set_output_delay -clock outside -min 0 $east_out
 set_input_delay -clock outside -max 445 [get_ports m_axis_tready]
 set_input_delay -clock outside -min 0 [get_ports m_axis_tready]
+set_input_delay -clock outside -max 0 [get_ports $enable_patterns]
+set_input_delay -clock outside -min 0 [get_ports $enable_patterns]
 
 # comparison
 # The block credits its outputs with the pessimism of the tree's root, which the launching and the
@@ -138,7 +153,8 @@ set model_slacks [port_slacks $input_patterns $output_patterns]
 set label "check-model $::env(CHECK_CORNER):"
 set failed 0
 foreach {figure ports} [list input_setup [get_ports $input_patterns] input_hold [get_ports $input_patterns] \
-    output_setup [get_ports $output_patterns] output_hold [get_ports $output_patterns]] {
+    output_setup [get_ports $output_patterns] output_hold [get_ports $output_patterns] \
+    enable_setup [get_ports $enable_patterns] enable_hold [get_ports $enable_patterns]] {
   set words [string map {_ " "} $figure]
   set worst {}
   foreach side {block model} {

@@ -106,6 +106,12 @@ modes = ["shift"]
 output_ns = [0.0, 2.0]
 load_ff = 4.0
 
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+
 # the stream ports keep their functional budgets while shifting
 [[timing.port]]
 name = "s_axis_*"
