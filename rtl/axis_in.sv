@@ -104,7 +104,10 @@ module axis_in
   assign is_config = beat_kind == KIND_CONFIG;
   assign is_second = !is_config & (group_beats == 2'd1);
   assign needs_token = beat_last & (is_config | (is_second & (beat_kind == group_kind)));
-  assign beat_take = beat_valid & (!needs_token | tok_free);
+  // No beat is taken behind a held configuration packet, so the next layer's beats are judged
+  // after the previous layer's done. Behind a query, key or value a beat that completes no token
+  // is still taken, which keeps a load at two cycles a token.
+  assign beat_take = beat_valid & (tok_free | (!needs_token & (tok_kind != KIND_CONFIG)));
 
   logic [1:0] errors_now;
   logic [1:0] group_next;
