@@ -42,6 +42,12 @@ module corner_turn
 
   assign clear = rst | flush | layer_start;
 
+  // With four frames or fewer a tile fills half the slots, so consecutive tiles take
+  // separate halves and a row never waits for the previous tile's read.
+  logic wide_frames;
+
+  assign wide_frames = frames_m1[2];
+
   // slot state
   logic [127:0] reserved;
   logic [127:0] written;
@@ -55,7 +61,7 @@ module corner_turn
   logic [6:0] resv_slot;
 
   assign resv_patches_m1 = (resv_tile == tiles_m1) ? last_tile_m1 : 4'hf;
-  assign resv_slot = cfg_mode ? {resv_frame, resv_patch} : resv_index;
+  assign resv_slot = cfg_mode ? {wide_frames ? resv_frame[2] : resv_tile[0], resv_frame[1:0], resv_patch} : resv_index;
 
   // The pointers and slot flags reset through their gates, so each gate opens on the clear too.
   logic resv_clk;
@@ -108,7 +114,7 @@ module corner_turn
   logic [6:0] res_slot;
 
   assign res_patches_m1 = (res_tile == tiles_m1) ? last_tile_m1 : 4'hf;
-  assign res_slot = cfg_mode ? {res_frame, res_patch} : res_index;
+  assign res_slot = cfg_mode ? {wide_frames ? res_frame[2] : res_tile[0], res_frame[1:0], res_patch} : res_index;
 
   logic res_clk;
 
@@ -157,7 +163,7 @@ module corner_turn
   logic       read_go;
 
   assign read_patches_m1 = (read_tile == tiles_m1) ? last_tile_m1 : 4'hf;
-  assign read_slot = cfg_mode ? {read_frame, read_patch} : read_index;
+  assign read_slot = cfg_mode ? {wide_frames ? read_frame[2] : read_tile[0], read_frame[1:0], read_patch} : read_index;
   assign read_frame_end = cfg_mode ? (read_patch == read_patches_m1) : (read_frame_patch == patches_m1);
   assign read_layer_end = read_frame_end & (read_frame == frames_m1) & (!cfg_mode | (read_tile == tiles_m1));
 
