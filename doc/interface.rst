@@ -506,8 +506,8 @@ no stall ever reaches the middle of a row. Store addresses are given in
        two-entry output skid buffer covers the gap, so requantization is never
        stalled.
    * - Corner turn space in temporal mode
-     - a row of tile t+1 against the unread token of tile t in the same
-       (frame, patch) slot
+     - a row of tile t against the unread token in its slot of tile t-2 (F of 4
+       or less) or tile t-1 (F of 5 to 8)
      - The row starts only after both words of that slot have been read.
    * - Corner turn space in spatial mode
      - a row against the 128-token ring

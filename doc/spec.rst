@@ -540,7 +540,7 @@ write cannot share a cycle. Macro inputs are driven by registers.
      - ``fakeram7_256x256``
      - 1
      - one output beat
-     - (frame x 16 + patch) x 2 + beat (temporal), ring of 256 words (spatial)
+     - slot x 2 + beat (temporal), ring of 256 words (spatial)
 
 Bank ``c`` (0 to 3) of the K store holds dimensions 16c to 16c+15 of every key,
 dimension 16c+b at bits [8b+7:8b] of the word, so one address across the four
@@ -560,10 +560,13 @@ and a write want one macro in the same cycle, the side that cannot wait wins, an
 the outcome of every such case is given in *Flambeau-ATTN Interface*, section
 Shared resources.
 
-The corner turn holds 16 patches x 8 frames of temporal output. A temporal row
-starts only when its slot has been read for the previous tile, and a spatial row
-only when fewer than 128 started rows are unread, so that no stall reaches the
-middle of a row.
+The corner turn holds 128 slots of one output token each, 16 patches x 8 frames
+of temporal output. With F of 4 or less a tile fills half of them, and the slot of
+patch ``p`` and frame ``f`` of tile ``t`` is (t mod 2) x 64 + f x 16 + p, so
+consecutive tiles use separate slots. With F of 5 to 8 the slot is f x 16 + p in
+every tile. A temporal row starts only when its slot has been read for the tile
+that used it before, and a spatial row only when fewer than 128 started rows are
+unread, so that no stall reaches the middle of a row.
 
 Data flow
 ---------
@@ -606,12 +609,13 @@ Temporal tile
    bank is busy at most 8 of every 64 cycles and the buffered writes of the next
    tile find free cycles.
 3. The softmax, PV pass (4F cycles) and requantization run as for a spatial row.
-4. The corner turn writes the row's two beats at (f x 16 + p) x 2 + beat, that is
-   in time-major order. The output reads the tile's slots in address order,
-   skipping patches beyond the tile's size, so the tile leaves frame-major. Each
-   slot is read only after it has been written.
-5. A row of tile t+1 starts only after tile t's token in the same slot has been
-   read, and tile t+2 writes the half of tile t only after tile t's last reads.
+4. The corner turn writes the row's two beats to the slot of (p, f) given in
+   section Memories, in time-major order. The output reads the tile's slots in
+   address order, skipping patches beyond the tile's size, so the tile leaves
+   frame-major. Each slot is read only after it has been written.
+5. A row starts only after the token that used its slot before has been read,
+   which is tile t-2's with F of 4 or less and tile t-1's with more frames. Tile
+   t+2 writes the half of tile t only after tile t's last reads.
 
 Throughput
 ----------
@@ -646,10 +650,12 @@ count this gap.
 
 In temporal mode every row takes 64 cycles, and rows continue at that rate across
 tile boundaries, because tile t+1 is loaded into the other half while tile ``t``
-computes. The first interleaved key and value of tile t+1 may wait in the write
-buffer until tile t-1's last row has finished its reads, which takes at most
-about two row periods. The stream needs only six beats per 64-cycle row, so the
-wait does not delay the rows. Before the first row of a layer, tile 0's keys and
+computes. With F of 4 or less tile t+1 also writes its results to the other half
+of the corner turn's slots, so no row waits for the previous tile's output. The
+first interleaved key and value of tile t+1 may wait in the write buffer until
+tile t-1's last row has finished its reads, which takes at most about two row
+periods. The stream needs only six beats per 64-cycle row, so the wait does not
+delay the rows. Before the first row of a layer, tile 0's keys and
 values take 64F beats. A temporal layer thus takes about 64PF cycles.
 
 The output carries two beats per row, which the output stream can take at any
