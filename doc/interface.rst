@@ -306,13 +306,21 @@ into one pulse, so ``error`` can be high in consecutive cycles, and the number o
 cycles with ``error`` high equals the number of events. Beats and tokens are
 judged when the engine takes them from its input buffer. With nothing held, that
 is within a few cycles of the transfer, and the pulse is sampled within 16 rising
-edges after the edge that transferred the beat completing the event. A beat or
-token that waits behind a held token (a query waiting for the prefetch register,
-a second held key or value, a held configuration packet) is judged only when it
-is taken, which can be hundreds of cycles later, and its pulse then comes within
-16 rising edges of that. The pulse of an abort follows the rule given in Layers
-and abort. The cluster latches the pulses, and an event is not otherwise
-recorded in the block.
+edges after the edge that transferred the beat completing the event.
+
+A token can be held after it is taken: a query waiting for the prefetch
+register, a second key or value while the write buffer is full, or a
+configuration packet that is held or aborts a layer (Layers and abort). Behind a
+held configuration packet the engine takes no beat from its input buffer, so the
+beats that follow it are judged only after the ``done`` that ends the previous
+layer, and each pulse comes within 16 rising edges after the later of that
+``done`` and the beat's transfer. Behind a held query, key or value, the beat
+that would complete a good token or a configuration packet waits, and so do the
+beats after it. The beats ahead of it are taken and judged at once, so a group
+among them that is not a good token gives its pulse as with nothing held, which
+can be before the held token moves on. The pulse of an abort follows the rule
+given in Layers and abort. The cluster latches the pulses, and an event is not
+otherwise recorded in the block.
 
 Beats are grouped and checked by the following rules, in this order.
 
@@ -343,8 +351,9 @@ active from then until its ``done`` or its abort.
 
 A legal configuration packet that arrives after the layer's last expected token
 has been accepted is held. It takes effect after that layer's ``done``, as a
-normal layer start, with no abort and no error. The beats that follow it wait
-meanwhile (TREADY low).
+normal layer start, with no abort and no error. At most two beats that follow it
+are transferred into the input buffer, and TREADY is then low until that
+``done``.
 
 A legal configuration packet that arrives while a layer is active and its token
 order is incomplete aborts that layer. This holds even if the layer has received
@@ -353,7 +362,9 @@ flushes every pending row and queued output, with one exception. A token whose
 first beat has been offered on ``m_axis`` is finished, because TVALID is never
 withdrawn, and its second beat follows. Exactly one error pulse is given for the
 abort. The new layer starts when the abort ends, and the abort's error pulse still
-comes before the new layer's first output beat is offered.
+comes before the new layer's first output beat is offered. Meanwhile the packet
+waits as a held one does. At most two beats that follow it are transferred into
+the input buffer, and TREADY is then low until the abort's ``done``.
 
 The abort ends at the first edge at which its flush is complete and the output
 register and its skid slice are both empty, so after the aborted layer's last
