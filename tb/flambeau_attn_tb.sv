@@ -28,6 +28,11 @@ module flambeau_attn_tb;
   localparam int ERROR_EDGES = 16;
   localparam int FIRST_TAKE_EDGE = 6;
   localparam int EVENT_ABORT = 6;
+  localparam int EVENT_BROKEN_GROUP = 3;
+  localparam int ROW_CYCLES = 64;
+  localparam int TILE_PATCHES = 16;
+  localparam int HELD_BEATS = 2;
+  localparam int NEVER = 32'h7fffffff;
 
   typedef enum int {
     DRIVE_IDLE,
@@ -46,6 +51,7 @@ module flambeau_attn_tb;
     int deadline;
     int earliest;
     int layer;
+    bit behind;
   } error_event_t;
 
   // ports
@@ -116,6 +122,11 @@ module flambeau_attn_tb;
   bit plan_take_in_reset [POINTS];
   int plan_points;
 
+  // layers of the case that a run keeps, and groups placed behind a held configuration packet
+  int window_first;
+  int window_last;
+  int held_insert;
+
   // case files
   logic [271:0] in_beats [IN_DEPTH];
   logic [271:0] out_beats [OUT_DEPTH];
@@ -136,6 +147,8 @@ module flambeau_attn_tb;
   int abort_beat [LAYERS];
   int ends_before [IN_DEPTH + 1];
   int layer_count;
+  int held_packet = -1;
+  int held_layer = -1;
 
   // shared between processes, written with nonblocking assignments
   bit reset_cut [LAYERS];
@@ -255,6 +268,9 @@ module flambeau_attn_tb;
     pause_gap_default = 8;
     final_idle_cycles = 300;
     plan_points = 0;
+    window_first = -1;
+    window_last = -1;
+    held_insert = -1;
     foreach (pause_gap[i]) pause_gap[i] = -1;
     foreach (policy_kind[i]) begin
       policy_kind[i] = -1;
@@ -329,6 +345,17 @@ module flambeau_attn_tb;
         policy_kind[16] = READY_RANDOM;
         for (int delay = 0; delay < 16; delay++) add_plan(TRIGGER_INPUT, 0, delay, delay % 2 == 1, 1'b0);
       end
+      "tile_boundary": begin
+        case_name = "random_2";
+        window_first = 0;
+        window_last = 0;
+      end
+      "held_config": begin
+        case_name = "back_to_back";
+        window_first = 0;
+        window_last = 1;
+        held_insert = 1;
+      end
       "random": begin
         case_name = $sformatf("random_%0d", seed);
         in_gap_pct = 20;
@@ -376,6 +403,81 @@ module flambeau_attn_tb;
     if (in_count == 0 || in_count == IN_DEPTH || out_count == OUT_DEPTH)
       fail($sformatf("case %s: %0d input and %0d output beats do not fit", case_name, in_count, out_count));
     if (expected_events[0] === '1 || expected_events[1] === '1) fail({"case ", case_name, ": no event counts"});
+    if (window_first >= 0) cut_window();
+    if (held_insert >= 0) insert_behind_config();
+  endtask
+
+  function automatic int legal_config_beat(int layer);
+    int legal;
+    legal = 0;
+    for (int i = 0; i < in_count; i++) begin
+      if (is_config(i) && config_legal(in_beats[i][255:0])) begin
+        if (legal == layer) return i;
+        legal++;
+      end
+    end
+    return in_count;
+  endfunction
+
+  // Keeps layers window_first to window_last, numbered again from 0. Each must complete, so that the
+  // done count and the error count follow from the beats kept.
+  task automatic cut_window();
+    int first_beat;
+    int end_beat;
+    int kept;
+    int errors;
+    first_beat = legal_config_beat(window_first);
+    end_beat = legal_config_beat(window_last + 1);
+    if (first_beat >= in_count) fail($sformatf("case %s has no layer %0d", case_name, window_first));
+    errors = 0;
+    for (int i = first_beat; i < end_beat; i++) begin
+      if (has_reset(i)) fail($sformatf("case %s: input beat %0d is a reset point inside the window", case_name, i));
+      for (int slot = 0; slot < 2; slot++) begin
+        if (event_kind(i, slot) == EVENT_ABORT)
+          fail($sformatf("case %s: input beat %0d aborts a layer inside the window", case_name, i));
+        if (event_kind(i, slot) != 0) errors++;
+      end
+      in_beats[i - first_beat] = in_beats[i];
+    end
+    for (int i = end_beat - first_beat; i < in_count; i++) in_beats[i] = '1;
+    in_count = end_beat - first_beat;
+
+    kept = 0;
+    for (int i = 0; i < out_count; i++) begin
+      if (out_layer(i) < window_first || out_layer(i) > window_last) continue;
+      if (out_optional(i)) fail($sformatf("case %s: layer %0d does not complete", case_name, out_layer(i)));
+      out_beats[kept] = out_beats[i];
+      out_beats[kept][271:264] = 8'(out_layer(i) - window_first);
+      kept++;
+    end
+    for (int i = kept; i < out_count; i++) out_beats[i] = '1;
+    out_count = kept;
+    expected_events[0] = errors;
+    expected_events[1] = window_last - window_first + 1;
+  endtask
+
+  // Three single-beat groups of kinds 2, 3 and 1 with TLAST high go right behind the configuration
+  // packet of layer held_insert. That packet follows the last token of the layer before it, so it is
+  // held, and each group is one error event.
+  task automatic insert_behind_config();
+    int at;
+    int kinds [3] = '{2, 3, 1};
+    at = legal_config_beat(held_insert);
+    if (held_insert < 1 || at >= in_count) fail($sformatf("case %s has no layer %0d to hold", case_name, held_insert));
+    if (has_pause(at)) fail($sformatf("case %s: the packet of layer %0d follows a pause", case_name, held_insert));
+    if (in_count + 3 >= IN_DEPTH) fail("no room for the groups behind the held packet");
+    for (int i = in_count - 1; i > at; i--) in_beats[i + 3] = in_beats[i];
+    for (int k = 0; k < 3; k++) begin
+      in_beats[at + 1 + k] = '0;
+      in_beats[at + 1 + k][255:0] = {8{32'h9e3779b9 * (k + 1)}};
+      in_beats[at + 1 + k][256] = 1'b1;
+      in_beats[at + 1 + k][258:257] = 2'(kinds[k]);
+      in_beats[at + 1 + k][263:261] = 3'(EVENT_BROKEN_GROUP);
+    end
+    in_count += 3;
+    held_packet = at;
+    held_layer = held_insert - 1;
+    expected_events[0] += 3;
   endtask
 
   task automatic derive_tables();
@@ -728,6 +830,10 @@ module flambeau_attn_tb;
   int first_take_latest = 0;
   int first_takes = 0;
   string first_take_reset;
+  int held_edge = -1;
+  int held_beats = 0;
+  int behind_pulses = 0;
+  int behind_pulse_max = 0;
 
   function automatic string reset_name();
     return power_on ? "the power-on reset" : $sformatf("reset %0d", resets_seen - 1);
@@ -837,6 +943,14 @@ module flambeau_attn_tb;
     layer_ended[l] = 1'b1;
     done_cycle[l] = cycle;
     dones_seen++;
+
+    // beats behind a held packet are judged once it takes effect after this done
+    foreach (error_events[i]) begin
+      if (error_events[i].behind && error_events[i].layer == l) begin
+        error_events[i].earliest = cycle + 1;
+        error_events[i].deadline = cycle + ERROR_EDGES;
+      end
+    end
     done_time_seen.push_back($realtime);
   endtask
 
@@ -853,8 +967,14 @@ module flambeau_attn_tb;
         best = i;
     end
     if (best < 0) begin
+      int waiting;
+      waiting = -1;
+      foreach (error_events[i]) if (error_events[i].behind && waiting < 0) waiting = i;
       if (error_events.size() == 0)
         fail("error pulse with no error event pending");
+      else if (waiting >= 0)
+        fail($sformatf("error pulse at edge %0d after the held configuration packet, before layer %0d has given done, for input beats behind that packet (the first, input beat %0d, transferred at edge %0d)",
+                       cycle - held_edge, held_layer, error_events[waiting].beat, error_events[waiting].taken - held_edge));
       else if (done_cycle[error_events[0].layer] < 0)
         fail($sformatf("error pulse while only aborts are pending, before aborted layer %0d has given done",
                        error_events[0].layer));
@@ -866,6 +986,10 @@ module flambeau_attn_tb;
     if (error_events[best].kind == EVENT_ABORT) begin
       if (cycle - done_cycle[error_events[best].layer] > abort_pulse_max)
         abort_pulse_max = cycle - done_cycle[error_events[best].layer];
+    end else if (error_events[best].behind) begin
+      behind_pulses++;
+      if (cycle - done_cycle[error_events[best].layer] > behind_pulse_max)
+        behind_pulse_max = cycle - done_cycle[error_events[best].layer];
     end else if (error_events[best].deadline >= 0 && cycle - error_events[best].taken > error_latency_max) begin
       error_latency_max = cycle - error_events[best].taken;
     end
@@ -879,6 +1003,10 @@ module flambeau_attn_tb;
           fail($sformatf("no error pulse for the abort of layer %0d by edge %0d, with done at edge %0d and %0d pulses due",
                          error_events[i].layer, error_events[i].deadline, done_cycle[error_events[i].layer],
                          error_events[i].deadline - done_cycle[error_events[i].layer] - 2));
+        else if (error_events[i].behind)
+          fail($sformatf("no error pulse within %0d edges of layer %0d's done for input beat %0d (%s), transferred at edge %0d after the held configuration packet",
+                         ERROR_EDGES, error_events[i].layer, error_events[i].beat, event_name(error_events[i].kind),
+                         error_events[i].taken - held_edge));
         else
           fail($sformatf("no error pulse within %0d edges of input beat %0d (%s), transferred at cycle %0d",
                          ERROR_EDGES, error_events[i].beat, event_name(error_events[i].kind), error_events[i].taken));
@@ -968,6 +1096,9 @@ module flambeau_attn_tb;
   endfunction
 
   task automatic final_checks();
+    if (held_packet >= 0 && (held_edge < 0 || done_cycle[held_layer] < 0 || held_edge >= done_cycle[held_layer]))
+      fail($sformatf("the configuration packet of layer %0d was not held: transferred at cycle %0d, layer %0d done at cycle %0d",
+                     held_layer + 1, held_edge, held_layer, done_cycle[held_layer]));
     if (next_end() < layer_count)
       fail($sformatf("layer %0d gave no done (%s)", end_next,
                      layer_mandatory[end_next] ? "complete" : $sformatf("aborted by input beat %0d", abort_beat[end_next])));
@@ -1062,6 +1193,18 @@ module flambeau_attn_tb;
         end
       end
 
+      // beats transferred behind the held packet before its layer's done
+      if (taken_beat >= 0 && held_packet >= 0) begin
+        if (taken_beat == held_packet) begin
+          held_edge = cycle - 1;
+        end else if (taken_beat > held_packet && done_cycle[held_layer] < 0) begin
+          held_beats++;
+          if (held_beats > HELD_BEATS)
+            fail($sformatf("%0d input beats transferred behind the held configuration packet (input beat %0d, edge 0) before layer %0d gave done, the last at edge %0d, at most %0d",
+                           held_beats, held_packet, held_layer, cycle - 1 - held_edge, HELD_BEATS));
+        end
+      end
+
       // error events of the beat taken at the previous edge
       if (taken_beat >= 0) begin
         for (int slot = 0; slot < 2; slot++) begin
@@ -1074,6 +1217,13 @@ module flambeau_attn_tb;
           item.deadline = item.kind == EVENT_ABORT || event_may_wait(taken_beat) ? -1 : item.taken + ERROR_EDGES;
           item.earliest = 0;
           item.layer = -1;
+          item.behind = held_packet >= 0 && taken_beat > held_packet && done_cycle[held_layer] < 0
+              && item.kind != EVENT_ABORT;
+          if (item.behind) begin
+            item.layer = held_layer;
+            item.earliest = NEVER;
+            item.deadline = -1;
+          end
           if (item.kind == EVENT_ABORT) begin
             // its pulse may come only once the layer has given done
             item.layer = legal_before[taken_beat] - 1;
@@ -1208,6 +1358,10 @@ module flambeau_attn_tb;
           $display("run %s: %0d error events, %0d bounded with the latest pulse %0d edges after its beat (bound %0d), %0d behind a held token or an abort",
                    test_name, events_bounded + events_waiting, events_bounded, error_latency_max, ERROR_EDGES,
                    events_waiting);
+        if (held_packet >= 0)
+          $display("run %s: %0d input beats transferred behind the held configuration packet before layer %0d gave done at edge %0d (bound %0d), %0d of their error pulses after done, the latest at edge %0d of done",
+                   test_name, held_beats, held_layer, done_cycle[held_layer] - held_edge, HELD_BEATS, behind_pulses,
+                   behind_pulse_max);
         $display("BENCH PASS");
         $finish;
       end
@@ -1224,6 +1378,42 @@ module flambeau_attn_tb;
     if (value > limit) fail($sformatf("%s is %0d cycles, limit %0d", name, value, limit));
   endtask
 
+  // Each tile's last output token is its last row's result, so tile t's rows take the cycles between
+  // the last output beats of tiles t-1 and t.
+  task automatic check_tile_rows();
+    logic [255:0] word;
+    int frames;
+    int patches;
+    int tiles;
+    int entry;
+    int previous_end;
+    int rows;
+    int span;
+    int worst;
+    word = in_beats[0][255:0];
+    frames = int'(word[11:8]);
+    patches = int'(word[24:16]);
+    tiles = (patches + TILE_PATCHES - 1) / TILE_PATCHES;
+    if (!is_config(0) || !word[0] || frames != 2 || tiles < 3)
+      fail($sformatf("case %s: the layer is not temporal with 2 frames and 3 tiles or more", case_name));
+    entry = -1;
+    worst = 0;
+    for (int t = 0; t < tiles; t++) begin
+      rows = frames * (patches - TILE_PATCHES * t < TILE_PATCHES ? patches - TILE_PATCHES * t : TILE_PATCHES);
+      previous_end = entry;
+      entry += 2 * rows;
+      if (t == 0) continue;
+      span = beat_cycle[entry] - beat_cycle[previous_end];
+      if ((span + rows - 1) / rows > worst) worst = (span + rows - 1) / rows;
+      if (span > rows * ROW_CYCLES)
+        fail($sformatf("tile %0d: its %0d rows ended %0d cycles after tile %0d's last output token, limit %0d (%0d cycles a row)",
+                       t, rows, span, t - 1, rows * ROW_CYCLES, ROW_CYCLES));
+    end
+    if (entry != out_count - 1) fail($sformatf("case %s: %0d output beats for %0d tiles", case_name, out_count, tiles));
+    $display("FIGURE tile_row_cycles %0d", worst);
+    check_rate("tile_boundary_row_cycles", rows_cycles(0, entry - 1, frames * patches - 1), ROW_CYCLES);
+  endtask
+
   task automatic report_figures();
     case (test_name)
       "workload": begin
@@ -1237,6 +1427,7 @@ module flambeau_attn_tb;
         $display("FIGURE idle_end_ns %0d", int'(idle_start + 2000.0 * period_ns));
       end
       "temporal": check_rate("temporal_row_cycles", rows_cycles(256, 512, 128), 64);
+      "tile_boundary": check_tile_rows();
       "short_rows": begin
         check_rate("short_row_cycles", rows_cycles(0, 30, 15), 64);
         check_rate("short_row_cycles_frame1", rows_cycles(32, 62, 15), 64);
