@@ -59,7 +59,9 @@
       "+test=back_to_back",
       "+test=random +seed=1",
       "+test=random +seed=3",
-      "+test=aborts"
+      "+test=aborts",
+      "+test=tile_boundary",
+      "+test=held_config"
     ]
   },
   "spec": "doc/spec.rst",
