@@ -93,6 +93,7 @@ module flambeau_attn_tb;
 
   // run settings
   string test_name;
+  string next_test;
   string case_name;
   int unsigned seed;
   real period_ns;
@@ -147,19 +148,20 @@ module flambeau_attn_tb;
   int abort_beat [LAYERS];
   int ends_before [IN_DEPTH + 1];
   int layer_count;
-  int held_packet = -1;
-  int held_layer = -1;
+  int held_packet;
+  int held_layer;
 
   // shared between processes, written with nonblocking assignments
   bit reset_cut [LAYERS];
-  int published_ptr = 0;
-  int published_dones = 0;
-  int published_cut_beats = 0;
-  int published_valid_wait = 0;
-  int watched_layer = -1;
-  int reset_layer = -1;
-  int taken_beat = -1;
-  bit driver_finished = 1'b0;
+  int published_ptr;
+  int published_dones;
+  int published_cut_beats;
+  int published_valid_wait;
+  int watched_layer;
+  int reset_layer;
+  int taken_beat;
+  bit driver_finished;
+  int run_part = 0;
 
   // monitor results
   int beats_taken [LAYERS];
@@ -386,6 +388,8 @@ module flambeau_attn_tb;
     string base;
     int handle;
     base = {case_folder(), case_name};
+    held_packet = -1;
+    held_layer = -1;
     foreach (in_beats[i]) in_beats[i] = '1;
     foreach (out_beats[i]) out_beats[i] = '1;
     expected_events[0] = '1;
@@ -565,20 +569,28 @@ module flambeau_attn_tb;
                      complete, aborts, expected_events[1]));
   endtask
 
+  task automatic prepare_run();
+    configure_run();
+    load_case();
+    derive_tables();
+    $display("run %s: case %s%s, %0d input beats, %0d output beats, %0d errors and %0d done expected, period %.3f ns",
+             test_name, case_folder(), case_name, in_count, out_count, expected_events[0], expected_events[1], period_ns);
+  endtask
+
   // setup and clock
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("then=%s", next_test)) next_test = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
     trace = $test$plusargs("trace");
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     low_ns = period_ns - high_ns;
     skew_ns = $floor(period_ns * 250.0 + 0.5) / 1000.0;
-    configure_run();
-    load_case();
-    derive_tables();
-    $display("run %s: case %s%s, %0d input beats, %0d output beats, %0d errors and %0d done expected, period %.3f ns",
-             test_name, case_folder(), case_name, in_count, out_count, expected_events[0], expected_events[1], period_ns);
+    clear_driver();
+    clear_monitor();
+    start_reset_name = "the power-on reset";
+    prepare_run();
     setup_done = 1'b1;
     forever begin
       #(low_ns) core_clk = 1'b1;
@@ -587,21 +599,44 @@ module flambeau_attn_tb;
   end
 
   // input driver
-  drive_state_t drive_state = DRIVE_IDLE;
-  int drive_index = 0;
-  int drive_timer = 0;
-  int drive_pauses = 0;
-  int reset_step = 0;
-  int reset_length = RESET_CYCLES;
-  int segment = -1;
-  int segment_beats = 0;
-  int trigger_timer = 0;
-  int reset_target = 0;
-  bit reset_valid = 1'b0;
-  int withhold_cycles = 0;
-  int offer_edges = 0;
-  bit wake_watch = 1'b0;
-  int startup = 0;
+  drive_state_t drive_state;
+  int drive_index;
+  int drive_timer;
+  int drive_pauses;
+  int reset_step;
+  int reset_length;
+  int segment;
+  int segment_beats;
+  int trigger_timer;
+  int reset_target;
+  bit reset_valid;
+  int withhold_cycles;
+  int offer_edges;
+  bit wake_watch;
+  int startup;
+  int driver_part = 0;
+
+  task automatic clear_driver();
+    drive_state = DRIVE_IDLE;
+    drive_index = 0;
+    drive_timer = 0;
+    drive_pauses = 0;
+    reset_step = 0;
+    reset_length = RESET_CYCLES;
+    segment = -1;
+    segment_beats = 0;
+    trigger_timer = 0;
+    reset_target = 0;
+    reset_valid = 1'b0;
+    withhold_cycles = 0;
+    offer_edges = 0;
+    wake_watch = 1'b0;
+    startup = 0;
+    watched_layer <= -1;
+    reset_layer <= -1;
+    taken_beat <= -1;
+    driver_finished <= 1'b0;
+  endtask
 
   function automatic int next_pause_gap();
     int gap;
@@ -679,6 +714,13 @@ module flambeau_attn_tb;
   always @(posedge core_clk) begin : driver
     bit accepted;
     taken_beat <= -1;
+
+    // the next test of a chained run starts as at power-on, with rst_n already low
+    if (driver_part != run_part) begin
+      driver_part = run_part;
+      clear_driver();
+    end
+
     if (!setup_done) begin
     end else if (drive_state == DRIVE_IDLE) begin
       // power-on reset, first beat offered in the first cycle after it
@@ -778,65 +820,150 @@ module flambeau_attn_tb;
   end
 
   // output monitor
-  int pointer = 0;
-  int errors_seen = 0;
-  int beats_checked = 0;
-  int dones_seen = 0;
-  int dones_lost = 0;
-  int errors_lost = 0;
-  int errors_since_beat = 0;
-  int previous_layer = -1;
-  bit abort_pending = 1'b0;
-  bit done_pending = 1'b0;
-  int done_due = 0;
-  int done_layer = -1;
-  int end_next = 0;
-  bit layer_ended [LAYERS] = '{default: 1'b0};
-  bit reset_hit [LAYERS] = '{default: 1'b0};
-  int abort_taken [LAYERS] = '{default: -1};
-  int done_cycle [LAYERS] = '{default: -1};
-  int last_beat_cycle [LAYERS] = '{default: -1};
-  int aborts_ended = 0;
-  int abort_gap_min = -1;
-  int abort_gap_max = -1;
-  int abort_pulse_max = 0;
-  int abort_queue_max = 0;
-  bit previous_valid = 1'b0;
-  bit previous_ready = 1'b0;
+  int pointer;
+  int errors_seen;
+  int beats_checked;
+  int dones_seen;
+  int dones_lost;
+  int errors_lost;
+  int errors_since_beat;
+  int previous_layer;
+  bit abort_pending;
+  bit done_pending;
+  int done_due;
+  int done_layer;
+  int end_next;
+  bit layer_ended [LAYERS];
+  bit reset_hit [LAYERS];
+  int abort_taken [LAYERS];
+  int done_cycle [LAYERS];
+  int last_beat_cycle [LAYERS];
+  int aborts_ended;
+  int abort_gap_min;
+  int abort_gap_max;
+  int abort_pulse_max;
+  int abort_queue_max;
+  bit previous_valid;
+  bit previous_ready;
   logic [255:0] previous_data;
   logic previous_last;
-  bit previous_done = 1'b0;
-  int reset_edges = 0;
-  int release_edges = 0;
-  int resets_seen = -1;
-  bit power_on = 1'b1;
-  bit handshake_known = 1'b0;
-  bit status_known = 1'b0;
-  int window_allowance = 0;
-  int window_errors = 0;
-  int quiet_all = 0;
-  int ready_layer = -1;
-  int ready_phase = 0;
-  int ready_timer = 0;
-  int valid_wait = 0;
-  bit finishing = 1'b0;
-  int finish_timer = 0;
+  bit previous_done;
+  int reset_edges;
+  int release_edges;
+  int resets_seen;
+  bit power_on;
+  bit handshake_known;
+  bit status_known;
+  int window_allowance;
+  int window_errors;
+  int quiet_all = 0;  // runs on across the tests of a chained run
+  int ready_layer;
+  int ready_phase;
+  int ready_timer;
+  int valid_wait;
+  bit finishing;
+  int finish_timer;
   error_event_t error_events [$];
-  int events_bounded = 0;
-  int events_waiting = 0;
-  int error_latency_max = 0;
-  bit first_take_watch = 1'b0;
-  int first_take_edge = 0;
-  int first_take_latest = 0;
-  int first_takes = 0;
+  int events_bounded;
+  int events_waiting;
+  int error_latency_max;
+  bit first_take_watch;
+  int first_take_edge;
+  int first_take_latest;
+  int first_takes;
   string first_take_reset;
-  int held_edge = -1;
-  int held_beats = 0;
-  int behind_pulses = 0;
-  int behind_pulse_max = 0;
+  int held_edge;
+  int held_beats;
+  int behind_pulses;
+  int behind_pulse_max;
+  string start_reset_name;
+
+  task automatic clear_monitor();
+    pointer = 0;
+    errors_seen = 0;
+    beats_checked = 0;
+    dones_seen = 0;
+    dones_lost = 0;
+    errors_lost = 0;
+    errors_since_beat = 0;
+    previous_layer = -1;
+    abort_pending = 1'b0;
+    done_pending = 1'b0;
+    done_due = 0;
+    done_layer = -1;
+    end_next = 0;
+    foreach (layer_ended[i]) layer_ended[i] = 1'b0;
+    foreach (reset_hit[i]) reset_hit[i] = 1'b0;
+    foreach (abort_taken[i]) abort_taken[i] = -1;
+    foreach (done_cycle[i]) done_cycle[i] = -1;
+    foreach (last_beat_cycle[i]) last_beat_cycle[i] = -1;
+    aborts_ended = 0;
+    abort_gap_min = -1;
+    abort_gap_max = -1;
+    abort_pulse_max = 0;
+    abort_queue_max = 0;
+    previous_valid = 1'b0;
+    previous_ready = 1'b0;
+    previous_data = '0;
+    previous_last = 1'b0;
+    previous_done = 1'b0;
+    reset_edges = 0;
+    release_edges = 0;
+    resets_seen = -1;
+    power_on = 1'b1;
+    handshake_known = 1'b0;
+    status_known = 1'b0;
+    window_allowance = 0;
+    window_errors = 0;
+    ready_layer = -1;
+    ready_phase = 0;
+    ready_timer = 0;
+    valid_wait = 0;
+    finishing = 1'b0;
+    finish_timer = 0;
+    error_events.delete();
+    events_bounded = 0;
+    events_waiting = 0;
+    error_latency_max = 0;
+    first_take_watch = 1'b0;
+    first_take_edge = 0;
+    first_take_latest = 0;
+    first_takes = 0;
+    first_take_reset = "";
+    held_edge = -1;
+    held_beats = 0;
+    behind_pulses = 0;
+    behind_pulse_max = 0;
+    foreach (beat_cycle[i]) beat_cycle[i] = 0;
+    foreach (beat_time[i]) beat_time[i] = 0.0;
+    done_time_seen.delete();
+    published_ptr <= 0;
+    published_dones <= 0;
+    published_cut_beats <= 0;
+    published_valid_wait <= 0;
+  endtask
+
+  // A chained run starts its next test once this one has passed. Reset is asserted for as many
+  // cycles as at power-on, and the driver releases it as then, so the test runs as it does alone.
+  task automatic start_next_test();
+    $display("run %s: passed, run %s follows after a reset", test_name, next_test);
+    start_reset_name = {"the reset before run ", next_test};
+    test_name = next_test;
+    next_test = "";
+    cycle = 0;
+    clear_monitor();
+    prepare_run();
+    run_part <= run_part + 1;
+    fork
+      begin
+        #(skew_ns);
+        rst_n = 1'b0;
+      end
+    join_none
+  endtask
 
   function automatic string reset_name();
-    return power_on ? "the power-on reset" : $sformatf("reset %0d", resets_seen - 1);
+    return power_on ? start_reset_name : $sformatf("reset %0d", resets_seen - 1);
   endfunction
 
   function automatic string beat_diff(logic [255:0] got, logic [255:0] expected);
@@ -1362,8 +1489,12 @@ module flambeau_attn_tb;
           $display("run %s: %0d input beats transferred behind the held configuration packet before layer %0d gave done at edge %0d (bound %0d), %0d of their error pulses after done, the latest at edge %0d of done",
                    test_name, held_beats, held_layer, done_cycle[held_layer] - held_edge, HELD_BEATS, behind_pulses,
                    behind_pulse_max);
-        $display("BENCH PASS");
-        $finish;
+        if (next_test != "") begin
+          start_next_test();
+        end else begin
+          $display("BENCH PASS");
+          $finish;
+        end
       end
     end
   end
