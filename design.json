@@ -49,19 +49,17 @@
     "seconds": 8,
     "plusargs": [
       "+test=workload",
-      "+test=temporal",
+      "+test=temporal +then=tile_boundary",
       "+test=frames",
       "+test=idle",
       "+test=short_rows",
       "+test=errors",
       "+test=backpressure",
       "+test=reset",
-      "+test=back_to_back",
+      "+test=back_to_back +then=held_config",
       "+test=random +seed=1",
       "+test=random +seed=3",
-      "+test=aborts",
-      "+test=tile_boundary",
-      "+test=held_config"
+      "+test=aborts"
     ]
   },
   "spec": "doc/spec.rst",
