@@ -28,6 +28,11 @@ module flambeau_attn_tb;
   localparam int ERROR_EDGES = 16;
   localparam int FIRST_TAKE_EDGE = 6;
   localparam int EVENT_ABORT = 6;
+  localparam int EVENT_BROKEN_GROUP = 3;
+  localparam int ROW_CYCLES = 64;
+  localparam int TILE_PATCHES = 16;
+  localparam int HELD_BEATS = 2;
+  localparam int NEVER = 32'h7fffffff;
 
   typedef enum int {
     DRIVE_IDLE,
@@ -46,6 +51,7 @@ module flambeau_attn_tb;
     int deadline;
     int earliest;
     int layer;
+    bit behind;
   } error_event_t;
 
   // ports
@@ -87,6 +93,7 @@ module flambeau_attn_tb;
 
   // run settings
   string test_name;
+  string next_test;
   string case_name;
   int unsigned seed;
   real period_ns;
@@ -116,6 +123,11 @@ module flambeau_attn_tb;
   bit plan_take_in_reset [POINTS];
   int plan_points;
 
+  // layers of the case that a run keeps, and groups placed behind a held configuration packet
+  int window_first;
+  int window_last;
+  int held_insert;
+
   // case files
   logic [271:0] in_beats [IN_DEPTH];
   logic [271:0] out_beats [OUT_DEPTH];
@@ -136,17 +148,20 @@ module flambeau_attn_tb;
   int abort_beat [LAYERS];
   int ends_before [IN_DEPTH + 1];
   int layer_count;
+  int held_packet;
+  int held_layer;
 
   // shared between processes, written with nonblocking assignments
   bit reset_cut [LAYERS];
-  int published_ptr = 0;
-  int published_dones = 0;
-  int published_cut_beats = 0;
-  int published_valid_wait = 0;
-  int watched_layer = -1;
-  int reset_layer = -1;
-  int taken_beat = -1;
-  bit driver_finished = 1'b0;
+  int published_ptr;
+  int published_dones;
+  int published_cut_beats;
+  int published_valid_wait;
+  int watched_layer;
+  int reset_layer;
+  int taken_beat;
+  bit driver_finished;
+  int run_part = 0;
 
   // monitor results
   int beats_taken [LAYERS];
@@ -255,6 +270,9 @@ module flambeau_attn_tb;
     pause_gap_default = 8;
     final_idle_cycles = 300;
     plan_points = 0;
+    window_first = -1;
+    window_last = -1;
+    held_insert = -1;
     foreach (pause_gap[i]) pause_gap[i] = -1;
     foreach (policy_kind[i]) begin
       policy_kind[i] = -1;
@@ -329,6 +347,17 @@ module flambeau_attn_tb;
         policy_kind[16] = READY_RANDOM;
         for (int delay = 0; delay < 16; delay++) add_plan(TRIGGER_INPUT, 0, delay, delay % 2 == 1, 1'b0);
       end
+      "tile_boundary": begin
+        case_name = "random_2";
+        window_first = 0;
+        window_last = 0;
+      end
+      "held_config": begin
+        case_name = "back_to_back";
+        window_first = 0;
+        window_last = 1;
+        held_insert = 1;
+      end
       "random": begin
         case_name = $sformatf("random_%0d", seed);
         in_gap_pct = 20;
@@ -359,6 +388,8 @@ module flambeau_attn_tb;
     string base;
     int handle;
     base = {case_folder(), case_name};
+    held_packet = -1;
+    held_layer = -1;
     foreach (in_beats[i]) in_beats[i] = '1;
     foreach (out_beats[i]) out_beats[i] = '1;
     expected_events[0] = '1;
@@ -376,6 +407,81 @@ module flambeau_attn_tb;
     if (in_count == 0 || in_count == IN_DEPTH || out_count == OUT_DEPTH)
       fail($sformatf("case %s: %0d input and %0d output beats do not fit", case_name, in_count, out_count));
     if (expected_events[0] === '1 || expected_events[1] === '1) fail({"case ", case_name, ": no event counts"});
+    if (window_first >= 0) cut_window();
+    if (held_insert >= 0) insert_behind_config();
+  endtask
+
+  function automatic int legal_config_beat(int layer);
+    int legal;
+    legal = 0;
+    for (int i = 0; i < in_count; i++) begin
+      if (is_config(i) && config_legal(in_beats[i][255:0])) begin
+        if (legal == layer) return i;
+        legal++;
+      end
+    end
+    return in_count;
+  endfunction
+
+  // Keeps layers window_first to window_last, numbered again from 0. Each must complete, so that the
+  // done count and the error count follow from the beats kept.
+  task automatic cut_window();
+    int first_beat;
+    int end_beat;
+    int kept;
+    int errors;
+    first_beat = legal_config_beat(window_first);
+    end_beat = legal_config_beat(window_last + 1);
+    if (first_beat >= in_count) fail($sformatf("case %s has no layer %0d", case_name, window_first));
+    errors = 0;
+    for (int i = first_beat; i < end_beat; i++) begin
+      if (has_reset(i)) fail($sformatf("case %s: input beat %0d is a reset point inside the window", case_name, i));
+      for (int slot = 0; slot < 2; slot++) begin
+        if (event_kind(i, slot) == EVENT_ABORT)
+          fail($sformatf("case %s: input beat %0d aborts a layer inside the window", case_name, i));
+        if (event_kind(i, slot) != 0) errors++;
+      end
+      in_beats[i - first_beat] = in_beats[i];
+    end
+    for (int i = end_beat - first_beat; i < in_count; i++) in_beats[i] = '1;
+    in_count = end_beat - first_beat;
+
+    kept = 0;
+    for (int i = 0; i < out_count; i++) begin
+      if (out_layer(i) < window_first || out_layer(i) > window_last) continue;
+      if (out_optional(i)) fail($sformatf("case %s: layer %0d does not complete", case_name, out_layer(i)));
+      out_beats[kept] = out_beats[i];
+      out_beats[kept][271:264] = 8'(out_layer(i) - window_first);
+      kept++;
+    end
+    for (int i = kept; i < out_count; i++) out_beats[i] = '1;
+    out_count = kept;
+    expected_events[0] = errors;
+    expected_events[1] = window_last - window_first + 1;
+  endtask
+
+  // Three single-beat groups of kinds 2, 3 and 1 with TLAST high go right behind the configuration
+  // packet of layer held_insert. That packet follows the last token of the layer before it, so it is
+  // held, and each group is one error event.
+  task automatic insert_behind_config();
+    int at;
+    int kinds [3] = '{2, 3, 1};
+    at = legal_config_beat(held_insert);
+    if (held_insert < 1 || at >= in_count) fail($sformatf("case %s has no layer %0d to hold", case_name, held_insert));
+    if (has_pause(at)) fail($sformatf("case %s: the packet of layer %0d follows a pause", case_name, held_insert));
+    if (in_count + 3 >= IN_DEPTH) fail("no room for the groups behind the held packet");
+    for (int i = in_count - 1; i > at; i--) in_beats[i + 3] = in_beats[i];
+    for (int k = 0; k < 3; k++) begin
+      in_beats[at + 1 + k] = '0;
+      in_beats[at + 1 + k][255:0] = {8{32'h9e3779b9 * (k + 1)}};
+      in_beats[at + 1 + k][256] = 1'b1;
+      in_beats[at + 1 + k][258:257] = 2'(kinds[k]);
+      in_beats[at + 1 + k][263:261] = 3'(EVENT_BROKEN_GROUP);
+    end
+    in_count += 3;
+    held_packet = at;
+    held_layer = held_insert - 1;
+    expected_events[0] += 3;
   endtask
 
   task automatic derive_tables();
@@ -463,20 +569,28 @@ module flambeau_attn_tb;
                      complete, aborts, expected_events[1]));
   endtask
 
+  task automatic prepare_run();
+    configure_run();
+    load_case();
+    derive_tables();
+    $display("run %s: case %s%s, %0d input beats, %0d output beats, %0d errors and %0d done expected, period %.3f ns",
+             test_name, case_folder(), case_name, in_count, out_count, expected_events[0], expected_events[1], period_ns);
+  endtask
+
   // setup and clock
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("then=%s", next_test)) next_test = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
     trace = $test$plusargs("trace");
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     low_ns = period_ns - high_ns;
     skew_ns = $floor(period_ns * 250.0 + 0.5) / 1000.0;
-    configure_run();
-    load_case();
-    derive_tables();
-    $display("run %s: case %s%s, %0d input beats, %0d output beats, %0d errors and %0d done expected, period %.3f ns",
-             test_name, case_folder(), case_name, in_count, out_count, expected_events[0], expected_events[1], period_ns);
+    clear_driver();
+    clear_monitor();
+    start_reset_name = "the power-on reset";
+    prepare_run();
     setup_done = 1'b1;
     forever begin
       #(low_ns) core_clk = 1'b1;
@@ -485,21 +599,44 @@ module flambeau_attn_tb;
   end
 
   // input driver
-  drive_state_t drive_state = DRIVE_IDLE;
-  int drive_index = 0;
-  int drive_timer = 0;
-  int drive_pauses = 0;
-  int reset_step = 0;
-  int reset_length = RESET_CYCLES;
-  int segment = -1;
-  int segment_beats = 0;
-  int trigger_timer = 0;
-  int reset_target = 0;
-  bit reset_valid = 1'b0;
-  int withhold_cycles = 0;
-  int offer_edges = 0;
-  bit wake_watch = 1'b0;
-  int startup = 0;
+  drive_state_t drive_state;
+  int drive_index;
+  int drive_timer;
+  int drive_pauses;
+  int reset_step;
+  int reset_length;
+  int segment;
+  int segment_beats;
+  int trigger_timer;
+  int reset_target;
+  bit reset_valid;
+  int withhold_cycles;
+  int offer_edges;
+  bit wake_watch;
+  int startup;
+  int driver_part = 0;
+
+  task automatic clear_driver();
+    drive_state = DRIVE_IDLE;
+    drive_index = 0;
+    drive_timer = 0;
+    drive_pauses = 0;
+    reset_step = 0;
+    reset_length = RESET_CYCLES;
+    segment = -1;
+    segment_beats = 0;
+    trigger_timer = 0;
+    reset_target = 0;
+    reset_valid = 1'b0;
+    withhold_cycles = 0;
+    offer_edges = 0;
+    wake_watch = 1'b0;
+    startup = 0;
+    watched_layer <= -1;
+    reset_layer <= -1;
+    taken_beat <= -1;
+    driver_finished <= 1'b0;
+  endtask
 
   function automatic int next_pause_gap();
     int gap;
@@ -577,6 +714,13 @@ module flambeau_attn_tb;
   always @(posedge core_clk) begin : driver
     bit accepted;
     taken_beat <= -1;
+
+    // the next test of a chained run starts as at power-on, with rst_n already low
+    if (driver_part != run_part) begin
+      driver_part = run_part;
+      clear_driver();
+    end
+
     if (!setup_done) begin
     end else if (drive_state == DRIVE_IDLE) begin
       // power-on reset, first beat offered in the first cycle after it
@@ -676,61 +820,150 @@ module flambeau_attn_tb;
   end
 
   // output monitor
-  int pointer = 0;
-  int errors_seen = 0;
-  int beats_checked = 0;
-  int dones_seen = 0;
-  int dones_lost = 0;
-  int errors_lost = 0;
-  int errors_since_beat = 0;
-  int previous_layer = -1;
-  bit abort_pending = 1'b0;
-  bit done_pending = 1'b0;
-  int done_due = 0;
-  int done_layer = -1;
-  int end_next = 0;
-  bit layer_ended [LAYERS] = '{default: 1'b0};
-  bit reset_hit [LAYERS] = '{default: 1'b0};
-  int abort_taken [LAYERS] = '{default: -1};
-  int done_cycle [LAYERS] = '{default: -1};
-  int last_beat_cycle [LAYERS] = '{default: -1};
-  int aborts_ended = 0;
-  int abort_gap_min = -1;
-  int abort_gap_max = -1;
-  int abort_pulse_max = 0;
-  int abort_queue_max = 0;
-  bit previous_valid = 1'b0;
-  bit previous_ready = 1'b0;
+  int pointer;
+  int errors_seen;
+  int beats_checked;
+  int dones_seen;
+  int dones_lost;
+  int errors_lost;
+  int errors_since_beat;
+  int previous_layer;
+  bit abort_pending;
+  bit done_pending;
+  int done_due;
+  int done_layer;
+  int end_next;
+  bit layer_ended [LAYERS];
+  bit reset_hit [LAYERS];
+  int abort_taken [LAYERS];
+  int done_cycle [LAYERS];
+  int last_beat_cycle [LAYERS];
+  int aborts_ended;
+  int abort_gap_min;
+  int abort_gap_max;
+  int abort_pulse_max;
+  int abort_queue_max;
+  bit previous_valid;
+  bit previous_ready;
   logic [255:0] previous_data;
   logic previous_last;
-  bit previous_done = 1'b0;
-  int reset_edges = 0;
-  int release_edges = 0;
-  int resets_seen = -1;
-  bit power_on = 1'b1;
-  bit handshake_known = 1'b0;
-  bit status_known = 1'b0;
-  int window_allowance = 0;
-  int window_errors = 0;
-  int quiet_all = 0;
-  int ready_layer = -1;
-  int ready_phase = 0;
-  int ready_timer = 0;
-  int valid_wait = 0;
-  bit finishing = 1'b0;
-  int finish_timer = 0;
+  bit previous_done;
+  int reset_edges;
+  int release_edges;
+  int resets_seen;
+  bit power_on;
+  bit handshake_known;
+  bit status_known;
+  int window_allowance;
+  int window_errors;
+  int quiet_all = 0;  // runs on across the tests of a chained run
+  int ready_layer;
+  int ready_phase;
+  int ready_timer;
+  int valid_wait;
+  bit finishing;
+  int finish_timer;
   error_event_t error_events [$];
-  int events_bounded = 0;
-  int events_waiting = 0;
-  int error_latency_max = 0;
-  bit first_take_watch = 1'b0;
-  int first_take_edge = 0;
-  int first_take_latest = 0;
-  int first_takes = 0;
+  int events_bounded;
+  int events_waiting;
+  int error_latency_max;
+  bit first_take_watch;
+  int first_take_edge;
+  int first_take_latest;
+  int first_takes;
   string first_take_reset;
+  int held_edge;
+  int held_beats;
+  int behind_pulses;
+  int behind_pulse_max;
+  string start_reset_name;
+
+  task automatic clear_monitor();
+    pointer = 0;
+    errors_seen = 0;
+    beats_checked = 0;
+    dones_seen = 0;
+    dones_lost = 0;
+    errors_lost = 0;
+    errors_since_beat = 0;
+    previous_layer = -1;
+    abort_pending = 1'b0;
+    done_pending = 1'b0;
+    done_due = 0;
+    done_layer = -1;
+    end_next = 0;
+    foreach (layer_ended[i]) layer_ended[i] = 1'b0;
+    foreach (reset_hit[i]) reset_hit[i] = 1'b0;
+    foreach (abort_taken[i]) abort_taken[i] = -1;
+    foreach (done_cycle[i]) done_cycle[i] = -1;
+    foreach (last_beat_cycle[i]) last_beat_cycle[i] = -1;
+    aborts_ended = 0;
+    abort_gap_min = -1;
+    abort_gap_max = -1;
+    abort_pulse_max = 0;
+    abort_queue_max = 0;
+    previous_valid = 1'b0;
+    previous_ready = 1'b0;
+    previous_data = '0;
+    previous_last = 1'b0;
+    previous_done = 1'b0;
+    reset_edges = 0;
+    release_edges = 0;
+    resets_seen = -1;
+    power_on = 1'b1;
+    handshake_known = 1'b0;
+    status_known = 1'b0;
+    window_allowance = 0;
+    window_errors = 0;
+    ready_layer = -1;
+    ready_phase = 0;
+    ready_timer = 0;
+    valid_wait = 0;
+    finishing = 1'b0;
+    finish_timer = 0;
+    error_events.delete();
+    events_bounded = 0;
+    events_waiting = 0;
+    error_latency_max = 0;
+    first_take_watch = 1'b0;
+    first_take_edge = 0;
+    first_take_latest = 0;
+    first_takes = 0;
+    first_take_reset = "";
+    held_edge = -1;
+    held_beats = 0;
+    behind_pulses = 0;
+    behind_pulse_max = 0;
+    foreach (beat_cycle[i]) beat_cycle[i] = 0;
+    foreach (beat_time[i]) beat_time[i] = 0.0;
+    done_time_seen.delete();
+    published_ptr <= 0;
+    published_dones <= 0;
+    published_cut_beats <= 0;
+    published_valid_wait <= 0;
+  endtask
+
+  // A chained run starts its next test once this one has passed. Reset is asserted for as many
+  // cycles as at power-on, and the driver releases it as then, so the test runs as it does alone.
+  task automatic start_next_test();
+    $display("run %s: passed, run %s follows after a reset", test_name, next_test);
+    start_reset_name = {"the reset before run ", next_test};
+    test_name = next_test;
+    next_test = "";
+    cycle = 0;
+    clear_monitor();
+    prepare_run();
+    run_part <= run_part + 1;
+    fork
+      begin
+        #(skew_ns);
+        rst_n = 1'b0;
+      end
+    join_none
+  endtask
 
   function automatic string reset_name();
-    return power_on ? "the power-on reset" : $sformatf("reset %0d", resets_seen - 1);
+    return power_on ? start_reset_name : $sformatf("reset %0d", resets_seen - 1);
   endfunction
 
   function automatic string beat_diff(logic [255:0] got, logic [255:0] expected);
@@ -837,6 +1070,14 @@ module flambeau_attn_tb;
     layer_ended[l] = 1'b1;
     done_cycle[l] = cycle;
     dones_seen++;
+
+    // beats behind a held packet are judged once it takes effect after this done
+    foreach (error_events[i]) begin
+      if (error_events[i].behind && error_events[i].layer == l) begin
+        error_events[i].earliest = cycle + 1;
+        error_events[i].deadline = cycle + ERROR_EDGES;
+      end
+    end
     done_time_seen.push_back($realtime);
   endtask
 
@@ -853,8 +1094,14 @@ module flambeau_attn_tb;
         best = i;
     end
     if (best < 0) begin
+      int waiting;
+      waiting = -1;
+      foreach (error_events[i]) if (error_events[i].behind && waiting < 0) waiting = i;
       if (error_events.size() == 0)
         fail("error pulse with no error event pending");
+      else if (waiting >= 0)
+        fail($sformatf("error pulse at edge %0d after the held configuration packet, before layer %0d has given done, for input beats behind that packet (the first, input beat %0d, transferred at edge %0d)",
+                       cycle - held_edge, held_layer, error_events[waiting].beat, error_events[waiting].taken - held_edge));
       else if (done_cycle[error_events[0].layer] < 0)
         fail($sformatf("error pulse while only aborts are pending, before aborted layer %0d has given done",
                        error_events[0].layer));
@@ -866,6 +1113,10 @@ module flambeau_attn_tb;
     if (error_events[best].kind == EVENT_ABORT) begin
       if (cycle - done_cycle[error_events[best].layer] > abort_pulse_max)
         abort_pulse_max = cycle - done_cycle[error_events[best].layer];
+    end else if (error_events[best].behind) begin
+      behind_pulses++;
+      if (cycle - done_cycle[error_events[best].layer] > behind_pulse_max)
+        behind_pulse_max = cycle - done_cycle[error_events[best].layer];
     end else if (error_events[best].deadline >= 0 && cycle - error_events[best].taken > error_latency_max) begin
       error_latency_max = cycle - error_events[best].taken;
     end
@@ -879,6 +1130,10 @@ module flambeau_attn_tb;
           fail($sformatf("no error pulse for the abort of layer %0d by edge %0d, with done at edge %0d and %0d pulses due",
                          error_events[i].layer, error_events[i].deadline, done_cycle[error_events[i].layer],
                          error_events[i].deadline - done_cycle[error_events[i].layer] - 2));
+        else if (error_events[i].behind)
+          fail($sformatf("no error pulse within %0d edges of layer %0d's done for input beat %0d (%s), transferred at edge %0d after the held configuration packet",
+                         ERROR_EDGES, error_events[i].layer, error_events[i].beat, event_name(error_events[i].kind),
+                         error_events[i].taken - held_edge));
         else
           fail($sformatf("no error pulse within %0d edges of input beat %0d (%s), transferred at cycle %0d",
                          ERROR_EDGES, error_events[i].beat, event_name(error_events[i].kind), error_events[i].taken));
@@ -968,6 +1223,9 @@ module flambeau_attn_tb;
   endfunction
 
   task automatic final_checks();
+    if (held_packet >= 0 && (held_edge < 0 || done_cycle[held_layer] < 0 || held_edge >= done_cycle[held_layer]))
+      fail($sformatf("the configuration packet of layer %0d was not held: transferred at cycle %0d, layer %0d done at cycle %0d",
+                     held_layer + 1, held_edge, held_layer, done_cycle[held_layer]));
     if (next_end() < layer_count)
       fail($sformatf("layer %0d gave no done (%s)", end_next,
                      layer_mandatory[end_next] ? "complete" : $sformatf("aborted by input beat %0d", abort_beat[end_next])));
@@ -1062,6 +1320,18 @@ module flambeau_attn_tb;
         end
       end
 
+      // beats transferred behind the held packet before its layer's done
+      if (taken_beat >= 0 && held_packet >= 0) begin
+        if (taken_beat == held_packet) begin
+          held_edge = cycle - 1;
+        end else if (taken_beat > held_packet && done_cycle[held_layer] < 0) begin
+          held_beats++;
+          if (held_beats > HELD_BEATS)
+            fail($sformatf("%0d input beats transferred behind the held configuration packet (input beat %0d, edge 0) before layer %0d gave done, the last at edge %0d, at most %0d",
+                           held_beats, held_packet, held_layer, cycle - 1 - held_edge, HELD_BEATS));
+        end
+      end
+
       // error events of the beat taken at the previous edge
       if (taken_beat >= 0) begin
         for (int slot = 0; slot < 2; slot++) begin
@@ -1074,6 +1344,13 @@ module flambeau_attn_tb;
           item.deadline = item.kind == EVENT_ABORT || event_may_wait(taken_beat) ? -1 : item.taken + ERROR_EDGES;
           item.earliest = 0;
           item.layer = -1;
+          item.behind = held_packet >= 0 && taken_beat > held_packet && done_cycle[held_layer] < 0
+              && item.kind != EVENT_ABORT;
+          if (item.behind) begin
+            item.layer = held_layer;
+            item.earliest = NEVER;
+            item.deadline = -1;
+          end
           if (item.kind == EVENT_ABORT) begin
             // its pulse may come only once the layer has given done
             item.layer = legal_before[taken_beat] - 1;
@@ -1208,8 +1485,16 @@ module flambeau_attn_tb;
           $display("run %s: %0d error events, %0d bounded with the latest pulse %0d edges after its beat (bound %0d), %0d behind a held token or an abort",
                    test_name, events_bounded + events_waiting, events_bounded, error_latency_max, ERROR_EDGES,
                    events_waiting);
-        $display("BENCH PASS");
-        $finish;
+        if (held_packet >= 0)
+          $display("run %s: %0d input beats transferred behind the held configuration packet before layer %0d gave done at edge %0d (bound %0d), %0d of their error pulses after done, the latest at edge %0d of done",
+                   test_name, held_beats, held_layer, done_cycle[held_layer] - held_edge, HELD_BEATS, behind_pulses,
+                   behind_pulse_max);
+        if (next_test != "") begin
+          start_next_test();
+        end else begin
+          $display("BENCH PASS");
+          $finish;
+        end
       end
     end
   end
@@ -1222,6 +1507,42 @@ module flambeau_attn_tb;
   task automatic check_rate(input string name, input int value, input int limit);
     $display("FIGURE %s %0d", name, value);
     if (value > limit) fail($sformatf("%s is %0d cycles, limit %0d", name, value, limit));
+  endtask
+
+  // Each tile's last output token is its last row's result, so tile t's rows take the cycles between
+  // the last output beats of tiles t-1 and t.
+  task automatic check_tile_rows();
+    logic [255:0] word;
+    int frames;
+    int patches;
+    int tiles;
+    int entry;
+    int previous_end;
+    int rows;
+    int span;
+    int worst;
+    word = in_beats[0][255:0];
+    frames = int'(word[11:8]);
+    patches = int'(word[24:16]);
+    tiles = (patches + TILE_PATCHES - 1) / TILE_PATCHES;
+    if (!is_config(0) || !word[0] || frames != 2 || tiles < 3)
+      fail($sformatf("case %s: the layer is not temporal with 2 frames and 3 tiles or more", case_name));
+    entry = -1;
+    worst = 0;
+    for (int t = 0; t < tiles; t++) begin
+      rows = frames * (patches - TILE_PATCHES * t < TILE_PATCHES ? patches - TILE_PATCHES * t : TILE_PATCHES);
+      previous_end = entry;
+      entry += 2 * rows;
+      if (t == 0) continue;
+      span = beat_cycle[entry] - beat_cycle[previous_end];
+      if ((span + rows - 1) / rows > worst) worst = (span + rows - 1) / rows;
+      if (span > rows * ROW_CYCLES)
+        fail($sformatf("tile %0d: its %0d rows ended %0d cycles after tile %0d's last output token, limit %0d (%0d cycles a row)",
+                       t, rows, span, t - 1, rows * ROW_CYCLES, ROW_CYCLES));
+    end
+    if (entry != out_count - 1) fail($sformatf("case %s: %0d output beats for %0d tiles", case_name, out_count, tiles));
+    $display("FIGURE tile_row_cycles %0d", worst);
+    check_rate("tile_boundary_row_cycles", rows_cycles(0, entry - 1, frames * patches - 1), ROW_CYCLES);
   endtask
 
   task automatic report_figures();
@@ -1237,6 +1558,7 @@ module flambeau_attn_tb;
         $display("FIGURE idle_end_ns %0d", int'(idle_start + 2000.0 * period_ns));
       end
       "temporal": check_rate("temporal_row_cycles", rows_cycles(256, 512, 128), 64);
+      "tile_boundary": check_tile_rows();
       "short_rows": begin
         check_rate("short_row_cycles", rows_cycles(0, 30, 15), 64);
         check_rate("short_row_cycles_frame1", rows_cycles(32, 62, 15), 64);
