@@ -1,1 +1,1 @@
-4ee6713fedaed72599094e264e0a846c263cee05ac3d3519d9cd57b3f09c2d19
+71d37a7b18b5162b0a7eafb6339304cd26779a4c8f4b514eff37b8feba3e5d21
