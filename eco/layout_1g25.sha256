@@ -1,1 +1,1 @@
-7dc19d5a03d344c6138a32bf9e0fd0e87b2ffe88ff3a9787287e5df6105fba8d
+b2722af58e8f8cf1d8d8520a2bad8635a9ac180a9d04f30cc3dce0b7938e240f
