@@ -1,1 +1,1 @@
-0614246a12e103bedfb6d7898837a6a4edc758017b53404d12bf74e070f01221
+894b9227971aeaba362b61780eebf67c20553d972a475ab551b92ff8dd0164e6
