@@ -153,6 +153,14 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is an outside pin, synchronized by the two-flop reset_sync before it reaches any other register"
 
+# scan_en is timed in the shift mode rather than held at 1, so the first flop's data input is live there too
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.sync"]
+modes = ["shift"]
+reason = "rst_n is held high while the chains shift, and reaches only the two-flop reset_sync, as in the functional mode"
+
 # views that the top reads, committed by make views-kv256
 [[rebuilt]]
 committed = "views/kv256/*.lef"
