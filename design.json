@@ -59,7 +59,7 @@
       "+test=back_to_back +then=held_config",
       "+test=random +seed=1",
       "+test=random +seed=3",
-      "+test=aborts"
+      "+test=aborts +then=abort_held"
     ]
   },
   "spec": "doc/spec.rst",

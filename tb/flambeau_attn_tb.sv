@@ -150,6 +150,8 @@ module flambeau_attn_tb;
   int layer_count;
   int held_packet;
   int held_layer;
+  bit held_aborts;
+  string held_role;
 
   // shared between processes, written with nonblocking assignments
   bit reset_cut [LAYERS];
@@ -358,6 +360,15 @@ module flambeau_attn_tb;
         window_last = 1;
         held_insert = 1;
       end
+      "abort_held": begin
+        case_name = "aborts";
+        window_first = 12;
+        window_last = 13;
+        held_insert = 1;
+        policy_kind[0] = READY_TAKE_STALL;
+        policy_count[0] = 3;
+        policy_cycles[0] = 1000;
+      end
       "random": begin
         case_name = $sformatf("random_%0d", seed);
         in_gap_pct = 20;
@@ -390,6 +401,8 @@ module flambeau_attn_tb;
     base = {case_folder(), case_name};
     held_packet = -1;
     held_layer = -1;
+    held_aborts = 1'b0;
+    held_role = "held";
     foreach (in_beats[i]) in_beats[i] = '1;
     foreach (out_beats[i]) out_beats[i] = '1;
     expected_events[0] = '1;
@@ -423,24 +436,32 @@ module flambeau_attn_tb;
     return in_count;
   endfunction
 
-  // Keeps layers window_first to window_last, numbered again from 0. Each must complete, so that the
-  // done count and the error count follow from the beats kept.
+  // Keeps layers window_first to window_last, numbered again from 0. Each must complete or be aborted
+  // by the packet of the next, so that the done count and the error count follow from the beats kept.
   task automatic cut_window();
     int first_beat;
     int end_beat;
     int kept;
     int errors;
+    int current;
+    bit aborted [LAYERS];
     first_beat = legal_config_beat(window_first);
     end_beat = legal_config_beat(window_last + 1);
     if (first_beat >= in_count) fail($sformatf("case %s has no layer %0d", case_name, window_first));
     errors = 0;
+    current = window_first - 1;
+    foreach (aborted[l]) aborted[l] = 1'b0;
     for (int i = first_beat; i < end_beat; i++) begin
       if (has_reset(i)) fail($sformatf("case %s: input beat %0d is a reset point inside the window", case_name, i));
       for (int slot = 0; slot < 2; slot++) begin
-        if (event_kind(i, slot) == EVENT_ABORT)
-          fail($sformatf("case %s: input beat %0d aborts a layer inside the window", case_name, i));
+        if (event_kind(i, slot) == EVENT_ABORT) begin
+          if (i == first_beat)
+            fail($sformatf("case %s: input beat %0d aborts a layer before the window", case_name, i));
+          aborted[current] = 1'b1;
+        end
         if (event_kind(i, slot) != 0) errors++;
       end
+      if (is_config(i) && config_legal(in_beats[i][255:0])) current++;
       in_beats[i - first_beat] = in_beats[i];
     end
     for (int i = end_beat - first_beat; i < in_count; i++) in_beats[i] = '1;
@@ -449,7 +470,8 @@ module flambeau_attn_tb;
     kept = 0;
     for (int i = 0; i < out_count; i++) begin
       if (out_layer(i) < window_first || out_layer(i) > window_last) continue;
-      if (out_optional(i)) fail($sformatf("case %s: layer %0d does not complete", case_name, out_layer(i)));
+      if (out_optional(i) && !aborted[out_layer(i)])
+        fail($sformatf("case %s: layer %0d neither completes nor is aborted in the window", case_name, out_layer(i)));
       out_beats[kept] = out_beats[i];
       out_beats[kept][271:264] = 8'(out_layer(i) - window_first);
       kept++;
@@ -461,8 +483,8 @@ module flambeau_attn_tb;
   endtask
 
   // Three single-beat groups of kinds 2, 3 and 1 with TLAST high go right behind the configuration
-  // packet of layer held_insert. That packet follows the last token of the layer before it, so it is
-  // held, and each group is one error event.
+  // packet of layer held_insert, and each is one error event. That packet follows the last token of
+  // the layer before it, so it is held, or it comes while that layer is incomplete and aborts it.
   task automatic insert_behind_config();
     int at;
     int kinds [3] = '{2, 3, 1};
@@ -481,6 +503,8 @@ module flambeau_attn_tb;
     in_count += 3;
     held_packet = at;
     held_layer = held_insert - 1;
+    held_aborts = event_kind(at, 0) == EVENT_ABORT || event_kind(at, 1) == EVENT_ABORT;
+    held_role = held_aborts ? "aborting" : "held";
     expected_events[0] += 3;
   endtask
 
@@ -874,6 +898,7 @@ module flambeau_attn_tb;
   string first_take_reset;
   int held_edge;
   int held_beats;
+  int held_output_wait;
   int behind_pulses;
   int behind_pulse_max;
   string start_reset_name;
@@ -932,6 +957,7 @@ module flambeau_attn_tb;
     first_take_reset = "";
     held_edge = -1;
     held_beats = 0;
+    held_output_wait = 0;
     behind_pulses = 0;
     behind_pulse_max = 0;
     foreach (beat_cycle[i]) beat_cycle[i] = 0;
@@ -1051,12 +1077,13 @@ module flambeau_attn_tb;
       end
 
       // The abort's pulse comes 2 edges after done at the earliest, and later by one edge for each
-      // pulse still due from an event taken before done.
+      // pulse still due from an event taken before done. Beats behind the aborting packet are judged
+      // only after done, so their events are not among those.
       queued = 0;
       found = -1;
       foreach (error_events[i]) begin
         if (error_events[i].kind == EVENT_ABORT && error_events[i].layer == l) found = i;
-        else if (!abort_open(i)) queued++;
+        else if (!abort_open(i) && !(error_events[i].behind && error_events[i].layer == l)) queued++;
       end
       if (found < 0) begin
         fail($sformatf("aborted layer %0d gave done with no abort event pending", l));
@@ -1071,7 +1098,7 @@ module flambeau_attn_tb;
     done_cycle[l] = cycle;
     dones_seen++;
 
-    // beats behind a held packet are judged once it takes effect after this done
+    // beats behind a held or aborting packet are judged once it takes effect after this done
     foreach (error_events[i]) begin
       if (error_events[i].behind && error_events[i].layer == l) begin
         error_events[i].earliest = cycle + 1;
@@ -1100,8 +1127,9 @@ module flambeau_attn_tb;
       if (error_events.size() == 0)
         fail("error pulse with no error event pending");
       else if (waiting >= 0)
-        fail($sformatf("error pulse at edge %0d after the held configuration packet, before layer %0d has given done, for input beats behind that packet (the first, input beat %0d, transferred at edge %0d)",
-                       cycle - held_edge, held_layer, error_events[waiting].beat, error_events[waiting].taken - held_edge));
+        fail($sformatf("error pulse at edge %0d after the %s configuration packet, before layer %0d has given done, for input beats behind that packet (the first, input beat %0d, transferred at edge %0d)",
+                       cycle - held_edge, held_role, held_layer, error_events[waiting].beat,
+                       error_events[waiting].taken - held_edge));
       else if (done_cycle[error_events[0].layer] < 0)
         fail($sformatf("error pulse while only aborts are pending, before aborted layer %0d has given done",
                        error_events[0].layer));
@@ -1131,9 +1159,9 @@ module flambeau_attn_tb;
                          error_events[i].layer, error_events[i].deadline, done_cycle[error_events[i].layer],
                          error_events[i].deadline - done_cycle[error_events[i].layer] - 2));
         else if (error_events[i].behind)
-          fail($sformatf("no error pulse within %0d edges of layer %0d's done for input beat %0d (%s), transferred at edge %0d after the held configuration packet",
+          fail($sformatf("no error pulse within %0d edges of layer %0d's done for input beat %0d (%s), transferred at edge %0d after the %s configuration packet",
                          ERROR_EDGES, error_events[i].layer, error_events[i].beat, event_name(error_events[i].kind),
-                         error_events[i].taken - held_edge));
+                         error_events[i].taken - held_edge, held_role));
         else
           fail($sformatf("no error pulse within %0d edges of input beat %0d (%s), transferred at cycle %0d",
                          ERROR_EDGES, error_events[i].beat, event_name(error_events[i].kind), error_events[i].taken));
@@ -1226,6 +1254,11 @@ module flambeau_attn_tb;
     if (held_packet >= 0 && (held_edge < 0 || done_cycle[held_layer] < 0 || held_edge >= done_cycle[held_layer]))
       fail($sformatf("the configuration packet of layer %0d was not held: transferred at cycle %0d, layer %0d done at cycle %0d",
                      held_layer + 1, held_edge, held_layer, done_cycle[held_layer]));
+    // An output beat left waiting on m_axis_tready when the aborting packet arrives keeps the abort
+    // open until the stall ends. Without one the run has not held the packet back as it should.
+    if (held_aborts && held_output_wait == 0)
+      fail($sformatf("the packet that aborts layer %0d was transferred at cycle %0d with no output beat waiting on m_axis_tready",
+                     held_layer, held_edge));
     if (next_end() < layer_count)
       fail($sformatf("layer %0d gave no done (%s)", end_next,
                      layer_mandatory[end_next] ? "complete" : $sformatf("aborted by input beat %0d", abort_beat[end_next])));
@@ -1324,11 +1357,12 @@ module flambeau_attn_tb;
       if (taken_beat >= 0 && held_packet >= 0) begin
         if (taken_beat == held_packet) begin
           held_edge = cycle - 1;
+          held_output_wait = valid_wait;
         end else if (taken_beat > held_packet && done_cycle[held_layer] < 0) begin
           held_beats++;
           if (held_beats > HELD_BEATS)
-            fail($sformatf("%0d input beats transferred behind the held configuration packet (input beat %0d, edge 0) before layer %0d gave done, the last at edge %0d, at most %0d",
-                           held_beats, held_packet, held_layer, cycle - 1 - held_edge, HELD_BEATS));
+            fail($sformatf("%0d input beats transferred behind the %s configuration packet (input beat %0d, edge 0) before layer %0d gave done, the last at edge %0d, at most %0d",
+                           held_beats, held_role, held_packet, held_layer, cycle - 1 - held_edge, HELD_BEATS));
         end
       end
 
@@ -1486,9 +1520,12 @@ module flambeau_attn_tb;
                    test_name, events_bounded + events_waiting, events_bounded, error_latency_max, ERROR_EDGES,
                    events_waiting);
         if (held_packet >= 0)
-          $display("run %s: %0d input beats transferred behind the held configuration packet before layer %0d gave done at edge %0d (bound %0d), %0d of their error pulses after done, the latest at edge %0d of done",
-                   test_name, held_beats, held_layer, done_cycle[held_layer] - held_edge, HELD_BEATS, behind_pulses,
-                   behind_pulse_max);
+          $display("run %s: %0d input beats transferred behind the %s configuration packet before layer %0d gave done at edge %0d (bound %0d), %0d of their error pulses after done, the latest at edge %0d of done",
+                   test_name, held_beats, held_role, held_layer, done_cycle[held_layer] - held_edge, HELD_BEATS,
+                   behind_pulses, behind_pulse_max);
+        if (held_aborts)
+          $display("run %s: the aborting packet came after an output beat had waited %0d cycles on m_axis_tready",
+                   test_name, held_output_wait);
         if (next_test != "") begin
           start_next_test();
         end else begin
