@@ -9,19 +9,21 @@ flambeau_attn,bench_short_row_cycles,64
 flambeau_attn,bench_short_row_cycles_frame1,64
 flambeau_attn,bench_short_temporal_row_cycles,64
 flambeau_attn,bench_temporal_row_cycles,64
-flambeau_attn,cell_area_um2,9332.66
+flambeau_attn,bench_tile_boundary_row_cycles,64
+flambeau_attn,bench_tile_row_cycles,64
+flambeau_attn,cell_area_um2,9354.4
 flambeau_attn,core_area_um2,47203.8
 flambeau_attn,die_area_um2,48205.1
 flambeau_attn,excepted_endpoints,4
-flambeau_attn,exceptions,6
-flambeau_attn,hold_slack_ns,0.007548
+flambeau_attn,exceptions,5
+flambeau_attn,hold_slack_ns,0.007142
 flambeau_attn,max_delays_ns,0.889
 flambeau_attn,period_ns,0.889
-flambeau_attn,power_mw,82.8573
-flambeau_attn,setup_slack_ns,0.068891
-flambeau_attn,synth_cells,43826
-flambeau_attn,timed_endpoints,64248
-flambeau_attn,wire_length_um,523701
+flambeau_attn,power_mw,82.8305
+flambeau_attn,setup_slack_ns,0.059907
+flambeau_attn,synth_cells,43799
+flambeau_attn,timed_endpoints,79543
+flambeau_attn,wire_length_um,519897
 flambeau_attn_1g25,bench_idle_end_ns,265048
 flambeau_attn_1g25,bench_idle_start_ns,263448
 flambeau_attn_1g25,bench_load_end_ns,131843
