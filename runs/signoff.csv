@@ -34,19 +34,21 @@ flambeau_attn_1g25,bench_short_row_cycles,64
 flambeau_attn_1g25,bench_short_row_cycles_frame1,64
 flambeau_attn_1g25,bench_short_temporal_row_cycles,64
 flambeau_attn_1g25,bench_temporal_row_cycles,64
-flambeau_attn_1g25,cell_area_um2,9424.64
+flambeau_attn_1g25,bench_tile_boundary_row_cycles,64
+flambeau_attn_1g25,bench_tile_row_cycles,64
+flambeau_attn_1g25,cell_area_um2,9346.06
 flambeau_attn_1g25,core_area_um2,47203.8
 flambeau_attn_1g25,die_area_um2,48205.1
 flambeau_attn_1g25,excepted_endpoints,4
-flambeau_attn_1g25,exceptions,6
-flambeau_attn_1g25,hold_slack_ns,0.006528
+flambeau_attn_1g25,exceptions,5
+flambeau_attn_1g25,hold_slack_ns,0.007499
 flambeau_attn_1g25,max_delays_ns,0.8
 flambeau_attn_1g25,period_ns,0.8
-flambeau_attn_1g25,power_mw,92.7929
-flambeau_attn_1g25,setup_slack_ns,0.046569
-flambeau_attn_1g25,synth_cells,43980
-flambeau_attn_1g25,timed_endpoints,64248
-flambeau_attn_1g25,wire_length_um,511442
+flambeau_attn_1g25,power_mw,93.0286
+flambeau_attn_1g25,setup_slack_ns,0.051897
+flambeau_attn_1g25,synth_cells,44658
+flambeau_attn_1g25,timed_endpoints,79543
+flambeau_attn_1g25,wire_length_um,510436
 flambeau_attn_compact,bench_idle_end_ns,294535
 flambeau_attn_compact,bench_idle_start_ns,292757
 flambeau_attn_compact,bench_load_end_ns,146510
