@@ -82,16 +82,18 @@ flambeau_attn_kv256,bench_short_row_cycles,64
 flambeau_attn_kv256,bench_short_row_cycles_frame1,64
 flambeau_attn_kv256,bench_short_temporal_row_cycles,64
 flambeau_attn_kv256,bench_temporal_row_cycles,64
-flambeau_attn_kv256,cell_area_um2,9370.95
+flambeau_attn_kv256,bench_tile_boundary_row_cycles,64
+flambeau_attn_kv256,bench_tile_row_cycles,64
+flambeau_attn_kv256,cell_area_um2,9442.3
 flambeau_attn_kv256,core_area_um2,47203.8
 flambeau_attn_kv256,die_area_um2,48205.1
 flambeau_attn_kv256,excepted_endpoints,4
-flambeau_attn_kv256,exceptions,6
-flambeau_attn_kv256,hold_slack_ns,0.006275
+flambeau_attn_kv256,exceptions,5
+flambeau_attn_kv256,hold_slack_ns,0.006179
 flambeau_attn_kv256,max_delays_ns,0.889
 flambeau_attn_kv256,period_ns,0.889
-flambeau_attn_kv256,power_mw,67.8862
-flambeau_attn_kv256,setup_slack_ns,0.04015
-flambeau_attn_kv256,synth_cells,43856
-flambeau_attn_kv256,timed_endpoints,64506
-flambeau_attn_kv256,wire_length_um,506839
+flambeau_attn_kv256,power_mw,68.3838
+flambeau_attn_kv256,setup_slack_ns,0.038955
+flambeau_attn_kv256,synth_cells,43831
+flambeau_attn_kv256,timed_endpoints,79886
+flambeau_attn_kv256,wire_length_um,512501
