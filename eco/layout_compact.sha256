@@ -1,1 +1,1 @@
-3caa81c00ea523931192933c2e01f1e01a1fcba8b164ebe50116fd4ccbeae2d3
+fa2a9562d4096ee1db023a9d64613e860e585e81f8c62f032e0d707722065ffc
