@@ -82,6 +82,54 @@ extract_layout
 hold_summary "routed repair"
 set start [clock seconds]
 
+# hold misses that the repair leaves
+# The repair pads a path at its end, and leaves it where a long path ends there too, as where the
+# short input of an adder meets its carry chain. Such a path takes a delay cell on the input pin
+# nearest its start whose setup slack carries the cell, a branch that the long paths don't pass.
+set branch_cell HB1xp67_ASAP7_75t_L
+set branch_setup_margin [expr {$routed_setup_margin + 50}]
+proc add_hold_branches {} {
+  set pins {}
+  foreach path [find_timing_paths -scenes $::hold_scenes -path_delay min -slack_max $::routed_hold_margin \
+      -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set name [get_full_name $pin]
+      if {[string first / $name] < 0 || [get_property $pin direction] ne "input"} continue
+      if {[get_property $pin slack_max] < $::branch_setup_margin} continue
+      if {$name ni $pins} { lappend pins $name }
+      break
+    }
+  }
+  if {![llength $pins]} { return 0 }
+
+  global_route -start_incremental
+  unset_dont_use $::delay_cells
+  set touched {}
+  foreach name $pins {
+    lappend touched [get_full_name [get_nets -of_objects [get_pins $name]]]
+    insert_buffer -buffer_cell $::branch_cell -load_pins [get_pins $name] -buffer_name hold_branch -net_name hold_branch
+    lappend touched [get_full_name [get_nets -of_objects [get_pins $name]]]
+    puts "hold branch: $::branch_cell before $name"
+  }
+  set_dont_use $::dont_use_cells
+
+  # only the new cells move
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_branch* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  global_connect
+  reroute $touched
+  extract_layout
+  return [llength $pins]
+}
+
 # trim, reroute and time again until no change passes
 # The kit's smaller delay cells are barred with the other thin cells, and are freed for the trim.
 # A smaller cell is judged on the extracted wires of its nets, which are then routed anew, and a
@@ -96,7 +144,11 @@ for {set pass 1} {$pass <= $hold_trim_passes} {incr pass} {
   set_dont_use $dont_use_cells
   if {![llength $touched]} {
     global_route -end_incremental
-    break
+    if {[worst_hold] >= $routed_hold_margin} break
+    set branches [add_hold_branches]
+    if {!$branches} break
+    hold_summary "pass $pass, $branches delay cells on branches"
+    continue
   }
   hold_summary "pass $pass, trimmed"
   reroute $touched
@@ -118,54 +170,6 @@ for {set pass 1} {$pass <= $hold_trim_passes} {incr pass} {
 }
 if {$pass > $hold_trim_passes} { puts "hold cells: changes still passed after $hold_trim_passes passes" }
 puts "hold cells: [expr {[clock seconds] - $start}] s, $added cells put back by hold repair"
-
-# hold misses that the repair leaves
-# The repair pads a path at its end, and leaves it where a long path ends there too, as where the
-# short input of an adder meets its carry chain. Such a path takes a delay cell on the input pin
-# nearest its start whose setup slack carries the cell, a branch that the long paths don't pass.
-set branch_cell HB1xp67_ASAP7_75t_L
-set branch_setup_margin [expr {$routed_setup_margin + 50}]
-for {set round 1} {$round <= 3 && [worst_hold] < $routed_hold_margin} {incr round} {
-  set pins {}
-  foreach path [find_timing_paths -scenes $hold_scenes -path_delay min -slack_max $routed_hold_margin \
-      -group_path_count 100 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set name [get_full_name $pin]
-      if {[string first / $name] < 0 || [get_property $pin direction] ne "input"} continue
-      if {[get_property $pin slack_max] < $branch_setup_margin} continue
-      if {$name ni $pins} { lappend pins $name }
-      break
-    }
-  }
-  if {![llength $pins]} break
-
-  global_route -start_incremental
-  unset_dont_use $delay_cells
-  set touched {}
-  foreach name $pins {
-    lappend touched [get_full_name [get_nets -of_objects [get_pins $name]]]
-    insert_buffer -buffer_cell $branch_cell -load_pins [get_pins $name] -buffer_name hold_branch -net_name hold_branch
-    lappend touched [get_full_name [get_nets -of_objects [get_pins $name]]]
-    puts "hold branch: $branch_cell before $name"
-  }
-  set_dont_use $dont_use_cells
-
-  # only the new cells move
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_branch* [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  global_connect
-  reroute $touched
-  extract_layout
-  hold_summary "hold branches, round $round"
-}
 if {[worst_hold] < $routed_hold_margin} { error "hold under the margin after the hold cell stage" }
 file delete $out/hold_trim.spef
 

@@ -204,10 +204,10 @@ command = "make check-hold-cells-compact"
 says = "hold under the margin"
 needs = ["build/compact/flow/routed.odb", "build/compact/flow/final.spef"]
 
-# the outline one row short: the top row goes and the die loses its height
+# the outline two rows short: the top two rows go and the die loses their height
 [[fault]]
-name = "outline_row_short"
-build = '''python3 -c "import re; p = 'build/compact/flow/pdn.def'; lines = open(p).read().split(chr(10)); top = max(int(l.split()[4]) for l in lines if l.startswith('ROW ')); lines = [l for l in lines if not (l.startswith('ROW ') and int(l.split()[4]) == top)]; text = chr(10).join(lines); open(p, 'w').write(re.sub(r'DIEAREA \( 0 0 \) \( (\d+) (\d+) \)', lambda m: 'DIEAREA ( 0 0 ) ( %s %d )' % (m.group(1), int(m.group(2)) - 270), text, count=1))"'''
+name = "outline_two_rows_short"
+build = '''python3 -c "import re; p = 'build/compact/flow/pdn.def'; lines = open(p).read().split(chr(10)); tops = sorted(set(int(l.split()[4]) for l in lines if l.startswith('ROW ')))[-2:]; lines = [l for l in lines if not (l.startswith('ROW ') and int(l.split()[4]) in tops)]; text = chr(10).join(lines); open(p, 'w').write(re.sub(r'DIEAREA \( 0 0 \) \( (\d+) (\d+) \)', lambda m: 'DIEAREA ( 0 0 ) ( %s %d )' % (m.group(1), int(m.group(2)) - 540), text, count=1))"'''
 command = "make outline-compact"
 says = "utilization at the floorplan is"
 needs = ["build/compact/flow/pdn.def", "build/compact/flow/pdn.odb"]
