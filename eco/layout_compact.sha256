@@ -1,1 +1,1 @@
-fa2a9562d4096ee1db023a9d64613e860e585e81f8c62f032e0d707722065ffc
+641b5a0e83d8855bb669c95d1be04288fc4de56d2cd7b399700ebcbaabe3b4f0
