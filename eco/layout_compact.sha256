@@ -1,1 +1,1 @@
-3caa81c00ea523931192933c2e01f1e01a1fcba8b164ebe50116fd4ccbeae2d3
+641b5a0e83d8855bb669c95d1be04288fc4de56d2cd7b399700ebcbaabe3b4f0
