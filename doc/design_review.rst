@@ -61,7 +61,9 @@ flow runs, by name.
      - medium
      - 10,000 hold, repair and tree cells, row space in the macro channels, macro
        clock pins on the register tree, about 12,500 flops.
-     - first full pass
+     - first full pass; the 55 ps check (50 ps and the 10% derate) is timed
+       at setup and hold from release 1.9, and was timed at 50 ps before
+       (``runs/release_1_9.rst``)
    * - R8
      - Spatial, P = 196, one key missing. The layer never completes and the next
        configuration waits forever.
@@ -677,3 +679,46 @@ sizing step, and another kind of proof for the two surviving control mutants.
        repair setting found there stayed in a scratch branch, since its
        layout was not taken, so no shared script changed; the release runs
        rebuilt all four levels with their digests
+
+Tile boundary, held packets, memory checks and scan enable
+----------------------------------------------------------
+
+The plan of release 1.9 was read against the specification and interface: the corner turn's
+temporal slots split between consecutive tiles at four frames or fewer, no beat taken behind a
+configuration packet in the token register, the 10% derate on the memories' setup and hold
+checks, and ``scan_en`` timed in the shift mode with the models carrying its arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The input waits behind any configuration packet in the token register,
+       so also behind one that aborts a layer. With ``m_axis_tready`` low for
+       200 cycles, an error group transferred one edge after the aborting
+       packet is judged after the abort's ``done``, about 200 edges after its
+       transfer, where section Errors allowed 16 for a beat not behind a held
+       packet.
+     - medium
+     - Sections Errors and Layers and abort say that the beats behind an
+       aborting packet wait as behind a held one, at most two are
+       transferred, and each pulse comes within 16 edges of the later of the
+       abort's ``done`` and the beat's transfer.
+     - the bench's ``abort_held`` test after ``aborts``, with ``m_axis_tready``
+       low for 1,000 cycles and three error groups behind the aborting
+       packet, and ``held_config`` after ``back_to_back`` for a held one
+   * - V2
+     - The modes table still gave the shift mode as ``scan_en`` at 1, the
+       Ports table gave ``scan_en`` no figure, and the macros' checks were
+       given as 50 ps against the 55 ps now timed.
+     - low
+     - The modes table gives ``scan_en`` timed within 2 ns, the Ports table
+       gives the scan ports 2 ns in the shift mode, and section Macros gives
+       55 ps setup and hold checks with the derate.
+     - sign-off's sdc and slack checks in the shift mode, with the
+       ``scan_en`` entry of each level's configuration, in the record runs

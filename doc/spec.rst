@@ -1050,8 +1050,12 @@ takes out each hold cell, or puts the next smaller delay cell (down to HB1) in
 its place, wherever every path through it still meets the margin at FF and SS in
 both modes, judging each change with the earlier ones in place. Cells on paths
 from the input ports keep 14 ps, since sign-off reads those paths up to 3.4 ps
-below the flow's extraction. Sign-off reads hold at FF at +7.5 ps (1.125 GHz)
-and +6.5 ps (1.25 GHz) on the layouts of release 1.4.
+below the flow's extraction. A path that the routed repair leaves under the
+margin, because its end also closes a long path (the short input of an adder
+whose carry chain ends there), takes an HB1 before the input pin nearest its
+start that has the routed setup margin plus 50 ps of setup slack, and the trim
+then runs again. Sign-off reads hold at FF at +7.1 ps (1.125 GHz) and +7.5 ps
+(1.25 GHz) on the layouts of release 1.9.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
