@@ -273,3 +273,15 @@ Induction of depth 5 across the reset phase with the real multipliers had not an
 was at frame 43 after 220 s, with its clause count still growing. One-step induction with the real
 multipliers ran 8 minutes without an answer. Splitting off the base and cutting the products gave
 a step of 7 to 10 s.
+
+Release 1.9
+-----------
+
+The RTL of release 1.9 changes the corner turn and the input slice, so sign-off draws another set
+of mutants. In the record run of the 1.125 GHz grade (``record_1_9``) the bench caught 30 of 30 in
+the whole draw and 19 of 20 in the control draw. The one survivor, 103, is
+``rtl/layer_ctrl.sv:370`` with ``rst | act_start`` stuck at 0 in the logic of ``kv_wr_valid``, the
+change that proof ``102`` covers. The draw takes no mutant of ``mac_valid``, so proof ``109`` has
+no survivor behind it in this release and is kept for the unit. ``make mutant-proofs`` gave the
+seven expected verdicts on the new RTL (144 s), since neither change touches the units that the
+proofs compare, and ``tok_valid`` still falls at a reset edge.

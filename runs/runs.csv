@@ -102,3 +102,14 @@ release_1_8_1g25,2026-12-27 14:22,773dfe7,release,46.6,0.0,6.5,,0,9425,1.25 GHz;
 release_1_8_compact,2026-12-27 14:42,773dfe7,release,40.6,0.0,8.3,,0,9205,compact derivative; clean checkout; make release-compact; SIGNOFF PASS with the release bars (31 passed; record 25 of 25; faults 6 of 6); own checks pass (idle 1.3% against 20.498 mW); rebuilt DEF has the digest of eco/layout_compact.sha256 (release 1.7's layout); 4174 s with its sign-off held 7 min behind the 1.25 GHz one
 release_1_8_kv256,2026-12-27 15:03,773dfe7,release,40.2,0.0,6.3,,0,9371,memory derivative; clean checkout; make release-kv256; SIGNOFF PASS with the release bars (31 passed; record 25 of 25; faults 6 of 6); own checks pass (idle 1.5% against 20.053 mW; memories at FF +20.0 ps with no memory bar set; footprint equal); rebuilt DEF has the digest of eco/layout_kv256.sha256 (release 1.6's layout); 3660 s with its sign-off held 9 min behind the compact one
 ci_1_8,2026-12-27 15:05,60fdc91,ci,,,,,,,local .ci/run in a fresh clone with an empty HOME; passed in 363 s; placed netlists EQUIVALENT; mutant proofs 102 and 102_kv256 and 109 proved and their four companions differ as expected; the release commit 773dfe7 and two commits of records and the README
+base_1_9,2026-12-27 21:10,f7ae725,routed,59.0,0.0,10.6,,,,1.125 GHz; release 1.8 rebuilt from an empty build folder on this machine; final DEF has release 1.8's digest; 2409 hold cells (749 at memory inputs); flow figures
+constraints_1_9,2026-12-27 21:25,058ae32,signoff,61.5,0.0,5.6,,,,1.125 GHz; release 1.8's RTL with the memories' check derate and scan_en timed in the shift mode; 3035 hold cells (1255 at memory inputs); signoff --only slack electrical clocks pass; scan_en setup +7.39 ns in the shift mode at SS
+record_1_9,2026-12-27 22:55,b9037e7,signoff,59.9,0.0,7.1,,0,9354,1.125 GHz; new RTL and constraints; make signoff SIGNOFF_FLAGS=--record; SIGNOFF PASS (30 passed; faults 5 of 5); own checks pass; 3037 hold cells (1063 at memory inputs); standard cells 20.467 mW; a first run at 7527480 failed crossings in the shift mode (rst_n to the reset synchronizer unlisted) and was stopped; the entry was added in 9b40387
+record_1_9_1g25,2026-12-27 23:47,b9037e7,signoff,51.9,0.0,7.5,,0,9346,1.25 GHz; make signoff-1g25 SIGNOFF_FLAGS=--record; SIGNOFF PASS (30 passed; faults 6 of 6); own checks pass; 2203 hold cells (868 at memory inputs); standard cells 23.193 mW
+compact_hold_1_9,2026-12-27 21:50,b9037e7,hold cells,35.5,0.0,9.1,,,,compact derivative; hold cell stage stopped at hold 9.14 ps at FF under its 10.5 ps margin (u_requant.r3_product[49] left by the routed repair); branch cells added in 913dbb7 and c3faa3a
+digest_1_9,2026-12-27 22:55,913dbb7,routed,,,,,,,1.125 GHz rebuilt from an empty build folder with the hold cell stage's branch step; final DEF has eco/layout_1g125.sha256
+digest_1_9_1g25,2026-12-28 00:05,c3faa3a,routed,,,,,,,1.25 GHz rebuilt from an empty build folder with the hold cell stage of c3faa3a; final DEF has eco/layout_1g25.sha256
+record_1_9_compact_a,2026-12-27 23:42,c02d79b,signoff,,,,,0,,compact derivative; SIGNOFF FAIL: faults 4 of 6 (check-hold-cells failed on the clean layout with ten hold cells that could shrink behind the branch cells; the one-row outline fault gave 64.96% under the bar); fixed in c3faa3a
+record_1_9_kv256,2026-12-28 00:27,3c83e3e,signoff,39.0,0.0,6.2,,0,9442,memory derivative; make signoff-kv256 SIGNOFF_FLAGS=--record; SIGNOFF PASS (30 passed; faults 6 of 6); own checks pass; 3165 hold cells (1430 at memory inputs; target 824 missed); latest memory +19.9 ps at FF (target 11.0 missed); standard cells 20.495 mW (20.49 missed)
+record_1_9_compact,2026-12-28 01:52,a36b7de,signoff,42.1,0.0,7.0,,0,9319,compact derivative; make signoff-compact SIGNOFF_FLAGS=--record; SIGNOFF PASS (30 passed; faults 6 of 6; the faults' clean copies rebuilt the layout from the floorplan with its digest); own checks pass; 3076 hold cells (1253 at memory inputs; 8 branch cells); standard cells 20.940 mW (20.49 missed); static drop 2.54% / 2.41%
+ci_1_9,2026-12-28 01:33,c624ec2,ci,,,,,,,local .ci/run in a fresh clone with an empty HOME; passed in 746 s beside the compact derivative's sign-off; placed netlists EQUIVALENT; mutant proofs as expected
