@@ -150,7 +150,9 @@ the loop, and the outline fault takes two rows (65.10%).
 
 The step does nothing where the passes end over the margin, as in the other three levels. The
 1.125 GHz grade was rebuilt from an empty build folder with the first form of the step and the
-1.25 GHz grade with the final one, and each gave its layout's digest (``make layout-digest``).
+1.25 GHz grade with the final one, and after the release commit the 1.125 GHz grade and the memory
+derivative were rebuilt again from empty build folders at 4a5746b; each gave its layout's digest
+(``make layout-digest``).
 
 Layouts and record runs
 -----------------------
@@ -200,7 +202,8 @@ Not run or not met
 - The release runs (``make release`` in a clean checkout of the release commit, with the release
   bars) were not made for release 1.9, for lack of time: each level's sign-off takes about 35
   minutes and runs alone. The record runs ran on builds made from empty build folders of this
-  release, two levels were rebuilt once more from empty folders with their digests, and a local CI
+  release, the three other levels were rebuilt once more from empty folders with the final hold
+  cell stage and gave their digests (the compact derivative's fault copies did the same), and a local CI
   run (``.ci/run`` in a fresh clone with an empty HOME) passed at c624ec2 in 746 s.
 - ``make power-breakdown`` was not run on the grades, so their clock-tree and leakage rows read
   "not run".

@@ -113,3 +113,4 @@ record_1_9_compact_a,2026-12-27 23:42,c02d79b,signoff,,,,,0,,compact derivative;
 record_1_9_kv256,2026-12-28 00:27,3c83e3e,signoff,39.0,0.0,6.2,,0,9442,memory derivative; make signoff-kv256 SIGNOFF_FLAGS=--record; SIGNOFF PASS (30 passed; faults 6 of 6); own checks pass; 3165 hold cells (1430 at memory inputs; target 824 missed); latest memory +19.9 ps at FF (target 11.0 missed); standard cells 20.495 mW (20.49 missed)
 record_1_9_compact,2026-12-28 01:52,a36b7de,signoff,42.1,0.0,7.0,,0,9319,compact derivative; make signoff-compact SIGNOFF_FLAGS=--record; SIGNOFF PASS (30 passed; faults 6 of 6; the faults' clean copies rebuilt the layout from the floorplan with its digest); own checks pass; 3076 hold cells (1253 at memory inputs; 8 branch cells); standard cells 20.940 mW (20.49 missed); static drop 2.54% / 2.41%
 ci_1_9,2026-12-28 01:33,c624ec2,ci,,,,,,,local .ci/run in a fresh clone with an empty HOME; passed in 746 s beside the compact derivative's sign-off; placed netlists EQUIVALENT; mutant proofs as expected
+digest_1_9_final,2026-12-28 02:11,4a5746b,routed,,,,,,,1.125 GHz and memory derivative rebuilt from empty build folders at the records' commit with the final hold cell stage; both final DEFs have their digests in eco/

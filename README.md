@@ -33,8 +33,8 @@ new layout gave SIGNOFF PASS (30 passed, every fault caught) and passed every pr
 sign-off at a time: `record_1_9` and `record_1_9_1g25` at b9037e7, `record_1_9_kv256` at 3c83e3e
 and `record_1_9_compact` at a36b7de (`runs/release_1_9.rst`). The release commit joins them with
 their records. The hold cell stage's branch step came after the first three runs; it does nothing
-on their layouts, and the 1.125 and 1.25 GHz grades were rebuilt with it from empty build folders
-with their layouts' digests. The release runs in clean checkouts (`make release`) were not made for
+on their layouts, and the 1.125 GHz, 1.25 GHz and memory derivative's layouts were rebuilt with it
+from empty build folders with their digests. The release runs in clean checkouts (`make release`) were not made for
 release 1.9. A local CI run at c624ec2 passed (746 s). Targets of the project's own that the new
 layouts miss are listed below and in `signoff/pending`.
 
@@ -420,8 +420,9 @@ minutes), and `make tree-steps` reads the tree stage and the repair on global ro
 - Memory derivative: the static drop was analysed by sign-off on the routed layouts only, not on the
   floorplan, since the grid and bump feed are the grade's and the memories draw less.
 - Release 1.9 was signed off by each level's record run, and not by `make release` in clean
-  checkouts of its release commit, which was not run for lack of time. The memory derivative's
-  record run came before the hold cell stage's branch step, which was not run again on its layout.
+  checkouts of its release commit, which was not run for lack of time. Three levels' record runs
+  came before the hold cell stage's branch step; their layouts were rebuilt with it with the same
+  digests, but not signed off again.
 - `scan_en` is timed in the shift mode only, with the 2 ns budget of the scan ports; no mode times
   it at the functional clock, so a top that changes it between the last shift and an at-speed
   capture must leave it that long. The model check compares its arcs at an input delay of 0.
