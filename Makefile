@@ -296,6 +296,23 @@ xcheck: $(RTL) $(BENCH_FILES)
 	  echo "xcheck $$run: pass"; \
 	done
 
+# throughput bounds on every legal layer shape
+# The first run builds the simulation alone, and the others share its cache.
+THROUGHPUT_DIR := $(BUILD)/throughput
+THROUGHPUT_JOBS ?= 3
+.PHONY: throughput
+
+throughput: BENCH_TOP := throughput_tb
+throughput: $(RTL) tests/throughput/throughput_tb.sv tests/throughput/throughput.py
+	rm -rf $(THROUGHPUT_DIR)
+	python3 tests/throughput/throughput.py cases $(THROUGHPUT_DIR) $(THROUGHPUT_JOBS)
+	printf '%s\n' $(RTL) $(wildcard tb/models/*.sv) tests/throughput/throughput_tb.sv > $(THROUGHPUT_DIR)/files.f
+	head -1 $(THROUGHPUT_DIR)/list | xargs -L 1 sh -c \
+	  '$(call SIM_RUN,$(THROUGHPUT_DIR),+case=$(THROUGHPUT_DIR)/$$0.in.hex +outs=$$1) > $(THROUGHPUT_DIR)/$$0.log 2>&1' || true
+	sed 1d $(THROUGHPUT_DIR)/list | xargs -P $(THROUGHPUT_JOBS) -L 1 sh -c \
+	  '$(call SIM_RUN,$(THROUGHPUT_DIR),+case=$(THROUGHPUT_DIR)/$$0.in.hex +outs=$$1) > $(THROUGHPUT_DIR)/$$0.log 2>&1' || true
+	python3 tests/throughput/throughput.py judge $(THROUGHPUT_DIR)
+
 # Every check, in both modes and at both corners; one whole run at a time, since it takes up to
 # 36 GB. SIGNOFF_FLAGS=--record renews runs/signoff.csv. The quick run times the layout between
 # changes.
