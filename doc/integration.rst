@@ -41,7 +41,8 @@ views under ``views/`` and ``views/1g25/`` are those of the current release.
      - Content
    * - GDS
      - ``flambeau_attn.gds``
-     - layout with the SRAM macros merged
+     - layout, with the memories as empty cells of their kit names, which the
+       top replaces with the memory layouts
    * - LEF
      - ``flambeau_attn.lef``
      - outline, pins and obstructions
@@ -60,6 +61,14 @@ views under ``views/`` and ``views/1g25/`` are those of the current release.
    * - SDC
      - ``flambeau_attn_func.sdc``, ``flambeau_attn_shift.sdc``
      - the block's constraints in the modes ``func`` and ``shift``
+
+The kit's memories have no layout, so the GDS step keeps them as black boxes:
+each memory instance is a placed reference to an empty cell named after its
+kit macro. The GDS of either grade and of the compact derivative holds
+``fakeram_256x128`` eight times and ``fakeram7_256x32`` and ``fakeram7_256x256``
+once each, and that of the memory derivative ``fakeram7_256x256`` five times and
+``fakeram7_256x32`` once. Until the top merges the memory layouts into those
+cells, its DRC, LVS and density checks see no shapes there.
 
 Each Liberty view is written with one corner loaded and without a driving cell on
 ``core_clk``, so the top's own constraints supply the drivers. The arcs include

@@ -642,11 +642,11 @@ by 195 and rounded up, with the output always ready. Sign-off holds
 
 In spatial mode the next frame's keys are held until the current frame's last
 score pass has read every key, and its values until the last PV pass has read
-every value. The first row of the next frame therefore starts at most about two
-row periods plus the 4P cycles of the load after the last row of the current
-frame started, instead of one row period. At P = 196 this is 2,448 cycles instead
-of 832, which costs about 1% of a frame of 196 rows. ``row_cycles`` does not
-count this gap.
+every value. The first row of the next frame therefore starts at most two row
+periods plus 4P + 64 cycles after the last row of the current frame started,
+instead of one row period, with the input at full rate and the output always
+ready. At P = 196 this bound is 2,512 cycles against a row period of 832, about
+1% of a frame of 196 rows. ``row_cycles`` does not count this gap.
 
 In temporal mode every row takes 64 cycles, and rows continue at that rate across
 tile boundaries, because tile t+1 is loaded into the other half while tile ``t``
@@ -656,7 +656,18 @@ first interleaved key and value of tile t+1 may wait in the write buffer until
 tile t-1's last row has finished its reads, which takes at most about two row
 periods. The stream needs only six beats per 64-cycle row, so the wait does not
 delay the rows. Before the first row of a layer, tile 0's keys and
-values take 64F beats. A temporal layer thus takes about 64PF cycles.
+values take 64F beats. With the input at full rate and the output always ready,
+a temporal layer takes at most 64PF + 64F + 190 cycles from the edge that
+transfers its configuration packet to its ``done``.
+
+``make throughput`` (``make throughput-kv256`` for the memory derivative) holds
+the design to both bounds on every legal layer shape: spatial layers of 2 to 8
+frames and temporal layers of 1 to 8 frames, each at every P from 1 to 256, one
+layer per run from a reset (``tests/throughput/throughput.py``). The gap between
+frames is measured between the output tokens of the two rows, and a layer's
+length from the transfer of its configuration packet to the edge that samples
+``done``. Each shape runs with one set of token values, so the bounds rest on
+the engine's timing not depending on the values.
 
 The output carries two beats per row, which the output stream can take at any
 row period. The input needs 4P beats per spatial frame for keys and values and

@@ -114,3 +114,6 @@ record_1_9_kv256,2026-12-28 00:27,3c83e3e,signoff,39.0,0.0,6.2,,0,9442,memory de
 record_1_9_compact,2026-12-28 01:52,a36b7de,signoff,42.1,0.0,7.0,,0,9319,compact derivative; make signoff-compact SIGNOFF_FLAGS=--record; SIGNOFF PASS (30 passed; faults 6 of 6; the faults' clean copies rebuilt the layout from the floorplan with its digest); own checks pass; 3076 hold cells (1253 at memory inputs; 8 branch cells); standard cells 20.940 mW (20.49 missed); static drop 2.54% / 2.41%
 ci_1_9,2026-12-28 01:33,c624ec2,ci,,,,,,,local .ci/run in a fresh clone with an empty HOME; passed in 746 s beside the compact derivative's sign-off; placed netlists EQUIVALENT; mutant proofs as expected
 digest_1_9_final,2026-12-28 02:11,4a5746b,routed,,,,,,,1.125 GHz and memory derivative rebuilt from empty build folders at the records' commit with the final hold cell stage; both final DEFs have their digests in eco/
+throughput_1_8_f2,2026-12-28 02:54,773dfe7,function,,,,,,,release 1.8's RTL with tests/throughput copied in; the 256 temporal layers of F = 2; FAIL 224 of 256 (every P from 33) over 64PF + 64F + 190; worst +400 cycles (P = 241)
+throughput_1_9,2026-12-28 03:37,6a22ca1,function,,,,,,,make throughput; PASS on 3840 layer shapes; worst +36 cycles over two row periods plus 4P at a spatial frame change (P = 15; bound +64) and +190 over 64PF + 64F in temporal mode (F = 8; bound +190)
+throughput_1_9_kv256,2026-12-28 03:56,6a22ca1,function,,,,,,,make throughput-kv256; PASS on 3840 layer shapes; report identical to throughput_1_9

@@ -60,6 +60,10 @@ layouts miss are listed below and in `signoff/pending`.
   target 824) and its standard cells at full load (20.495 mW, target 20.49 mW) miss the project's
   targets and stand in `signoff/pending`.
 
+The bounds of *Flambeau-ATTN Specification*, section Throughput, on the spatial frame change and
+the length of a temporal layer hold on all 3,840 legal layer shapes in both sources (`make
+throughput` and `make throughput-kv256` at 6a22ca1, `runs/throughput.rst`).
+
 The figures below come from the record runs of release 1.9 (`runs/release_1_9.rst`), and those of
 the earlier releases from their runs as named.
 
@@ -263,6 +267,12 @@ The compact derivative's footprint is its own, so a top takes its LEF and Libert
 own outline and balances its tree to its insertion. The memory derivative drops into the grade's
 place, with its own Liberty (`doc/integration.rst`).
 
+The GDS holds the layout, with the memories as empty cells of their kit names, which the top
+replaces with the memory layouts: the kit's memories have no layout, so the GDS step keeps them as
+black boxes (`fakeram_256x128` eight times, `fakeram7_256x32` and `fakeram7_256x256` once each, and
+in the memory derivative `fakeram7_256x256` five times and `fakeram7_256x32` once). A top's DRC, LVS
+and density checks see no shapes in them until it merges the memory layouts.
+
 ## Repository
 
 | Folder | Contents |
@@ -334,7 +344,10 @@ down by endpoint, `scripts/ir_split.py` splits the static drop by layer, `script
 writes the bump feed of a layout's M9 straps and `scripts/channel_usage.py` counts the cells in the
 channels of the memory row. `make mutant-proofs` runs the proofs of the surviving mutants (about 2.5
 minutes), and `make tree-steps` reads the tree stage and the repair on global routes step by step.
-`make layout-digest-write` renews the digests in `eco/` after a new release.
+`make layout-digest-write` renews the digests in `eco/` after a new release. `make throughput`
+(`-kv256`) holds the design to the frame change and layer length bounds of *Flambeau-ATTN
+Specification*, section Throughput, on all 3,840 legal layer shapes (about 25 minutes,
+`runs/throughput.rst`).
 
 ## Open points
 
@@ -431,3 +444,6 @@ minutes), and `make tree-steps` reads the tree stage and the repair on global ro
   hold buffers for the 1,412 memory inputs still covers them.
 - `make power-breakdown` was run on the memory derivative only in release 1.9, so the grades' rows
   for the clock tree and leakage read "not run".
+- The throughput bounds were measured with one set of token values per layer shape, so they rest on
+  the engine's timing not depending on the values, which was not proved. No bound is given or
+  measured with a stalled input or output, and CI does not run `make throughput`.
