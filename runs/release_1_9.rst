@@ -196,17 +196,70 @@ A record run writes ``runs/signoff.csv`` and so does not judge the record check.
 check of the placed netlist passed for the 1.125 GHz grade and the memory derivative (EQUIVALENT,
 about 40 s each), as CI runs it.
 
+Release runs
+------------
+
+After the release commit, each level's ``make release`` ran in its own clean clone of 243e5de,
+which adds only records to 26f0715, with an empty build folder (a link to an empty cache folder).
+Each make cleans the level's build, rebuilds it from synthesis to GDS and the hand-off views, runs
+``signoff run <level's configuration> --release``, which compares the figures with
+``runs/signoff.csv``, and then the project's own checks. Each level's make started when the
+sign-off before it started, and its own sign-off was held (SIGSTOP on its process group) until the
+one before it had ended. ``git status`` was empty in each clone afterwards.
+
+===================  =============================  =============  ==============  ======  =========
+Run                  Make                           Started (UTC)  Sign-off held   Result  Wall time
+===================  =============================  =============  ==============  ======  =========
+release_1_9          ``make release``               02:24          none            pass    4,655 s
+release_1_9_1g25     ``make release-1g25``          02:41          02:56 to 03:18  pass    6,219 s
+release_1_9_compact  ``make release-compact``       03:18          03:49 to 04:04  pass    6,093 s
+release_1_9_kv256    ``make release-kv256``         04:04          04:25 to 04:36  pass    5,507 s
+===================  =============================  =============  ==============  ======  =========
+
+All on 2026-12-28. No check timed out. The functional setup and hold, power, cell and hold cell
+figures of the record runs' table above came out the same in each, and every rebuilt layout has
+its released digest (``make layout-digest``, run by each make)::
+
+  SIGNOFF PASS flambeau_attn: 30 passed; not applicable: lock, frozen, antenna, levels
+  SIGNOFF PASS flambeau_attn_1g25: 30 passed; not applicable: lock, frozen, antenna, levels
+  SIGNOFF PASS flambeau_attn_compact: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF PASS flambeau_attn_kv256: 31 passed; not applicable: frozen, antenna, levels
+
+The record check passed 27 of 27 items in each, and the faults 5 of 5 (1.125 GHz) and 6 of 6. The
+lock check found no locked files beside the first two clones and reported N/A. With them linked in,
+``signoff run <configuration> --only lock`` passed 3 of 3 items in both clones after their makes,
+and the last two makes' sign-offs ran the check themselves.
+
+``make power-breakdown`` (``-1g25``, ``-compact``) then ran on the three clones' builds. On the
+compact derivative it first failed, since it left the hold cell stage's eight branch cells
+(``hold_branch*``) in no class; 7f24121 counts them as hold cells, and the run was repeated with
+that commit picked into the clone. The compact derivative's release 1.7 layout is ``cz_registers``
+of ``runs/downsizing.rst``. In mW:
+
+====================  =========  ========  ============  ============
+Class                 1.125 GHz  1.25 GHz  Compact, 1.7  Compact, 1.9
+====================  =========  ========  ============  ============
+clock tree            4.467      5.242     4.590         4.943
+register clock pins   5.503      6.112     5.465         5.464
+register data         4.697      5.159     4.675         4.677
+logic                 5.562      6.459     5.577         5.669
+hold cells            0.085      0.050     0.071         0.066
+spare cells, rest     0.005      0.004     0.002         0.002
+leakage               0.148      0.168     0.115         0.120
+in all                20.468     23.194    20.494        20.941
+====================  =========  ========  ============  ============
+
+The compact derivative's rise over release 1.7 (0.447 mW) lies mostly in the clock tree (0.353 mW),
+whose 1,090 tree buffers draw 3.744 mW, against 847 buffers and 3.167 mW in the 1.125 GHz grade's
+layout of the same RTL. The logic adds 0.092 mW, and the registers draw what they drew. Why the
+tree builder took that many buffers in the compact outline was not analysed.
+
 Not run or not met
 ------------------
 
-- The release runs (``make release`` in a clean checkout of the release commit, with the release
-  bars) were not made for release 1.9, for lack of time: each level's sign-off takes about 35
-  minutes and runs alone. The record runs ran on builds made from empty build folders of this
-  release, the three other levels were rebuilt once more from empty folders with the final hold
-  cell stage and gave their digests (the compact derivative's fault copies did the same), and a local CI
-  run (``.ci/run`` in a fresh clone with an empty HOME) passed at c624ec2 in 746 s.
-- ``make power-breakdown`` was not run on the grades, so their clock-tree and leakage rows read
-  "not run".
+- The release runs were made after the release commit, at 243e5de, which adds only records to it
+  (section Release runs). A local CI run (``.ci/run`` in a fresh clone with an empty HOME) passed
+  at c624ec2 in 746 s and at d55e555 in 764 s.
 - The memory derivative misses its three targets of the project's own (memory clock, memory-input
   hold cells, standard cells at full load), and the compact derivative its standard-cell power;
   ``signoff/pending`` gives the figures. No new attempt was made on them, since this release

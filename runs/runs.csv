@@ -117,3 +117,8 @@ digest_1_9_final,2026-12-28 02:11,4a5746b,routed,,,,,,,1.125 GHz and memory deri
 throughput_1_8_f2,2026-12-28 02:54,773dfe7,function,,,,,,,release 1.8's RTL with tests/throughput copied in; the 256 temporal layers of F = 2; FAIL 224 of 256 (every P from 33) over 64PF + 64F + 190; worst +400 cycles (P = 241)
 throughput_1_9,2026-12-28 03:37,6a22ca1,function,,,,,,,make throughput; PASS on 3840 layer shapes; worst +36 cycles over two row periods plus 4P at a spatial frame change (P = 15; bound +64) and +190 over 64PF + 64F in temporal mode (F = 8; bound +190)
 throughput_1_9_kv256,2026-12-28 03:56,6a22ca1,function,,,,,,,make throughput-kv256; PASS on 3840 layer shapes; report identical to throughput_1_9
+release_1_9,2026-12-28 03:41,243e5de,signoff,59.9,0.0,7.1,,0,9354,make release in a clean clone; SIGNOFF PASS (30 passed; record 27 of 27; faults 5 of 5; lock N/A without ../shared beside the clone and passed 3 of 3 with --only lock after); own checks pass; released digest; make power-breakdown: clock tree 4.467 mW, leakage 0.148 mW
+release_1_9_1g25,2026-12-28 04:25,243e5de,signoff,51.9,0.0,7.5,,0,9346,make release-1g25 in a clean clone; sign-off held 02:56 to 03:18; SIGNOFF PASS (30 passed; record 27 of 27; faults 6 of 6; lock as release_1_9); own checks pass; released digest; make power-breakdown-1g25: clock tree 5.242 mW, leakage 0.168 mW
+release_1_9_compact,2026-12-28 05:00,243e5de,signoff,42.1,0.0,7.0,,0,9319,make release-compact in a clean clone; sign-off held 03:49 to 04:04; SIGNOFF PASS (31 passed; record 27 of 27; faults 6 of 6); own checks pass; released digest; make power-breakdown-compact failed on 8 hold_branch cells in no class (fixed in 7f24121) and then gave 20.941 mW with the clock tree at 4.943 mW (4.590 in release 1.7)
+release_1_9_kv256,2026-12-28 05:36,243e5de,signoff,39.0,0.0,6.2,,0,9442,make release-kv256 in a clean clone; sign-off held 04:25 to 04:36; SIGNOFF PASS (31 passed; record 27 of 27; faults 6 of 6); own checks pass; released digest
+ci_1_9b,2026-12-28 05:26,d55e555,ci,,,,,,,local .ci/run in a fresh clone with an empty HOME; passed in 764 s beside the memory derivative's release run

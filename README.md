@@ -34,9 +34,12 @@ sign-off at a time: `record_1_9` and `record_1_9_1g25` at b9037e7, `record_1_9_k
 and `record_1_9_compact` at a36b7de (`runs/release_1_9.rst`). The release commit joins them with
 their records. The hold cell stage's branch step came after the first three runs; it does nothing
 on their layouts, and the 1.125 GHz, 1.25 GHz and memory derivative's layouts were rebuilt with it
-from empty build folders with their digests. The release runs in clean checkouts (`make release`) were not made for
-release 1.9. A local CI run at c624ec2 passed (746 s). Targets of the project's own that the new
-layouts miss are listed below and in `signoff/pending`.
+from empty build folders with their digests. The release runs, `make release`, `make release-1g25`,
+`make release-compact` and `make release-kv256` in clean clones of 243e5de (records only after
+26f0715), each gave SIGNOFF PASS with the release bars (record 27 of 27, every fault caught) and
+passed every project check, and each rebuilt layout has its released digest, so the final layouts
+of all four levels are signed off. A local CI run at d55e555 passed (764 s). Targets of the
+project's own that the new layouts miss are listed below and in `signoff/pending`.
 
 - Temporal mode: with four frames or fewer, consecutive tiles take separate halves of the corner
   turn's slots, so rows continue every 64 cycles across tile boundaries; at F = 2 every boundary
@@ -54,7 +57,9 @@ layouts miss are listed below and in `signoff/pending`.
 - Compact derivative: the hold cell stage puts a delay cell on the branch of a path that the routed
   repair leaves under its margin (an adder input whose end also closes a carry chain).
   Its standard cells draw 20.940 mW at full load against the project's 20.49 mW (20.498 mW in
-  release 1.7), missed and listed in `signoff/pending`; the rise was not analysed.
+  release 1.7), missed and listed in `signoff/pending`. The breakdown puts 0.353 mW of the rise in
+  the clock tree (1,090 tree buffers against 847 in the 1.125 GHz grade); why the tree builder
+  takes that many in the compact outline was not analysed.
 - Memory derivative: the new layout keeps release 1.6's settings. Its latest memory clock (+19.9 ps
   after the insertion at FF, target 11.0 ps), its memory-input hold cells (1,430 at the 55 ps check,
   target 824) and its standard cells at full load (20.495 mW, target 20.49 mW) miss the project's
@@ -64,8 +69,9 @@ The bounds of *Flambeau-ATTN Specification*, section Throughput, on the spatial 
 the length of a temporal layer hold on all 3,840 legal layer shapes in both sources (`make
 throughput` and `make throughput-kv256` at 6a22ca1, `runs/throughput.rst`).
 
-The figures below come from the record runs of release 1.9 (`runs/release_1_9.rst`), and those of
-the earlier releases from their runs as named.
+The figures below come from the record runs of release 1.9 (`runs/release_1_9.rst`), which the
+release runs repeated, and those of the earlier releases from their runs as named. The breakdown
+rows of release 1.9 come from `make power-breakdown` on the release runs' builds.
 
 ### Releases
 
@@ -108,7 +114,7 @@ scan flop on a chain and a sink of the tree (*Flambeau-ATTN Specification*, sect
 | Temporal row across tiles, F = 2 (`bench_tile_boundary_row_cycles`) | at most 64 cycles | not measured | 64 |
 | Total power at TT (`power_mw`) | at most 87.5 mW | 82.9 mW | 82.8 mW |
 | Standard cells at full load (idle-power check) | at most 25.3 mW | 20.5 mW | 20.47 mW |
-| Clock tree, leakage (breakdown) |  | 4.3 mW, 0.14 mW | not run |
+| Clock tree, leakage (breakdown) |  | 4.3 mW, 0.14 mW | 4.5 mW, 0.15 mW |
 | Setup, func, SS / TT / FF | +30 ps or more at SS | +68.9 / +160.7 / +199.7 ps | +59.9 / +173.4 / +223.9 ps |
 | Setup, shift, SS | 0 ps or more | +581.8 ps | +604.3 ps |
 | Hold, FF / TT / SS (both modes) | 0 ps or more | +7.5 / +9.9 / +12.3 ps | +7.1 / +15.0 / +24.0 ps |
@@ -141,7 +147,7 @@ scan flop on a chain and a sink of the tree (*Flambeau-ATTN Specification*, sect
 | Temporal row across tiles, F = 2 (`bench_tile_boundary_row_cycles`) | at most 64 cycles | not measured | 64 |
 | Total power at TT (`power_mw`) | at most 98.1 mW | 92.8 mW | 93.0 mW |
 | Standard cells at full load (idle-power check) | at most 28.4 mW | 23.0 mW | 23.19 mW |
-| Clock tree, leakage (breakdown) |  | 5.0 mW, 0.18 mW | not run |
+| Clock tree, leakage (breakdown) |  | 5.0 mW, 0.18 mW | 5.2 mW, 0.17 mW |
 | Setup, func, SS / TT / FF | +30 ps or more at SS | +46.6 / +124.3 / +164.1 ps | +51.9 / +136.9 / +169.2 ps |
 | Setup, shift, SS | 0 ps or more | +501.6 ps | +492.8 ps |
 | Hold, FF / TT / SS (both modes) | 0 ps or more | +6.5 / +14.3 / +16.7 ps | +7.5 / +14.9 / +17.2 ps |
@@ -398,8 +404,9 @@ Specification*, section Throughput, on all 3,840 legal layer shapes (about 25 mi
   project's own). Three attempts were made before: eight layouts with other settings (release 1.5,
   20.69 to 21.24 mW where measured), the routed threshold swaps (release 1.6, 20.50 mW on release
   1.5's layout) and the sizing step (release 1.7, whose layout drew 20.498 mW,
-  `runs/downsizing.rst`). Release 1.9 keeps those settings, and the rise of its layout, with the new
-  RTL and the memories' 55 ps checks, was not analysed.
+  `runs/downsizing.rst`). Release 1.9 keeps those settings. Its layout, with the new RTL and the
+  memories' 55 ps checks, draws 0.447 mW more than release 1.7's, 0.353 mW of it in the clock tree
+  (`runs/release_1_9.rst`, section Release runs); the tree's cause was not analysed.
 - Compact derivative: only the first floorplan's memory row was laid out. Taking the score memory or
   the corner turn off the row was judged from the first layout's path classes, where the key and
   score paths keep more slack than the PV multiplier, and not run.
@@ -432,18 +439,12 @@ Specification*, section Throughput, on all 3,840 legal layer shapes (about 25 mi
   since the hold cell stage after the step may take out the hold cell that shields the wire.
 - Memory derivative: the static drop was analysed by sign-off on the routed layouts only, not on the
   floorplan, since the grid and bump feed are the grade's and the memories draw less.
-- Release 1.9 was signed off by each level's record run, and not by `make release` in clean
-  checkouts of its release commit, which was not run for lack of time. Three levels' record runs
-  came before the hold cell stage's branch step; their layouts were rebuilt with it with the same
-  digests, but not signed off again.
 - `scan_en` is timed in the shift mode only, with the 2 ns budget of the scan ports; no mode times
   it at the functional clock, so a top that changes it between the last shift and an at-speed
   capture must leave it that long. The model check compares its arcs at an input delay of 0.
 - The 55 ps memory checks take more hold cells at the memory inputs: 1,063 in the 1.125 GHz grade's
   new layout against 749 in release 1.8's at 50 ps, and 1,253 in the compact derivative's. The plan's budget of 4,200
   hold buffers for the 1,412 memory inputs still covers them.
-- `make power-breakdown` was run on the memory derivative only in release 1.9, so the grades' rows
-  for the clock tree and leakage read "not run".
 - The throughput bounds were measured with one set of token values per layer shape, so they rest on
   the engine's timing not depending on the values, which was not proved. No bound is given or
   measured with a stalled input or output, and CI does not run `make throughput`.
