@@ -5,6 +5,12 @@ proc clock_tree_bounds {max_skew max_slew} {
   list -max_skew $max_skew -max_slew $max_slew
 }
 
+# setup repair on global routes; with few_cells, the router's steps that change a few cells at a
+# time, each timed, in place of its sizing passes over the whole near-critical cone
+proc repair_global_routes {setup_margin few_cells} {
+  repair_timing -setup -setup_margin $setup_margin {*}[expr {$few_cells ? {-few_cells} : {}}]
+}
+
 # repair on extracted wires after detailed routing, routing again what the repair changed; setup is
 # always repaired, hold and the slew and capacitance limits as the list asks
 # With missed_hold, hold is repaired only at the ends under the margin, and nothing is kept in hand
