@@ -38,7 +38,7 @@ if {[pad_early_leaves]} {
   detailed_placement
   estimate_parasitics -global_routing
 }
-repair_timing -setup -setup_margin $setup_margin
+repair_global_routes $setup_margin $route_repair_few_cells
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

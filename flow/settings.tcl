@@ -126,6 +126,10 @@ set setup_margin 40
 set routed_setup_margin 35
 set routed_hold_margin 10.5
 set routed_hold_margin_ports 14.0
+# The setup repair on global routes sizes every path near its aim in one pass when an end stands
+# under it, thousands of cells for a few ends. A level that sets this takes the repair's steps that
+# change a few cells at a time instead. Off unless a level turns it on.
+set route_repair_few_cells 0
 set port_buffer BUFx2_ASAP7_75t_L
 
 # power recovery after the routed repair
