@@ -10,3 +10,8 @@ set store_channel 14.0
 
 # power recovery after the routed repair
 set power_recovery 1
+
+# setup repair on global routes
+# The repair takes the steps that change a few cells at a time. Its sizing pass resizes every path
+# near its aim, registers too, for a few ends under it (runs/power_1_10.rst).
+set route_repair_few_cells 1
