@@ -1,1 +1,1 @@
-894b9227971aeaba362b61780eebf67c20553d972a475ab551b92ff8dd0164e6
+f0412c1ee8ac56eb159ad6cd45a46f490c229014dc40e0e34f084964cef8ca72
