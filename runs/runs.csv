@@ -122,3 +122,12 @@ release_1_9_1g25,2026-12-28 04:25,243e5de,signoff,51.9,0.0,7.5,,0,9346,make rele
 release_1_9_compact,2026-12-28 05:00,243e5de,signoff,42.1,0.0,7.0,,0,9319,make release-compact in a clean clone; sign-off held 03:49 to 04:04; SIGNOFF PASS (31 passed; record 27 of 27; faults 6 of 6); own checks pass; released digest; make power-breakdown-compact failed on 8 hold_branch cells in no class (fixed in 7f24121) and then gave 20.941 mW with the clock tree at 4.943 mW (4.590 in release 1.7)
 release_1_9_kv256,2026-12-28 05:36,243e5de,signoff,39.0,0.0,6.2,,0,9442,make release-kv256 in a clean clone; sign-off held 04:25 to 04:36; SIGNOFF PASS (31 passed; record 27 of 27; faults 6 of 6); own checks pass; released digest
 ci_1_9b,2026-12-28 05:26,d55e555,ci,,,,,,,local .ci/run in a fresh clone with an empty HOME; passed in 764 s beside the memory derivative's release run
+base_1_7_compact,2026-12-28 06:35,773dfe7,final,,,,,,,compact derivative; release 1.7's layout rebuilt from an empty build folder in a clean clone; final DEF has the released digest; make power-breakdown-compact 20.500 mW (check 20.498); PV chunk gates' tree buffers 0.285 mW
+base_1_6_kv256,2026-12-28 06:30,773dfe7,final,,,,,,,memory derivative; release 1.6's layout rebuilt from an empty build folder in a clean clone; final DEF has the released digest; make power-breakdown-kv256 20.054 mW (check 20.053); 308 cells resized on global routes
+kf_few,2026-12-28 07:20,working tree,final,35.5,0.0,10.6,,,,memory derivative; release 1.9's source with the few-cells repair on global routes (9 cells resized against 3451); standard cells 20.231 mW; memories at FF +19.5 ps; 1413 hold cells at memory inputs (3206 in all); DEF digest equal to make's at 80a6f94
+cf_d80,2026-12-28 07:30,working tree,final,35.5,0.0,10.6,,,,compact derivative; tree clusters within 80 um (745 leaves); repair on global routes at +42.9 ps resized 4827 cells; 3720 hold cells; standard cells 20.852 mW; SS timing model misses the block on scan_en by 19.5 ps
+cf_d100,2026-12-28 07:30,working tree,final,35.6,0.0,10.6,,,,compact derivative; tree clusters within 100 um (703 leaves; PV chunk gates 70 against 282); repair on global routes at +48.1 ps resized 4029 cells; standard cells 20.681 mW; SS timing model misses the block on scan_en by 22.1 ps
+cf_d100few,2026-12-28 07:39,working tree,final,35.5,0.0,10.6,,,,compact derivative; clusters within 100 um and the few-cells repair on global routes (6 resized); 3287 hold cells; standard cells 20.568 mW (breakdown: tree 4.586 against release 1.7's 4.590); SS timing model misses the block on scan_en by 19.7 ps (setup) and 16.5 ps (hold); not taken
+cf_d100few_p64,2026-12-28 08:25,working tree,recovery,,,,,,,compact derivative; cf_d100few with placement density 0.64; the power recovery stage stopped with setup under its target after 8 rounds
+digest_1_10,2026-12-28 07:35,098ebab,routed,,,,,,,1.125 and 1.25 GHz grades rebuilt from empty build folders with the route stage's repair_global_routes (setting off); both final DEFs have their released digests
+record_1_10_kv256,2026-12-28 08:39,d286a2b,signoff,38.7,0.0,5.5,,0,9397,memory derivative with the few-cells repair on global routes; make signoff-kv256 SIGNOFF_FLAGS=--record; SIGNOFF PASS (30 passed; faults 6 of 6); own checks pass; standard cells 20.231 mW; 3206 hold cells (1413 at memory inputs); memories at FF +19.5 ps

@@ -86,16 +86,16 @@ flambeau_attn_kv256,bench_short_temporal_row_cycles,64
 flambeau_attn_kv256,bench_temporal_row_cycles,64
 flambeau_attn_kv256,bench_tile_boundary_row_cycles,64
 flambeau_attn_kv256,bench_tile_row_cycles,64
-flambeau_attn_kv256,cell_area_um2,9442.3
+flambeau_attn_kv256,cell_area_um2,9396.74
 flambeau_attn_kv256,core_area_um2,47203.8
 flambeau_attn_kv256,die_area_um2,48205.1
 flambeau_attn_kv256,excepted_endpoints,4
 flambeau_attn_kv256,exceptions,5
-flambeau_attn_kv256,hold_slack_ns,0.006179
+flambeau_attn_kv256,hold_slack_ns,0.005539
 flambeau_attn_kv256,max_delays_ns,0.889
 flambeau_attn_kv256,period_ns,0.889
-flambeau_attn_kv256,power_mw,68.3838
-flambeau_attn_kv256,setup_slack_ns,0.038955
+flambeau_attn_kv256,power_mw,68.1163
+flambeau_attn_kv256,setup_slack_ns,0.038675
 flambeau_attn_kv256,synth_cells,43831
 flambeau_attn_kv256,timed_endpoints,79886
-flambeau_attn_kv256,wire_length_um,512501
+flambeau_attn_kv256,wire_length_um,512686
