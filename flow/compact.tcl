@@ -20,12 +20,17 @@ set m8_strap {2.0 1.6 10.8 4.0}
 set m9_strap {2.0 1.6 10.8 4.0}
 set strap_nets {M8 {VSS VDD VSS} M9 {VSS VDD VSS}}
 
+# placement
+# A denser placement packs each lane's logic closer in the 43 um band.
+set place_density 0.68
+
 # clock tree
 # In the 43 um band the registers of a gated group, such as the 24 accumulators of a PV chunk, lie
-# in strips up to 65 um long, which the grades' 30 um clusters split into leaves of four to seven
-# sinks. Clusters of up to 30 sinks within 40 um give fewer leaves and less clock wire.
+# in strips of 60 to 90 um, which the tree builder splits into leaves of a few sinks unless a
+# cluster may span the whole strip. Clusters of up to 30 sinks within 100 um give each chunk gate
+# about one leaf (runs/power_1_10.rst).
 set clock_cluster_size 30
-set clock_cluster_diameter 40
+set clock_cluster_diameter 100
 
 # spare cells
 # At the grades' pitch this die gets 54 groups, about 1.0% of the cell area. A pitch of 18.9 um
@@ -35,3 +40,8 @@ set spare_pitch 18.9
 # power recovery after the routed repair
 set power_recovery 1
 set recovery_sizing 1
+
+# setup repair on global routes
+# The repair takes the steps that change a few cells at a time. Its sizing pass resizes every path
+# near its aim, registers too, for a few ends under it (runs/power_1_10.rst).
+set route_repair_few_cells 1
