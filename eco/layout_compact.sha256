@@ -1,1 +1,1 @@
-641b5a0e83d8855bb669c95d1be04288fc4de56d2cd7b399700ebcbaabe3b4f0
+dcc0d1455d04c5587178ba0bcf67367574c5790da9eb87101552466c14243fb8
