@@ -5,7 +5,7 @@ cts_2,2026-12-25 14:16,working tree,clock tree,13.0,0.0,9.8,,,10233,memories on 
 route_1,2026-12-25 14:18,working tree,detailed route,11.7,0.0,-25.0,0,2,,figures at global route before its repair; M4 spacing between abutting memory pairs; no SLVT fillers; stopped at fill
 run_1,2026-12-25 14:20,a67c269 + working tree,GDS,30.5,0.0,-3.5,0,0,10361,first routed DEF and GDS; quick sign-off: hold -4.2 ps at FF into kstore wd_in; rst_n without port buffer; 11108 hold buffers
 run_2,2026-12-25 14:37,a67c269 + working tree,GDS,29.9,0.0,10.0,0,0,10031,chains ordered by clock leaf; rst_n buffer; hold repair on extracted wires; 7402 hold buffers; full sign-off 1
-run_3,2026-12-25 15:05,fd71ee7 + working tree,GDS,29.9,0.0,10.0,0,0,9825,scan-enable nets named apart from their buffers; full sign-off 2 and 3 (3: SIGNOFF OPEN, crossings only); sign-off SS setup +30.5 ps, FF hold +9.7 ps; 7402 hold buffers; IR 2.77% with bumps on every second strap
+run_3,2026-12-25 15:05,fd71ee7 + working tree,GDS,29.9,0.0,10.0,0,0,9825,"scan-enable nets named apart from their buffers; full sign-off 2 and 3 (3: SIGNOFF OPEN, crossings only); sign-off SS setup +30.5 ps, FF hold +9.7 ps; 7402 hold buffers; IR 2.77% with bumps on every second strap"
 signoff_final,2026-12-25 16:29,fc486ee,sign-off,30.5,0.0,9.7,0,0,9825,clean rebuild from synthesis on the frozen RTL and the fixed outline; layout identical to run_3; SIGNOFF PASS; scan shift; idle power 1.2%; SLVT 5.8%
 hold_1,2026-12-25 18:20,working tree,GDS,29.7,0.0,8.9,0,0,9758,delay cells for hold; memory tap two levels up beside the memory; chains by leaf latency; 3487 hold cells; skew 73 ps at SS
 hold_2,2026-12-25 18:55,working tree,GDS,36.0,0.0,12.1,0,0,9707,hold repaired on extracted wires only with delay cells; 2887 hold cells; skew 73.5 ps at SS
@@ -29,7 +29,7 @@ release_1_2_1g25,2026-12-26 05:39,f3c0616,release,56.5,0.0,10.7,0,0,9846,1.25 GH
 eco_record_1g25,2026-12-26 06:04,5da6d35,sign-off,56.5,0.0,10.7,0,0,9846,ECO level flambeau_attn_1g25_eco; SIGNOFF PASS (31 passed) with --record; frozen 10 of 10 (0 cells added/removed/resized/moved; 25 nets rerouted); faults 4 of 4; patch setup +280.5 ps SS and hold +48.7 ps FF
 release_1_3,2026-12-26 06:31,9aefe4a,release,92.1,0.0,10.1,0,0,9779,ECO level flambeau_attn_eco; clean checkout; make ECO=1 release (rebuilds release 1.2's layout and matches its digest); SIGNOFF PASS with the release bars (32 passed incl. frozen; record 25 of 25); own checks pass; 2796 s
 release_1_3_1g25,2026-12-26 07:00,9aefe4a,release,56.5,0.0,10.7,0,0,9846,ECO level flambeau_attn_1g25_eco; clean checkout; make ECO=1 release-1g25 (rebuilds release 1.2's layout and matches its digest); SIGNOFF PASS with the release bars (32 passed incl. frozen; record 25 of 25); own checks pass; 2720 s
-ci_14,2026-12-26 07:24,935c510,ci,,,,,,,local .ci/run in a fresh clone with an empty HOME; passed in 601 s, with the patched bench of release 1.3
+ci_14,2026-12-26 07:24,935c510,ci,,,,,,,"local .ci/run in a fresh clone with an empty HOME; passed in 601 s, with the patched bench of release 1.3"
 hold_trim_1,2026-12-26 09:31,89a45df,detailed route,68.1,0.0,7.1,0,0,9800,1.125 GHz; hold cell stage on the first layout of release 1.4; hold cells 3025 to 2067 (27 put back); flow hold +10.59 FF and setup +62.39 SS; figures from signoff --only slack; area from the flow's design area less the memories
 hold_trim_1_1g25,2026-12-26 09:42,89a45df,detailed route,54.5,0.0,9.1,0,0,9834,1.25 GHz; hold cell stage; hold cells 3081 to 1862 (27 put back); flow hold +10.52 FF and setup +48.61 SS; figures from signoff --only slack; area from the flow's design area less the memories
 first_1_4,2026-12-26 08:13,27d0512,detailed route,62.6,0.0,11.0,0,0,,1.125 GHz; first layout of the new source (release 1.3's change in rtl/) with release 1.2's flow; insertion 287.5 ps SS; standard cells 27.767 mW at full load (make power-breakdown); 1.25 GHz 31.465 mW
@@ -47,7 +47,7 @@ release_1_4_1g25,2026-12-26 13:46,093d14e,release,46.6,0.0,6.5,0,0,9425,1.25 GHz
 mut,2026-12-26 14:30,2a1ba40,function,,,,,,,1.125 GHz; checks lock design bench coverage and mutants only; lock fails on the locked compact limits file that the branch lacks; bench 15 of 15; coverage 100% of lines and branches; mutants 30 of 30 and 18 of 20
 mut_1g25,2026-12-26 14:36,2a1ba40,function,,,,,,,1.25 GHz; checks lock design bench coverage and mutants only; lock fails on the locked compact limits file that the branch lacks; bench 15 of 15; coverage 100% of lines and branches; mutants 30 of 30 and 18 of 20
 compact_first,2026-12-26 14:33,616c349,routed timing,59.1,0.0,10.6,42,0,9358,compact derivative; first floorplan with the grades' tree and placement settings; placed +2.1 ps; 1013 leaves; 2816 hold cells; 5978 SLVT; standard cells 21.24 mW at full load (make power-breakdown-compact); no router marker
-ir_first,2026-12-26 14:46,616c349,sign-off (power ir),,,,,,9358,compact derivative; first layout; signoff run --only power,ir; VDD 1.86% and VSS 1.58% at the bump feed of scripts/bump_feed.py; power_mw 83.58
+ir_first,2026-12-26 14:46,616c349,sign-off (power ir),,,,,,9358,"compact derivative; first layout; signoff run --only power,ir; VDD 1.86% and VSS 1.58% at the bump feed of scripts/bump_feed.py; power_mw 83.58"
 compact_d40,2026-12-26 15:22,616c349,routed timing,72.5,0.0,10.7,54,0,9277,scratch from the first placement; clusters within 40 um; 899 leaves; 2116 hold cells; 6915 SLVT; standard cells 21.15 mW
 compact_s30d40,2026-12-26 15:22,616c349,routed timing,65.1,0.0,10.6,41,0,9253,scratch from the first placement; 30 sinks within 40 um; 828 leaves; 2422 hold cells; 5760 SLVT; standard cells 20.82 mW
 compact_e1,2026-12-26 15:50,616c349,routed timing,42.1,0.0,10.5,40,0,9301,scratch; clusters within 40 um and setup margin 25 ps; 7368 SLVT; standard cells not measured
@@ -80,7 +80,7 @@ kv_registers,2026-12-27 04:01,working tree,final,35.5,0.0,10.7,,0,,memory deriva
 kv_steps6,2026-12-27 04:52,working tree,final,35.6,0.0,10.5,,0,,memory derivative; kv_registers with a sixth sizing step of 3 ps (2140 smaller cells); standard cells 20.058 mW; not taken
 kv_own_first,2026-12-27 05:11,working tree,final,35.5,0.0,10.5,,0,,memory derivative; kv_steps6 with take-backs of the path's own cells first (2196 smaller cells); standard cells 20.063 mW; not taken
 cz_logic,2026-12-27 03:32,working tree,final,35.5,0.0,10.6,,0,,compact derivative; release 1.5's routed repair with the swaps and the sizing step without registers (1491 smaller cells); 2306 hold cells; standard cells 20.504 mW
-cz_registers,2026-12-27 04:03,72d6306,final,36.0,0.0,10.6,,0,,compact derivative; the swaps and the sizing step with registers (1891 smaller cells; 410 registers); 2311 hold cells; standard cells 20.493 mW against 20.49 mW; signoff --only routing,placement PASS on it (take-backs in every step); the lowest-power layout
+cz_registers,2026-12-27 04:03,72d6306,final,36.0,0.0,10.6,,0,,"compact derivative; the swaps and the sizing step with registers (1891 smaller cells; 410 registers); 2311 hold cells; standard cells 20.493 mW against 20.49 mW; signoff --only routing,placement PASS on it (take-backs in every step); the lowest-power layout"
 cz_steps6,2026-12-27 04:59,3bde886,final,35.7,0.0,10.6,,0,,compact derivative; cz_registers with a sixth sizing step of 3 ps (1888 smaller cells); standard cells 20.504 mW
 cz_own_first,2026-12-27 05:12,working tree,final,35.6,0.0,10.6,,0,,compact derivative; cz_steps6 with take-backs of the path's own cells first (1931 smaller cells); standard cells 20.502 mW
 g25_lead2,2026-12-27 04:29,working tree,routing,34.7,0.0,3.6,,,,1.25 GHz scratch; memory buffers one level higher; memories at FF -19.6 to +15.5 ps before the hold cell stage (released -4.4 to +14.1); the hold cell stage stopped at +3.6 ps on a requant register path; not kept
@@ -117,8 +117,8 @@ digest_1_9_final,2026-12-28 02:11,4a5746b,routed,,,,,,,1.125 GHz and memory deri
 throughput_1_8_f2,2026-12-28 02:54,773dfe7,function,,,,,,,release 1.8's RTL with tests/throughput copied in; the 256 temporal layers of F = 2; FAIL 224 of 256 (every P from 33) over 64PF + 64F + 190; worst +400 cycles (P = 241)
 throughput_1_9,2026-12-28 03:37,6a22ca1,function,,,,,,,make throughput; PASS on 3840 layer shapes; worst +36 cycles over two row periods plus 4P at a spatial frame change (P = 15; bound +64) and +190 over 64PF + 64F in temporal mode (F = 8; bound +190)
 throughput_1_9_kv256,2026-12-28 03:56,6a22ca1,function,,,,,,,make throughput-kv256; PASS on 3840 layer shapes; report identical to throughput_1_9
-release_1_9,2026-12-28 03:41,243e5de,signoff,59.9,0.0,7.1,,0,9354,make release in a clean clone; SIGNOFF PASS (30 passed; record 27 of 27; faults 5 of 5; lock N/A without ../shared beside the clone and passed 3 of 3 with --only lock after); own checks pass; released digest; make power-breakdown: clock tree 4.467 mW, leakage 0.148 mW
-release_1_9_1g25,2026-12-28 04:25,243e5de,signoff,51.9,0.0,7.5,,0,9346,make release-1g25 in a clean clone; sign-off held 02:56 to 03:18; SIGNOFF PASS (30 passed; record 27 of 27; faults 6 of 6; lock as release_1_9); own checks pass; released digest; make power-breakdown-1g25: clock tree 5.242 mW, leakage 0.168 mW
+release_1_9,2026-12-28 03:41,243e5de,signoff,59.9,0.0,7.1,,0,9354,"make release in a clean clone; SIGNOFF PASS (30 passed; record 27 of 27; faults 5 of 5; lock N/A without ../shared beside the clone and passed 3 of 3 with --only lock after); own checks pass; released digest; make power-breakdown: clock tree 4.467 mW, leakage 0.148 mW"
+release_1_9_1g25,2026-12-28 04:25,243e5de,signoff,51.9,0.0,7.5,,0,9346,"make release-1g25 in a clean clone; sign-off held 02:56 to 03:18; SIGNOFF PASS (30 passed; record 27 of 27; faults 6 of 6; lock as release_1_9); own checks pass; released digest; make power-breakdown-1g25: clock tree 5.242 mW, leakage 0.168 mW"
 release_1_9_compact,2026-12-28 05:00,243e5de,signoff,42.1,0.0,7.0,,0,9319,make release-compact in a clean clone; sign-off held 03:49 to 04:04; SIGNOFF PASS (31 passed; record 27 of 27; faults 6 of 6); own checks pass; released digest; make power-breakdown-compact failed on 8 hold_branch cells in no class (fixed in 7f24121) and then gave 20.941 mW with the clock tree at 4.943 mW (4.590 in release 1.7)
 release_1_9_kv256,2026-12-28 05:36,243e5de,signoff,39.0,0.0,6.2,,0,9442,make release-kv256 in a clean clone; sign-off held 04:25 to 04:36; SIGNOFF PASS (31 passed; record 27 of 27; faults 6 of 6); own checks pass; released digest
 ci_1_9b,2026-12-28 05:26,d55e555,ci,,,,,,,local .ci/run in a fresh clone with an empty HOME; passed in 764 s beside the memory derivative's release run
@@ -131,3 +131,7 @@ cf_d100few,2026-12-28 07:39,working tree,final,35.5,0.0,10.6,,,,compact derivati
 cf_d100few_p64,2026-12-28 08:25,working tree,recovery,,,,,,,compact derivative; cf_d100few with placement density 0.64; the power recovery stage stopped with setup under its target after 8 rounds
 digest_1_10,2026-12-28 07:35,098ebab,routed,,,,,,,1.125 and 1.25 GHz grades rebuilt from empty build folders with the route stage's repair_global_routes (setting off); both final DEFs have their released digests
 record_1_10_kv256,2026-12-28 08:39,d286a2b,signoff,38.7,0.0,5.5,,0,9397,memory derivative with the few-cells repair on global routes; make signoff-kv256 SIGNOFF_FLAGS=--record; SIGNOFF PASS (30 passed; faults 6 of 6); own checks pass; standard cells 20.231 mW; 3206 hold cells (1413 at memory inputs); memories at FF +19.5 ps
+digest_1_10_compact,2026-12-28 08:50,d286a2b,routed,,,,,,,compact derivative rebuilt from an empty build folder with the route stage's repair_global_routes (setting off); final DEF has release 1.9's digest
+cf_d100few_p68,2026-12-28 09:00,working tree,final,35.8,0.0,10.6,,0,,"compact derivative; clusters within 100 um, placement density 0.68 and the few-cells repair on global routes (30 resized at +36.9 ps); tree 673 buffers (596 leaves, 30.5 mm); 2316 hold cells; standard cells 20.124 mW; both model checks pass (SS within 4.4 ps, scan_en 0.3 ps); taken in 412abf4, make's DEF has its digest"
+record_1_10_compact,2026-12-28 10:50,8c6fc28,signoff,40.8,0.0,7.4,,0,9148,"compact derivative with clusters within 100 um, density 0.68 and the few-cells repair on global routes; make signoff-compact SIGNOFF_FLAGS=--record; SIGNOFF PASS (30 passed; faults 6 of 6); own checks pass; standard cells 20.124 mW; 2316 hold cells (1152 at memory inputs); clock slew at TT 56.6 ps"
+release_1_10_kv256,2026-12-28 09:54,47dac65,signoff,38.7,0.0,5.5,,0,9397,make release-kv256 in a clean clone of 47dac65; SIGNOFF PASS (31 passed; record 27 of 27; faults 6 of 6; lock 3 of 3); own checks pass; the rebuilt layout has its released digest; standard cells 20.231 mW

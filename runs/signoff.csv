@@ -61,19 +61,19 @@ flambeau_attn_compact,bench_short_temporal_row_cycles,64
 flambeau_attn_compact,bench_temporal_row_cycles,64
 flambeau_attn_compact,bench_tile_boundary_row_cycles,64
 flambeau_attn_compact,bench_tile_row_cycles,64
-flambeau_attn_compact,cell_area_um2,9319.33
+flambeau_attn_compact,cell_area_um2,9148
 flambeau_attn_compact,core_area_um2,33591.7
 flambeau_attn_compact,die_area_um2,34437.4
 flambeau_attn_compact,excepted_endpoints,4
 flambeau_attn_compact,exceptions,5
-flambeau_attn_compact,hold_slack_ns,0.006971
+flambeau_attn_compact,hold_slack_ns,0.00738
 flambeau_attn_compact,max_delays_ns,0.889
 flambeau_attn_compact,period_ns,0.889
-flambeau_attn_compact,power_mw,83.2252
-flambeau_attn_compact,setup_slack_ns,0.042054
+flambeau_attn_compact,power_mw,82.4485
+flambeau_attn_compact,setup_slack_ns,0.040764
 flambeau_attn_compact,synth_cells,43799
 flambeau_attn_compact,timed_endpoints,79543
-flambeau_attn_compact,wire_length_um,522312
+flambeau_attn_compact,wire_length_um,492057
 flambeau_attn_kv256,bench_idle_end_ns,294535
 flambeau_attn_kv256,bench_idle_start_ns,292757
 flambeau_attn_kv256,bench_load_end_ns,146510
