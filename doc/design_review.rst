@@ -722,3 +722,59 @@ checks, and ``scan_en`` timed in the shift mode with the models carrying its arc
        55 ps setup and hold checks with the derate.
      - sign-off's sdc and slack checks in the shift mode, with the
        ``scan_en`` entry of each level's configuration, in the record runs
+
+The derivatives' standard-cell power
+------------------------------------
+
+The plan of release 1.10 was read against the record of release 1.9's layouts and the power
+breakdowns of both derivatives: both derivatives' route stage to take the repair's few-cells steps on
+global routes, and the compact derivative's tree to take clusters wider than its PV strips.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The few-cells steps could stop short of the margin on global routes
+       and leave setup to the routed repair, which resizes on extracted
+       wires with less room.
+     - medium
+     - None needed if the steps reach the margin; otherwise the level keeps
+       the sizing pass.
+     - the route log of ``kf_few`` (four ends from +37.1 to +47.2 ps with
+       nine cells), the flow's +35.5 ps after the hold cell stage and
+       sign-off's +38.7 ps at SS in ``record_1_10_kv256``
+   * - P2
+     - The route stage is shared, so a change to it could move the other
+       three levels' layouts and void their sign-offs.
+     - serious
+     - The few-cells steps are a setting that is off unless a level sets it;
+       with it off the stage runs the command that it ran before.
+     - ``digest_1_10``: both grades rebuilt from empty build folders with
+       their released digests
+   * - P3
+     - A new layout of the memory derivative could lose its two listed
+       figures, the latest memory clock and the memory-input hold cells.
+     - medium
+     - The placement and tree are release 1.9's byte for byte, so only the
+       route stage's hold repair can move them.
+     - ``make check-clock-kv256`` (+19.5 ps) and ``make hold-classes-kv256``
+       (1,413) in ``record_1_10_kv256``, against 19.9 ps and 1,430
+   * - P4
+     - Wider tree clusters in the compact derivative put long leaf wires
+       under the PV chunk gates, which raise the clock slew and change the
+       tree that the timing models and the hold cells see.
+     - serious
+     - The layouts are judged by every own check before they are taken.
+     - ``make check-model-ss-compact`` on ``cf_d80``, ``cf_d100`` and
+       ``cf_d100few`` with their own models: each misses the block on the
+       ``scan_en`` arcs by about 20 ps, so none is taken;
+       ``cf_d100few_p68`` at a density of 0.68 passes; in the record run
+       ``record_1_10_compact`` the models are within 4.4 ps at SS and
+       2.4 ps at FF and sign-off's clock slew at TT is 56.6 ps against
+       60 ps (``runs/power_1_10.rst``)

@@ -141,8 +141,9 @@ Release 1.4 has a new tree in both grades, planned for the floorplan, with about
 top balanced to release 1.3's insertion would clock the block's registers about
 60 ps earlier than it expects and lose that much output hold at the boundary, so
 the top is timed again with release 1.4's Liberty views and its tree balanced to
-the new insertion, as for a change of grade. The record runs of release 1.4
-(``runs/power_recovery.rst``) measured these arrivals from the pin:
+the new insertion, as for a change of grade. Release 1.9 laid both grades out again,
+and its release runs (``release_1_9``, ``release_1_9_1g25``, ``runs/release_1_9.rst``)
+measured these arrivals from the pin:
 
 .. list-table::
    :header-rows: 1
@@ -154,34 +155,34 @@ the new insertion, as for a change of grade. The record runs of release 1.4
      - Port registers from their mean
    * - 1.125 GHz
      - SS
-     - 235.5 ps
-     - 25.4 ps
-     - at most 18.5 ps at any corner
+     - 210.5 ps
+     - 27.4 ps
+     - at most 9.6 ps
    * - 1.125 GHz
      - TT
-     - 183.6 ps
+     - 163.9 ps
      - not reported
-     -
+     - not reported
    * - 1.125 GHz
      - FF
-     - 155.8 ps
-     - 33.9 ps
-     -
+     - 139.2 ps
+     - 20.6 ps
+     - at most 9.4 ps
    * - 1.25 GHz
      - SS
-     - 224.4 ps
-     - 31.9 ps
-     - at most 22.4 ps at any corner
+     - 234.8 ps
+     - 37.1 ps
+     - at most 20.5 ps
    * - 1.25 GHz
      - TT
-     - 175.4 ps
+     - 182.5 ps
      - not reported
-     -
+     - not reported
    * - 1.25 GHz
      - FF
-     - 149.4 ps
-     - 35.6 ps
-     -
+     - 154.9 ps
+     - 34.0 ps
+     - at most 21.2 ps
 
 The mean arrival is sign-off's, the skew that of ``make check-clock`` on the
 same layout. The balanced registers leave out the PV chunk accumulators, which
@@ -195,9 +196,9 @@ grades: 355 ps outside the west edge and 445 ps outside the east edge, for
 inputs and outputs alike. The input budget assumes that the projection engine
 abuts the west edge, and the output budget allows for the longer way to the
 cluster buffer. With these budgets each grade leaves the following worst
-slacks at its ports in release 1.4, as the model checks (``make check-model-ss``,
-``check-model-ff`` and their ``-1g25`` twins) read them on the routed block. The
-committed views give the same within 5 ps.
+slacks at its ports in release 1.9, as the model checks (``make check-model-ss``,
+``check-model-ff`` and their ``-1g25`` twins) read them on the routed block in the
+release runs. The committed views give the same within 4.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -208,15 +209,15 @@ committed views give the same within 5 ps.
      - Input hold, FF
      - Output hold, FF
    * - 1.125 GHz
-     - +82.7 ps
-     - +183.5 ps
-     - +10.8 ps
-     - +10.7 ps
+     - +77.0 ps
+     - +156.9 ps
+     - +10.0 ps
+     - +18.5 ps
    * - 1.25 GHz
-     - +48.4 ps
-     - +115.1 ps
-     - +13.9 ps
-     - +14.0 ps
+     - +61.5 ps
+     - +95.3 ps
+     - +12.7 ps
+     - +15.7 ps
 
 A top that keeps the budgets keeps these slacks. The hold figures count the
 minimum external delay of 0 ps, which the top must not undercut.
@@ -340,9 +341,8 @@ the supplies) and their order along each edge, so a top's wiring to the block ke
 not its pitch. The LEF obstructs M1 to M9 over the whole die, as the grades' do.
 
 The derivative's tree is its own, and a top balances its clock to the derivative's insertion.
-Release 1.7 lays the derivative out again with the power recovery stage, which changes cells'
-threshold and drive but not the tree, so its views are new and its arrivals move by tenths of a
-picosecond. The record run of release 1.7 measured these arrivals from the pin:
+Release 1.10's layout has these arrivals from the pin, as its record run (``record_1_10_compact``)
+measured them:
 
 .. list-table::
    :header-rows: 1
@@ -352,21 +352,21 @@ picosecond. The record run of release 1.7 measured these arrivals from the pin:
      - Skew of the balanced registers
      - Port registers from their mean
    * - SS
-     - 230.5 ps
-     - 33.2 ps
-     - at most 25.9 ps at any corner
+     - 220.1 ps
+     - 29.2 ps
+     - at most 14.7 ps
    * - TT
-     - 179.9 ps
+     - 171.0 ps
      - not reported
-     -
+     - not reported
    * - FF
-     - 153.2 ps
-     - 36.0 ps
-     -
+     - 145.0 ps
+     - 34.1 ps
+     - at most 19.9 ps
 
 The mean arrival is sign-off's, the skew that of ``make check-clock-compact`` on the same layout,
-as for the grades. The derivative's insertion at SS is 5 ps under the 1.125 GHz grade's, and a top
-that takes both products balances each to its own.
+as for the grades. The derivative's mean arrival at SS is 9.6 ps over the 1.125 GHz grade's, and a
+top that takes both products balances each to its own.
 
 The port budgets are those of the 1.125 GHz grade, and the derivative leaves these worst slacks at
 its ports, as ``make check-model-ss-compact`` and ``check-model-ff-compact`` read them on the routed
@@ -381,18 +381,17 @@ block:
      - Input hold, FF
      - Output hold, FF
    * - Compact derivative
-     - +39.7 ps
-     - +118.9 ps
-     - +12.6 ps
-     - +11.0 ps
+     - +68.3 ps
+     - +159.1 ps
+     - +11.7 ps
+     - +11.7 ps
 
-The committed views give the same within 4.4 ps at SS and 2.5 ps at FF. The input setup at SS is
-56 ps under release 1.5's, since the recovery stage gives the slack of the paths from the input
-ports to power down to the routed margin; the budgets are unchanged.
+The committed views give the same within 4.4 ps at SS and 2.4 ps at FF (``record_1_10_compact``).
 
 Power. The derivative's supply pins carry twice as much VSS metal as VDD on M8 and M9, since the
 feed rule gives its die 15 VDD and only 10 VSS bumps. Its static drop at the bumps of that rule is
-1.78% on VDD and 1.72% on VSS in the record run of release 1.5 (*Flambeau-ATTN Specification*, section Compact derivative).
+1.86% on VDD and 1.62% on VSS in release 1.10's record run (*Flambeau-ATTN Specification*,
+section Compact derivative).
 
 Memory derivative
 -----------------
@@ -406,8 +405,8 @@ top takes the derivative's Liberty views, committed under ``views/kv256/``
 (``flambeau_attn_kv256_ss.lib``, ``flambeau_attn_kv256_ff.lib``, with ``flambeau_attn.lef``), and
 ``make handoff-kv256`` writes all its views to ``build/kv256/handoff/``.
 
-The derivative's tree is its own. The record run of release 1.6 measured these arrivals from the
-pin:
+The derivative's tree is its own. The record run of release 1.10 (``record_1_10_kv256``) measured
+these arrivals from the pin:
 
 .. list-table::
    :header-rows: 1
@@ -417,21 +416,22 @@ pin:
      - Skew of the balanced registers
      - Port registers from their mean
    * - SS
-     - 229.2 ps
-     - 26.9 ps
-     - at most 16.9 ps at any corner
+     - 224.3 ps
+     - 27.1 ps
+     - at most 15.0 ps
    * - TT
-     - 177.5 ps
+     - 175.1 ps
      - not reported
-     -
+     - not reported
    * - FF
-     - 149.9 ps
-     - 28.0 ps
-     -
+     - 149.1 ps
+     - 28.7 ps
+     - at most 16.5 ps
 
 The mean arrival is sign-off's and the skew that of ``make check-clock-kv256`` on the same layout.
-The derivative's mean arrival at SS is 6.3 ps under the grade's (235.5 ps), so a top that takes
-both products balances each to its own view.
+The derivative's mean arrival at SS is 13.8 ps over the 1.125 GHz grade's in release 1.9
+(210.5 ps, by sign-off in ``release_1_9``), so a top that takes both products balances each to its
+own view.
 
 The port budgets are the grade's, and the derivative leaves these worst slacks at its ports, as
 ``make check-model-ss-kv256`` and ``check-model-ff-kv256`` read them on the routed block:
@@ -445,12 +445,12 @@ The port budgets are the grade's, and the derivative leaves these worst slacks a
      - Input hold, FF
      - Output hold, FF
    * - Memory derivative
-     - +55.2 ps
-     - +122.3 ps
-     - +13.7 ps
-     - +17.7 ps
+     - +81.3 ps
+     - +102.0 ps
+     - +10.8 ps
+     - +12.9 ps
 
-The committed views give the same within 4.7 ps at SS and 2.4 ps at FF.
+The committed views give the same within 4.5 ps at SS and 2.5 ps at FF.
 
 Power. The grid, the supply pins and the bump feed are the grade's. Sign-off's static drop with the
-locked macro powers of the six memories is 1.69% on the worse rail in the record run of release 1.6.
+locked macro powers of the six memories is 1.73% on the worse rail in the record run of release 1.10.

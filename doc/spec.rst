@@ -1336,8 +1336,8 @@ over them.
      - 310.500 x 155.250 um, 48,205 um2
      - 262.440 x 131.220 um, 34,437 um2 (478 rows)
    * - Utilization at the floorplan
-     - 46.17%, bar 47.5%
-     - 64.88%, bar 65.0% with no tolerance
+     - 46.13% and 46.24%, bar 47.5%
+     - 64.83%, bar 65.0% with no tolerance
    * - West offset, pin channels
      - 20 um, 12 um
      - 15 um, 10.8 um
@@ -1355,7 +1355,10 @@ over them.
      - 18.9 um
    * - Tree clusters
      - 24 sinks within 30 um
-     - 30 sinks within 40 um
+     - 30 sinks within 100 um
+   * - Placement density
+     - 0.60
+     - 0.68
 
 Floorplan. The memories keep the grades' row along the north edge, in data-flow order: the K store,
 the score memory, the V store and the corner turn. The macros take 175.4 um of the core's 260.3 um,

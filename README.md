@@ -26,20 +26,31 @@ from the flow's DEF.
 
 ## Status
 
+**Release 1.10 (the derivatives' standard-cell power): both derivatives are laid out again and meet
+their standard-cell target; the grades keep release 1.9's layouts.** The route stage's setup
+repair on global routes takes the router's steps that change a few cells at a time in both
+derivatives (`route_repair_few_cells`), and the compact derivative's tree stage takes clusters
+within 100 um at a placement density of 0.68 (`flow/compact.tcl`); `runs/power_1_10.rst` gives
+the cause of each level's rise and every attempt. The memory derivative draws 20.231 mW of
+standard cells and the compact derivative 20.124 mW, against 20.49 mW. Their record runs,
+`record_1_10_kv256` at d286a2b and `record_1_10_compact` at 8c6fc28, gave SIGNOFF PASS (30 passed,
+faults 6 of 6) and passed every project check. The memory derivative's release run (`make
+release-kv256` in a clean clone of 47dac65) gave SIGNOFF PASS with the release bars (record 27 of
+27, faults 6 of 6, lock 3 of 3), passed every project check and rebuilt the layout with its
+released digest; the compact derivative's release run has not been made. The 1.125 and 1.25 GHz grades were
+rebuilt with the new route stage from empty build folders with their released digests, so they
+keep release 1.9's layouts, views and sign-offs. Release 1.9's status follows.
+
 **Release 1.9 (the tile boundary at two frames, the beats behind a held configuration packet, the
 memories' check derate and `scan_en` timing): every level is laid out again with the mended RTL
 and constraints.** The release commit is 26f0715. Each level's record run on its
 new layout gave SIGNOFF PASS (30 passed, every fault caught) and passed every project check, one
 sign-off at a time: `record_1_9` and `record_1_9_1g25` at b9037e7, `record_1_9_kv256` at 3c83e3e
-and `record_1_9_compact` at a36b7de (`runs/release_1_9.rst`). The release commit joins them with
-their records. The hold cell stage's branch step came after the first three runs; it does nothing
-on their layouts, and the 1.125 GHz, 1.25 GHz and memory derivative's layouts were rebuilt with it
-from empty build folders with their digests. The release runs, `make release`, `make release-1g25`,
-`make release-compact` and `make release-kv256` in clean clones of 243e5de (records only after
-26f0715), each gave SIGNOFF PASS with the release bars (record 27 of 27, every fault caught) and
-passed every project check, and each rebuilt layout has its released digest, so the final layouts
-of all four levels are signed off. A local CI run at d55e555 passed (764 s). Targets of the
-project's own that the new layouts miss are listed below and in `signoff/pending`.
+and `record_1_9_compact` at a36b7de (`runs/release_1_9.rst`). The release runs, `make release`,
+`make release-1g25`, `make release-compact` and `make release-kv256` in clean clones of 243e5de
+(records only after 26f0715), each gave SIGNOFF PASS with the release bars (record 27 of 27, every
+fault caught) and passed every project check, and each rebuilt layout has its released digest.
+Targets of the project's own that the layouts miss are listed below and in `signoff/pending`.
 
 - Temporal mode: with four frames or fewer, consecutive tiles take separate halves of the corner
   turn's slots, so rows continue every 64 cycles across tile boundaries; at F = 2 every boundary
@@ -56,22 +67,19 @@ project's own that the new layouts miss are listed below and in `signoff/pending
   compares with the block.
 - Compact derivative: the hold cell stage puts a delay cell on the branch of a path that the routed
   repair leaves under its margin (an adder input whose end also closes a carry chain).
-  Its standard cells draw 20.940 mW at full load against the project's 20.49 mW (20.498 mW in
-  release 1.7), missed and listed in `signoff/pending`. The breakdown puts 0.353 mW of the rise in
-  the clock tree (1,090 tree buffers against 847 in the 1.125 GHz grade); why the tree builder
-  takes that many in the compact outline was not analysed.
-- Memory derivative: the new layout keeps release 1.6's settings. Its latest memory clock (+19.9 ps
-  after the insertion at FF, target 11.0 ps), its memory-input hold cells (1,430 at the 55 ps check,
-  target 824) and its standard cells at full load (20.495 mW, target 20.49 mW) miss the project's
-  targets and stand in `signoff/pending`.
+- Memory derivative: release 1.10's layout keeps release 1.6's tree settings. Its latest memory
+  clock (+19.5 ps after the insertion at FF, target 11.0 ps) and its memory-input hold cells
+  (1,413 at the 55 ps check, target 824) miss the project's targets and stand in
+  `signoff/pending`.
 
 The bounds of *Flambeau-ATTN Specification*, section Throughput, on the spatial frame change and
 the length of a temporal layer hold on all 3,840 legal layer shapes in both sources (`make
 throughput` and `make throughput-kv256` at 6a22ca1, `runs/throughput.rst`).
 
 The figures below come from the record runs of release 1.9 (`runs/release_1_9.rst`), which the
-release runs repeated, and those of the earlier releases from their runs as named. The breakdown
-rows of release 1.9 come from `make power-breakdown` on the release runs' builds.
+release runs repeated, the derivatives' release 1.10 columns from `record_1_10_kv256` and
+`record_1_10_compact` (`runs/power_1_10.rst`), and those of the earlier releases from their runs as
+named. The breakdown rows of release 1.9 come from `make power-breakdown` on the release runs' builds.
 
 ### Releases
 
@@ -87,6 +95,7 @@ rows of release 1.9 come from `make power-breakdown` on the release runs' builds
 | 1.7 | 12a763b | `make release`, `make release-1g25`, `make release-compact`, `make release-kv256` | the compact derivative with the sizing step, the other levels as released |
 | 1.8 | 773dfe7 | `make release`, `make release-1g25`, `make release-compact`, `make release-kv256` | proofs of the surviving mutants, every level as released |
 | 1.9 | 26f0715 | `make release`, `make release-1g25`, `make release-compact`, `make release-kv256` | the tile boundary at two frames, beats behind a held packet, the memories' check derate and `scan_en` timing; every level laid out again |
+| 1.10 | not yet released | `make release`, `make release-1g25`, `make release-compact`, `make release-kv256` | both derivatives laid out again: the few-cells repair on global routes in both, and the compact derivative's tree clusters and placement density; the grades as released |
 
 An earlier release is rebuilt in a clean checkout of its commit with the targets named. The lock
 holds the models of the memories and the clock gate, the cases and the limits files of all four
@@ -98,7 +107,8 @@ carries release 1.4's layouts of both grades and release 1.6's layout of the mem
 for byte, and a new layout of the compact derivative: the digests of all four levels' final DEFs are
 in `eco/`, and `make layout-digest` (`-1g25`, `-compact`, `-kv256`) checks them. Release 1.8 carries
 all four of release 1.7's layouts byte for byte. Release 1.9 lays out all four levels again, and
-`eco/` holds the digests of its layouts. No ECO script or patch is in the tree: release 1.3's
+release 1.10 the two derivatives, with release 1.9's layouts of both grades byte for byte;
+`eco/` holds the digests of the current layouts. No ECO script or patch is in the tree: release 1.3's
 metal-only change runs at 9aefe4a (`make ECO=1 release`), and its change is in the source from
 release 1.4.
 
@@ -170,78 +180,81 @@ scan flop on a chain and a sink of the tree (*Flambeau-ATTN Specification*, sect
 | Cells at synthesis (planned size) | about 50,000 | 43,980 (15,152 registers) | 44,658 (15,152 registers) |
 | Timing models against the block, SS / FF | at most 5 ps apart | 4.9 / 2.7 ps | 4.8 / 2.7 ps |
 
-### Compact derivative (`flambeau_attn_compact`; runs `record_1_7_compact`, `record_1_9_compact`)
+### Compact derivative (`flambeau_attn_compact`; runs `record_1_9_compact`, `record_1_10_compact`)
 
-| Target | Limit | 1.125 GHz grade, release 1.9 | Compact, release 1.7 | Compact, release 1.9 |
+| Target | Limit | 1.125 GHz grade, release 1.9 | Compact, release 1.9 | Compact, release 1.10 |
 |---|---|---|---|---|
 | Outline (`die_area_um2`) | at most 34,437.5 um2, 2:1 | 310.500 x 155.250 um, 48,205 um2 | 262.440 x 131.220 um, 34,437 um2 | the same |
-| Utilization at the floorplan (`make outline`) | at most 65.0% | 46.13% | 64.88% | 64.83% |
+| Utilization at the floorplan (`make outline`) | at most 65.0% | 46.13% | 64.83% | 64.83% |
 | Throughput, 196-key row (`bench_row_cycles`) | at most 832 cycles | 832 | 832 | 832 |
 | Temporal row (`bench_temporal_row_cycles`) | at most 64 cycles | 64 | 64 | 64 |
-| Temporal row across tiles, F = 2 (`bench_tile_boundary_row_cycles`) | at most 64 cycles | 64 | not measured | 64 |
-| Total power at TT (`power_mw`) | at most 87.5 mW | 82.8 mW | 82.8 mW | 83.2 mW |
-| Standard cells at full load (idle-power check) | at most 20.49 mW (the project's) | 20.47 mW | 20.498 mW (missed) | 20.940 mW (missed) |
-| Setup, func, SS / TT / FF | +30 ps or more at SS | +59.9 / +173.4 / +223.9 ps | +40.6 / +148.9 / +197.4 ps | +42.1 / +194.3 / +236.7 ps |
-| Setup, shift, SS | 0 ps or more | +604.3 ps | +594.1 ps | +599.1 ps |
-| Hold, FF / TT / SS (both modes) | 0 ps or more | +7.1 / +15.0 / +24.0 ps | +8.3 / +13.4 / +17.4 ps | +7.0 / +15.9 / +22.0 ps |
-| Memory checks | 55 ps setup and hold with the derate | 55 ps | 50 ps timed | 55 ps |
-| `scan_en` timed (shift mode) and in the models | both | both | neither | both |
-| Insertion of the balanced registers at SS (`make check-clock`) | at most 250 ps | 208.6 ps | 228.6 ps | 219.7 ps |
-| Skew of the balanced registers, SS / FF | at most 40 ps | 27.4 / 20.6 ps | 33.2 / 36.0 ps | 32.2 / 26.9 ps |
-| Port-register skew, worst corner | at most 44.5 ps | 21.4 ps | 25.9 ps | 32.4 ps |
-| Hold cells (`make check-hold-cells`) | none that its path does without | 3,037 | 2,387 | 3,076 (1,253 at memory inputs, 8 on branches) |
-| Utilization after routing |  | 50.7% (52,183 cells, 9,354 um2) | 70.5% (9,205 um2) | 71.1% (52,000 cells, 9,319 um2) |
-| Spares: farthest register, share of cell area | 25 um, 1% to 3% | 14.1 um, 1.74% | 16.4 um, 1.21% | 16.9 um, 1.20% |
-| Static IR drop, VDD / VSS | at most 3% | 1.72% / 1.80% | 1.78% / 1.72% | 2.54% / 2.41% |
-| SLVT share | at most 25% of cells | 8.8% (4,603 of 52,183) | 3.7% (1,900 of 50,668) | 4.0% (2,084 of 52,000) |
-| Idle standard-cell power | at most 15% of full load | 1.7% | 1.3% (0.267 mW against 20.498 mW) | 1.6% (0.332 mW against 20.940 mW) |
+| Temporal row across tiles, F = 2 (`bench_tile_boundary_row_cycles`) | at most 64 cycles | 64 | 64 | 64 |
+| Total power at TT (`power_mw`) | at most 87.5 mW | 82.8 mW | 83.2 mW | 82.4 mW |
+| Standard cells at full load (idle-power check) | at most 20.49 mW (the project's) | 20.47 mW | 20.940 mW (missed) | 20.124 mW |
+| Setup, func, SS / TT / FF | +30 ps or more at SS | +59.9 / +173.4 / +223.9 ps | +42.1 / +194.3 / +236.7 ps | +40.8 / +162.1 / +213.9 ps |
+| Setup, shift, SS | 0 ps or more | +604.3 ps | +599.1 ps | +605.0 ps |
+| Hold, FF / TT / SS (both modes) | 0 ps or more | +7.1 / +15.0 / +24.0 ps | +7.0 / +15.9 / +22.0 ps | +7.4 / +16.1 / +23.4 ps |
+| Memory checks | 55 ps setup and hold with the derate | 55 ps | 55 ps | 55 ps |
+| `scan_en` timed (shift mode) and in the models | both | both | both | both |
+| Insertion of the balanced registers at SS (`make check-clock`) | at most 250 ps | 208.6 ps | 219.7 ps | 218.2 ps |
+| Skew of the balanced registers, SS / FF | at most 40 ps | 27.4 / 20.6 ps | 32.2 / 26.9 ps | 29.2 / 34.1 ps |
+| Port-register skew, worst corner | at most 44.5 ps | 21.4 ps | 32.4 ps | 23.0 ps |
+| Clock slew at TT | at most 60 ps | 37.0 ps | 39.3 ps | 56.6 ps |
+| Hold cells (`make check-hold-cells`) | none that its path does without | 3,037 | 3,076 (1,253 at memory inputs, 8 on branches) | 2,316 (1,152 at memory inputs, none on branches) |
+| Utilization after routing |  | 50.7% (52,183 cells, 9,354 um2) | 71.1% (52,000 cells, 9,319 um2) | 70.6% (50,728 cells, 9,148 um2) |
+| Spares: farthest register, share of cell area | 25 um, 1% to 3% | 14.1 um, 1.74% | 16.9 um, 1.20% | 16.8 um, 1.22% |
+| Static IR drop, VDD / VSS | at most 3% | 1.72% / 1.80% | 2.54% / 2.41% | 1.86% / 1.62% |
+| SLVT share | at most 25% of cells | 8.8% (4,603 of 52,183) | 4.0% (2,084 of 52,000) | 3.4% (1,740 of 50,728) |
+| Idle standard-cell power | at most 15% of full load | 1.7% | 1.6% (0.332 mW against 20.940 mW) | 1.3% (0.264 mW against 20.124 mW) |
 | Router markers, DRC beyond stock rules, LVS | none | 0, 0, pass | 0, 0, pass | 0, 0, pass |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 18 of 20 | 30 of 30, 19 of 20 |
-| Cells at synthesis (planned size) | about 50,000 | 43,799 | 43,826 | 43,799 |
-| Timing models against the block, SS / FF | at most 5 ps apart | 4.4 / 2.5 ps | 4.4 / 2.5 ps | 4.5 / 2.5 ps |
+| Mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Cells at synthesis (planned size) | about 50,000 | 43,799 | 43,799 | 43,799 |
+| Timing models against the block, SS / FF | at most 5 ps apart | 4.4 / 2.5 ps | 4.5 / 2.5 ps | 4.4 / 2.4 ps |
 
-Release 1.9's record run `record_1_9_compact` gave SIGNOFF PASS (30 passed, faults 6 of 6); sign-off's
-drc check found 51,759 markers in rules that stock blocks break too, which it does not judge. Its
-clock slew at TT is 39.3 ps. The static drop rose from 1.78% to 2.54% on VDD, at the memory clock
-buffers in the middle of the memory row; its cause was not analysed.
+Release 1.10's record run `record_1_10_compact` gave SIGNOFF PASS (30 passed, faults 6 of 6);
+sign-off's drc check found 51,927 markers in rules that stock blocks break too, which it does not
+judge. Its clock slew at TT, 56.6 ps at a PV lane's accumulator register, is the nearest to the
+60 ps limit of the four levels: clusters within 100 um give a PV chunk gate about one leaf over its
+strip of about 75 um (`runs/power_1_10.rst`); the slews of single leaves were not read. The worst
+static drop, 1.86% on VDD, is at a clock leaf buffer at (111.8, 95.3) um.
 
 The derivative's bumps follow the grades' feed rule, which gives its die 15 VDD and 10 VSS bumps,
 with the 1.125 GHz grade's macro power. Its mutant figures come from its own record run.
 
-### Memory derivative (`flambeau_attn_kv256`; runs `record_1_6_kv256`, `record_1_9_kv256`)
+### Memory derivative (`flambeau_attn_kv256`; runs `record_1_9_kv256`, `record_1_10_kv256`)
 
-| Target | Limit | Release 1.6 | Release 1.9 |
+| Target | Limit | Release 1.9 | Release 1.10 |
 |---|---|---|---|
 | Memories | six, K and V stores in `fakeram7_256x256` | six | six |
 | Outline (`die_area_um2`) and footprint | 48,205.0 to 48,205.3 um2, equal to `views/flambeau_attn.lef` | 310.500 x 155.250 um, equal | 310.500 x 155.250 um, equal |
 | Throughput, 196-key row (`bench_row_cycles`) | at most 832 cycles | 832 | 832 |
 | Temporal row (`bench_temporal_row_cycles`) | at most 64 cycles | 64 | 64 |
-| Temporal row across tiles, F = 2 (`bench_tile_boundary_row_cycles`) | at most 64 cycles | not measured | 64 |
-| Total power at TT (`power_mw`) | at most 87.5 mW | 67.9 mW | 68.4 mW |
-| Standard cells at full load (idle-power check) | at most 20.49 mW (the project's) | 20.05 mW | 20.495 mW (missed) |
-| Setup, func, SS / TT / FF | +30 ps or more at SS | +40.2 / +155.1 / +210.5 ps | +39.0 / +189.1 / +234.2 ps |
-| Setup, shift, SS | 0 ps or more | +583.7 ps | +585.6 ps |
-| Hold, FF / TT / SS (both modes) | 0 ps or more | +6.3 / +15.3 / +22.1 ps | +6.2 / +13.9 / +23.6 ps |
-| Memory checks | 55 ps setup and hold with the derate | 50 ps timed | 55 ps |
-| `scan_en` timed (shift mode) and in the models | both | neither | both |
-| Insertion of the balanced registers at SS (`make check-clock`) | at most 250 ps | 226.6 ps | 222.3 ps |
-| Skew of the balanced registers, SS / FF | at most 40 ps | 26.9 / 28.0 ps | 27.6 / 28.9 ps |
-| Latest memory clock after the insertion at FF (`make memory-clock`) | at most 11.0 ps (the project's) | +20.0 ps (missed) | +19.9 ps (missed) |
-| Port-register skew, worst corner | at most 44.5 ps | 16.9 ps | 30.1 ps |
-| Clock slew at TT | at most 60 ps | 38.9 ps | 38.5 ps |
-| Hold cells (`make check-hold-cells`) | none that its path does without | 3,580 | 3,165 |
-| Hold cells at the memory inputs (`make hold-classes`) | at most 824 (the project's) | 1,802 at 50 ps (missed) | 1,430 at 55 ps (missed) |
-| Utilization after routing |  | 50.5% (52,182 cells, 9,371 um2) | 50.7% (52,219 cells, 9,442 um2) |
-| Spares: farthest register, share of cell area | 25 um, 1% to 3% | 14.0 um, 1.66% | 13.8 um, 1.65% |
-| Static IR drop, VDD / VSS | at most 3% | 1.23% / 1.69% | 1.25% / 1.76% |
-| SLVT share | at most 25% of cells | 3.8% (2,006 of 52,182) | 3.5% (1,841 of 52,219) |
-| Idle standard-cell power | at most 15% of full load | 1.5% (0.301 mW against 20.053 mW) | 1.6% (0.327 mW against 20.495 mW) |
+| Temporal row across tiles, F = 2 (`bench_tile_boundary_row_cycles`) | at most 64 cycles | 64 | 64 |
+| Total power at TT (`power_mw`) | at most 87.5 mW | 68.4 mW | 68.1 mW |
+| Standard cells at full load (idle-power check) | at most 20.49 mW (the project's) | 20.495 mW (missed) | 20.231 mW |
+| Setup, func, SS / TT / FF | +30 ps or more at SS | +39.0 / +189.1 / +234.2 ps | +38.7 / +181.6 / +230.9 ps |
+| Setup, shift, SS | 0 ps or more | +585.6 ps | +585.6 ps |
+| Hold, FF / TT / SS (both modes) | 0 ps or more | +6.2 / +13.9 / +23.6 ps | +5.5 / +16.1 / +27.6 ps |
+| Memory checks | 55 ps setup and hold with the derate | 55 ps | 55 ps |
+| `scan_en` timed (shift mode) and in the models | both | both | both |
+| Insertion of the balanced registers at SS (`make check-clock`) | at most 250 ps | 222.3 ps | 222.3 ps |
+| Skew of the balanced registers, SS / FF | at most 40 ps | 27.6 / 28.9 ps | 27.1 / 28.7 ps |
+| Latest memory clock after the insertion at FF (`make memory-clock`) | at most 11.0 ps (the project's) | +19.9 ps (missed) | +19.5 ps (missed) |
+| Port-register skew, worst corner | at most 44.5 ps | 30.1 ps | 30.1 ps |
+| Clock slew at TT | at most 60 ps | 38.5 ps | 38.5 ps |
+| Hold cells (`make check-hold-cells`) | none that its path does without | 3,165 | 3,206 |
+| Hold cells at the memory inputs (`make hold-classes`) | at most 824 (the project's) | 1,430 at 55 ps (missed) | 1,413 at 55 ps (missed) |
+| Utilization after routing |  | 50.7% (52,219 cells, 9,442 um2) | 50.6% (52,260 cells, 9,397 um2) |
+| Spares: farthest register, share of cell area | 25 um, 1% to 3% | 13.8 um, 1.65% | 13.8 um, 1.66% |
+| Static IR drop, VDD / VSS | at most 3% | 1.25% / 1.76% | 1.25% / 1.73% |
+| SLVT share | at most 25% of cells | 3.5% (1,841 of 52,219) | 3.7% (1,913 of 52,260) |
+| Idle standard-cell power | at most 15% of full load | 1.6% (0.327 mW against 20.495 mW) | 1.6% (0.326 mW against 20.231 mW) |
 | Router markers, DRC beyond stock rules, LVS | none | 0, 0, pass | 0, 0, pass |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
-| Mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 19 of 20 |
-| Cells at synthesis (planned size) | about 50,000 | 43,856 (15,236 registers) | 43,831 (15,236 registers) |
-| Timing models against the block, SS / FF | at most 5 ps apart | 4.7 / 2.4 ps | 4.7 / 2.6 ps |
+| Mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Cells at synthesis (planned size) | about 50,000 | 43,831 (15,236 registers) | 43,831 (15,236 registers) |
+| Timing models against the block, SS / FF | at most 5 ps apart | 4.7 / 2.6 ps | 4.5 / 2.5 ps |
 
 Most of the drop in total power is the memory views': they charge every clock edge of every macro
 and nothing for a read, so four fewer macros save 12.6 mW there. By the locked macro powers of the
@@ -399,31 +412,43 @@ Specification*, section Throughput, on all 3,840 legal layer shapes (about 25 mi
   the 47% at which the outline was sized at RTL freeze, since the gated RTL needs fewer cells. The
   floorplan check holds it from above only. The compact derivative is at 64.83% against its 65.0%
   with no tolerance, which leaves about 58 um2 of cells for any later change of the shared RTL.
-- Compact derivative: its standard cells draw 20.940 mW at full load in release 1.9's layout, over
-  release 1.4's 20.49 mW (20.487 mW), the one target it misses (`signoff/pending`, as a row of the
-  project's own). Three attempts were made before: eight layouts with other settings (release 1.5,
-  20.69 to 21.24 mW where measured), the routed threshold swaps (release 1.6, 20.50 mW on release
-  1.5's layout) and the sizing step (release 1.7, whose layout drew 20.498 mW,
-  `runs/downsizing.rst`). Release 1.9 keeps those settings. Its layout, with the new RTL and the
-  memories' 55 ps checks, draws 0.447 mW more than release 1.7's, 0.353 mW of it in the clock tree
-  (`runs/release_1_9.rst`, section Release runs); the tree's cause was not analysed.
+- Compact derivative: the placement lays each PV lane's accumulators out in a strip of about
+  75 um, which the tree builder's clusters within 40 um split into leaves of three to seven
+  registers; why its clustering splits these strips more than release 1.7's was not found. The
+  level takes clusters within 100 um, which give a chunk gate about one leaf, at a placement
+  density of 0.68, since at the grades' density the layouts with wider clusters missed the model
+  check (below). The clock slew at TT is 56.6 ps against the 60 ps limit
+  (`runs/power_1_10.rst`).
+- The timing models' `scan_en` arcs parted from the block by about 20 ps in three scratch layouts
+  of the compact derivative (clusters within 80 or 100 um at a density of 0.60), whose port drives
+  a slew-repair buffer of small drive in front of the scan-enable tree and whose budgets'
+  reference register lies behind the transpose array's gate; the cause in the model was not found.
+  The model check catches it; the current layouts are within 1.8 ps on these arcs.
 - Compact derivative: only the first floorplan's memory row was laid out. Taking the score memory or
   the corner turn off the row was judged from the first layout's path classes, where the key and
   score paths keep more slack than the PV multiplier, and not run.
 - `scripts/ir_split.py` rebuilds the derivative's VSS grid to 0.01 mV at the worst pin but differs
   from the ir check by up to 1.19 mV near one bump, over its 0.5 mV bar, so its split on VSS stands
   on the worst pin alone.
-- Sign-off's drc check counts markers in rules that stock blocks break too (62,904 at 1.125 GHz,
-  63,459 at 1.25 GHz and 58,993 in the memory derivative in release 1.9) and does not judge them.
-- Memory derivative: release 1.9's layout, with release 1.6's settings, clocks its latest memory
-  (the corner turn) 19.9 ps after the registers' insertion at FF (target 11.0 ps, `make
-  memory-clock-kv256`), and its memory inputs take 1,430 hold cells at the 55 ps check (target 824),
-  both missed. Release 1.6's layout missed them through the K store's far tap (+20.0 ps, 1,802
-  cells at 50 ps, `runs/memory_clock.rst`); the new layout's causes were not analysed. Memory
-  buffers one level higher met both targets in five layouts of release 1.7 and two of release 1.8,
-  and none drew 20.064 mW of standard cells or less, the cap that a new layout then had (best
-  20.058 mW in release 1.7, 20.066 mW in release 1.8). Release 1.9 changes no layout setting, so no
-  level sets the clock check's memory bar.
+- Sign-off's drc check counts markers in rules that stock blocks break too (62,904 at 1.125 GHz and
+  63,459 at 1.25 GHz in release 1.9, 60,464 in the memory derivative and 51,927 in the compact
+  derivative in release 1.10) and does not judge them.
+- Memory derivative: release 1.10's layout, with release 1.6's tree settings, clocks its latest
+  memory (the corner turn) 19.5 ps after the registers' insertion at FF (target 11.0 ps, `make
+  memory-clock-kv256`), and its memory inputs take 1,413 hold cells at the 55 ps check (target
+  824), both missed. Release 1.6's layout missed them through the K store's far tap (+20.0 ps,
+  1,802 cells at 50 ps, `runs/memory_clock.rst`); the newer layouts' causes were not analysed.
+  Memory buffers one level higher met both targets in five layouts of release 1.7 and two of
+  release 1.8, and none drew 20.064 mW of standard cells or less, the cap that a new layout then
+  had (best 20.058 mW in release 1.7, 20.066 mW in release 1.8). They were not tried with the
+  few-cells repair, so no level sets the clock check's memory bar.
+- The route stage's setup repair on global routes resizes every path near its aim in one sizing
+  pass when a few ends stand under it (3,451 cells for four ends in the memory derivative on
+  release 1.9's source, four to five thousand in two scratch layouts of the compact derivative).
+  Both derivatives take the few-cells steps. The grades keep the repair as it was, since their
+  layouts would move: on release 1.9's source it resized no cell in the 1.125 GHz grade and 6,093
+  in the 1.25 GHz grade, whose worst end stood at +29.1 ps on global routes; what that pass costs
+  the 1.25 GHz grade in power was not measured (`runs/power_1_10.rst`).
 - The route stage's repair on global routes also pads hold: on release 1.6's placement of the
   memory derivative it inserted 1,947 hold buffers at one level of memory buffers, up to its buffer
   limit, although the flow means to pad hold only on the routed block (`runs/memory_clock.rst`).
@@ -432,8 +457,8 @@ Specification*, section Throughput, on all 3,840 legal layer shapes (about 25 mi
   through their tap and V banks 0 and 1 through wires of 110 and 98 um, and release 1.9's takes 868
   at the 55 ps check. One level higher in a scratch run of release 1.7 moved the K banks earlier but
   not V bank 0 (`runs/memory_clock.rst`).
-- Memory derivative: the SS timing model's output setup is 4.7 ps under the block's, near the 5 ps
-  bar, for the same cause as in the grades.
+- Memory derivative: the SS timing model's output hold is 4.5 ps and its output setup 4.1 ps under
+  the block's in release 1.10, near the 5 ps bar, for the same cause as in the grades.
 - The sizing step saves mostly in the registers that the routed repair left large. Smaller inverters
   and buffers on long wires saved nothing, and drivers of hold cells and memory pins keep their size,
   since the hold cell stage after the step may take out the hold cell that shields the wire.
@@ -443,7 +468,8 @@ Specification*, section Throughput, on all 3,840 legal layer shapes (about 25 mi
   it at the functional clock, so a top that changes it between the last shift and an at-speed
   capture must leave it that long. The model check compares its arcs at an input delay of 0.
 - The 55 ps memory checks take more hold cells at the memory inputs: 1,063 in the 1.125 GHz grade's
-  new layout against 749 in release 1.8's at 50 ps, and 1,253 in the compact derivative's. The plan's budget of 4,200
+  new layout against 749 in release 1.8's at 50 ps, and 1,152 in the compact derivative's release
+  1.10 layout. The plan's budget of 4,200
   hold buffers for the 1,412 memory inputs still covers them.
 - The throughput bounds were measured with one set of token values per layer shape, so they rest on
   the engine's timing not depending on the values, which was not proved. No bound is given or
