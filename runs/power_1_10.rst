@@ -225,6 +225,26 @@ Record and release runs
   3.4%, timing models within 4.4 ps at SS and 2.4 ps at FF, mutants 30 of 30 and 19 of 20.
 - ``release_1_10_compact`` (``make release-compact`` in a clean clone): not yet made.
 
+``make power-breakdown-compact`` on the record run's build, against the release runs' breakdowns
+of release 1.7's and 1.9's layouts (``runs/release_1_9.rst``), in mW:
+
+====================  ============  ============  =============
+Class                 Compact, 1.7  Compact, 1.9  Compact, 1.10
+====================  ============  ============  =============
+clock tree            4.590         4.943         4.195
+register clock pins   5.465         5.464         5.484
+register data         4.675         4.677         4.671
+logic                 5.577         5.669         5.592
+hold cells            0.071         0.066         0.072
+spare cells, rest     0.002         0.002         0.003
+leakage               0.115         0.120         0.110
+in all                20.494        20.941        20.125
+====================  ============  ============  =============
+
+The tree's 942 cells (691 tree buffers, 177 clock gates, 64 delay buffers, 10 memory clock buffers)
+draw 4.195 mW, 0.395 mW under release 1.7's tree; the registers and the hold cells draw what they
+drew, and the logic is within 0.02 mW of release 1.7's.
+
 What was not run
 ----------------
 

@@ -79,7 +79,9 @@ throughput` and `make throughput-kv256` at 6a22ca1, `runs/throughput.rst`).
 The figures below come from the record runs of release 1.9 (`runs/release_1_9.rst`), which the
 release runs repeated, the derivatives' release 1.10 columns from `record_1_10_kv256` and
 `record_1_10_compact` (`runs/power_1_10.rst`), and those of the earlier releases from their runs as
-named. The breakdown rows of release 1.9 come from `make power-breakdown` on the release runs' builds.
+named. The breakdown rows of release 1.9 come from `make power-breakdown` on the release runs'
+builds, and the derivatives' of release 1.10 from `make power-breakdown-compact` and
+`-kv256` on the record runs' builds (`runs/power_1_10.rst`).
 
 ### Releases
 
@@ -191,6 +193,7 @@ scan flop on a chain and a sink of the tree (*Flambeau-ATTN Specification*, sect
 | Temporal row across tiles, F = 2 (`bench_tile_boundary_row_cycles`) | at most 64 cycles | 64 | 64 | 64 |
 | Total power at TT (`power_mw`) | at most 87.5 mW | 82.8 mW | 83.2 mW | 82.4 mW |
 | Standard cells at full load (idle-power check) | at most 20.49 mW (the project's) | 20.47 mW | 20.940 mW (missed) | 20.124 mW |
+| Clock tree, leakage (breakdown) |  | 4.5 mW, 0.15 mW | 4.9 mW, 0.12 mW | 4.2 mW, 0.11 mW |
 | Setup, func, SS / TT / FF | +30 ps or more at SS | +59.9 / +173.4 / +223.9 ps | +42.1 / +194.3 / +236.7 ps | +40.8 / +162.1 / +213.9 ps |
 | Setup, shift, SS | 0 ps or more | +604.3 ps | +599.1 ps | +605.0 ps |
 | Hold, FF / TT / SS (both modes) | 0 ps or more | +7.1 / +15.0 / +24.0 ps | +7.0 / +15.9 / +22.0 ps | +7.4 / +16.1 / +23.4 ps |
@@ -233,6 +236,7 @@ with the 1.125 GHz grade's macro power. Its mutant figures come from its own rec
 | Temporal row across tiles, F = 2 (`bench_tile_boundary_row_cycles`) | at most 64 cycles | 64 | 64 |
 | Total power at TT (`power_mw`) | at most 87.5 mW | 68.4 mW | 68.1 mW |
 | Standard cells at full load (idle-power check) | at most 20.49 mW (the project's) | 20.495 mW (missed) | 20.231 mW |
+| Clock tree, leakage (breakdown) |  | 4.5 mW, 0.12 mW | 4.5 mW, 0.12 mW |
 | Setup, func, SS / TT / FF | +30 ps or more at SS | +39.0 / +189.1 / +234.2 ps | +38.7 / +181.6 / +230.9 ps |
 | Setup, shift, SS | 0 ps or more | +585.6 ps | +585.6 ps |
 | Hold, FF / TT / SS (both modes) | 0 ps or more | +6.2 / +13.9 / +23.6 ps | +5.5 / +16.1 / +27.6 ps |
