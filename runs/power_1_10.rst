@@ -223,7 +223,10 @@ Record and release runs
   port-register skew 23.0 ps, clock slew at TT 56.6 ps (at a PV lane's accumulator register;
   limit 60 ps), static drop 1.86% / 1.62%, 50,728 cells (9,148 um2, 70.6% after routing), SLVT
   3.4%, timing models within 4.4 ps at SS and 2.4 ps at FF, mutants 30 of 30 and 19 of 20.
-- ``release_1_10_compact`` (``make release-compact`` in a clean clone): not yet made.
+- ``release_1_10_compact`` (``make release-compact`` in a clean clone of 9e20acb, started 15:01
+  and ended 16:05): SIGNOFF PASS with the release bars, 31 passed (record 27 of 27, faults 6 of 6,
+  lock 3 of 3), every project check passed, the same figures, and the rebuilt layout has its
+  released digest (``dcc0d145...``).
 
 ``make power-breakdown-compact`` on the record run's build, against the release runs' breakdowns
 of release 1.7's and 1.9's layouts (``runs/release_1_9.rst``), in mW:

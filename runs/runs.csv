@@ -135,3 +135,4 @@ digest_1_10_compact,2026-12-28 08:50,d286a2b,routed,,,,,,,compact derivative reb
 cf_d100few_p68,2026-12-28 09:00,working tree,final,35.8,0.0,10.6,,0,,"compact derivative; clusters within 100 um, placement density 0.68 and the few-cells repair on global routes (30 resized at +36.9 ps); tree 673 buffers (596 leaves, 30.5 mm); 2316 hold cells; standard cells 20.124 mW; both model checks pass (SS within 4.4 ps, scan_en 0.3 ps); taken in 412abf4, make's DEF has its digest"
 record_1_10_compact,2026-12-28 10:50,8c6fc28,signoff,40.8,0.0,7.4,,0,9148,"compact derivative with clusters within 100 um, density 0.68 and the few-cells repair on global routes; make signoff-compact SIGNOFF_FLAGS=--record; SIGNOFF PASS (30 passed; faults 6 of 6); own checks pass; standard cells 20.124 mW; 2316 hold cells (1152 at memory inputs); clock slew at TT 56.6 ps"
 release_1_10_kv256,2026-12-28 09:54,47dac65,signoff,38.7,0.0,5.5,,0,9397,make release-kv256 in a clean clone of 47dac65; SIGNOFF PASS (31 passed; record 27 of 27; faults 6 of 6; lock 3 of 3); own checks pass; the rebuilt layout has its released digest; standard cells 20.231 mW
+release_1_10_compact,2026-12-28 16:05,9e20acb,signoff,40.8,0.0,7.4,,0,9148,make release-compact in a clean clone of 9e20acb (15:01 to 16:05); SIGNOFF PASS (31 passed; record 27 of 27; faults 6 of 6; lock 3 of 3); own checks pass; the rebuilt layout has its released digest; standard cells 20.124 mW

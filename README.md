@@ -35,9 +35,11 @@ the cause of each level's rise and every attempt. The memory derivative draws 20
 standard cells and the compact derivative 20.124 mW, against 20.49 mW. Their record runs,
 `record_1_10_kv256` at d286a2b and `record_1_10_compact` at 8c6fc28, gave SIGNOFF PASS (30 passed,
 faults 6 of 6) and passed every project check. The memory derivative's release run (`make
-release-kv256` in a clean clone of 47dac65) gave SIGNOFF PASS with the release bars (record 27 of
+release-kv256` in a clean clone of 47dac65, whose later commits change only the compact
+derivative's settings, views and records and the documents) gave SIGNOFF PASS with the release bars (record 27 of
 27, faults 6 of 6, lock 3 of 3), passed every project check and rebuilt the layout with its
-released digest; the compact derivative's release run has not been made. The 1.125 and 1.25 GHz grades were
+released digest, and so did the compact derivative's (`make release-compact` in a clean clone of
+9e20acb, the release commit). The 1.125 and 1.25 GHz grades were
 rebuilt with the new route stage from empty build folders with their released digests, so they
 keep release 1.9's layouts, views and sign-offs. Release 1.9's status follows.
 
@@ -97,7 +99,7 @@ builds, and the derivatives' of release 1.10 from `make power-breakdown-compact`
 | 1.7 | 12a763b | `make release`, `make release-1g25`, `make release-compact`, `make release-kv256` | the compact derivative with the sizing step, the other levels as released |
 | 1.8 | 773dfe7 | `make release`, `make release-1g25`, `make release-compact`, `make release-kv256` | proofs of the surviving mutants, every level as released |
 | 1.9 | 26f0715 | `make release`, `make release-1g25`, `make release-compact`, `make release-kv256` | the tile boundary at two frames, beats behind a held packet, the memories' check derate and `scan_en` timing; every level laid out again |
-| 1.10 | not yet released | `make release`, `make release-1g25`, `make release-compact`, `make release-kv256` | both derivatives laid out again: the few-cells repair on global routes in both, and the compact derivative's tree clusters and placement density; the grades as released |
+| 1.10 | 9e20acb | `make release`, `make release-1g25`, `make release-compact`, `make release-kv256` | both derivatives laid out again: the few-cells repair on global routes in both, and the compact derivative's tree clusters and placement density; the grades as released |
 
 An earlier release is rebuilt in a clean checkout of its commit with the targets named. The lock
 holds the models of the memories and the clock gate, the cases and the limits files of all four
