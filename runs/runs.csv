@@ -136,3 +136,4 @@ cf_d100few_p68,2026-12-28 09:00,working tree,final,35.8,0.0,10.6,,0,,"compact de
 record_1_10_compact,2026-12-28 10:50,8c6fc28,signoff,40.8,0.0,7.4,,0,9148,"compact derivative with clusters within 100 um, density 0.68 and the few-cells repair on global routes; make signoff-compact SIGNOFF_FLAGS=--record; SIGNOFF PASS (30 passed; faults 6 of 6); own checks pass; standard cells 20.124 mW; 2316 hold cells (1152 at memory inputs); clock slew at TT 56.6 ps"
 release_1_10_kv256,2026-12-28 09:54,47dac65,signoff,38.7,0.0,5.5,,0,9397,make release-kv256 in a clean clone of 47dac65; SIGNOFF PASS (31 passed; record 27 of 27; faults 6 of 6; lock 3 of 3); own checks pass; the rebuilt layout has its released digest; standard cells 20.231 mW
 release_1_10_compact,2026-12-28 16:05,9e20acb,signoff,40.8,0.0,7.4,,0,9148,make release-compact in a clean clone of 9e20acb (15:01 to 16:05); SIGNOFF PASS (31 passed; record 27 of 27; faults 6 of 6; lock 3 of 3); own checks pass; the rebuilt layout has its released digest; standard cells 20.124 mW
+ci_1_10,2026-12-28 16:16,3998036,ci,,,,,,,local .ci/run in a fresh clone with an empty HOME; passed in 601 s; placed netlists EQUIVALENT; mutant proofs as expected; copying the lock into the clone changed no tracked file
