@@ -41,7 +41,8 @@ derivative's settings, views and records and the documents) gave SIGNOFF PASS wi
 released digest, and so did the compact derivative's (`make release-compact` in a clean clone of
 9e20acb, the release commit). The 1.125 and 1.25 GHz grades were
 rebuilt with the new route stage from empty build folders with their released digests, so they
-keep release 1.9's layouts, views and sign-offs. Release 1.9's status follows.
+keep release 1.9's layouts, views and sign-offs. A local CI run (`.ci/run` in a fresh clone with
+an empty HOME) passed at 3998036 in 601 s. Release 1.9's status follows.
 
 **Release 1.9 (the tile boundary at two frames, the beats behind a held configuration packet, the
 memories' check derate and `scan_en` timing): every level is laid out again with the mended RTL
