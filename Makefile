@@ -61,7 +61,7 @@ LIBERTY := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildc
   $(foreach memory,fakeram_256x128 fakeram7_256x32 fakeram7_256x256,$(LIB_DIR)/$(memory).lib)
 
 .PHONY: all synth floorplan pdn scan place cts route finish gds picture layout-picture handoff equivalence early \
-  check-floorplan lock bench xcheck mutant-proofs ci signoff signoff-quick clean FORCE
+  check-floorplan lock bench xcheck fault-catch mutant-proofs ci signoff signoff-quick clean FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -265,7 +265,7 @@ ci: lock
 
 ci-levels: ci-level ci-level-1g25 ci-level-compact ci-level-kv256
 
-ci-level: $(if $(filter 1g125 kv256,$(GRADE)),bench equivalence) place early check-floorplan
+ci-level: $(if $(filter 1g125 kv256,$(GRADE)),bench fault-catch equivalence) place early check-floorplan
 
 # proofs that survivors of the mutant check change no output
 # Each survivor is proved in both builds of its unit, and each unit also takes a mutant that does
@@ -295,6 +295,26 @@ xcheck: $(RTL) $(BENCH_FILES)
 	    && grep -q '^BENCH PASS' $(XCHECK_DIR)/$$run.log || { tail -5 $(XCHECK_DIR)/$$run.log; exit 1; }; \
 	  echo "xcheck $$run: pass"; \
 	done
+
+# faults that the bench must catch
+# Each fault of tests/faults/rtl_faults.json is applied to a copy of the RTL, and its run of the bench
+# must fail with the message that the fault's entry gives; a run that passes, or one that fails in
+# any other way (a build error, the watchdog), fails the target.
+FAULT_DIR := $(BUILD)/faults
+RTL_FAULTS := $(shell python3 -c "import json; print(' '.join(json.load(open('tests/faults/rtl_faults.json'))))")
+
+fault-catch: $(RTL) $(BENCH_FILES) tests/faults/rtl_faults.json scripts/rtl_fault.py
+	rm -rf $(FAULT_DIR)
+	status=0; for name in $(RTL_FAULTS); do \
+	  dir=$(FAULT_DIR)/$$name; \
+	  python3 scripts/rtl_fault.py $(DESIGN) $$name --out $$dir || { status=1; continue; }; \
+	  $(call SIM_RUN,$$dir,$$(cat $$dir/run) +period_ns=$(PERIOD_NS)) > $$dir/run.log 2>&1; \
+	  if grep -q '^BENCH FAIL' $$dir/run.log && grep -Eq "^FAIL cycle [0-9]+ \([0-9]+\): $$(cat $$dir/expect)" $$dir/run.log; then \
+	    echo "fault $$name: caught, $$(grep -m1 '^FAIL cycle' $$dir/run.log | cut -c1-100)"; \
+	  else \
+	    echo "fault $$name: NOT caught"; tail -5 $$dir/run.log; status=1; \
+	  fi; \
+	done; exit $$status
 
 # throughput bounds on every legal layer shape
 # The first run builds the simulation alone, and the others share its cache.
