@@ -285,3 +285,73 @@ change that proof ``102`` covers. The draw takes no mutant of ``mac_valid``, so 
 no survivor behind it in this release and is kept for the unit. ``make mutant-proofs`` gave the
 seven expected verdicts on the new RTL (144 s), since neither change touches the units that the
 proofs compare, and ``tok_valid`` still falls at a reset edge.
+
+After release 1.10: the clear of ``prob_valid``
+-----------------------------------------------
+
+A one-line fault given from outside the sign-off draw, ``rtl/softmax.sv:757`` with
+``prob_valid <= 1'b0;`` on ``rst || flush`` taken out, passed all twelve runs of the bench. With the
+fault, ``prob_valid`` keeps its value through a flush or a reset, while every stage behind it is
+cleared. If the register then holds a row's last probability (``prob_last`` high), the next cycle
+starts a row end that no layer owns: V reads, ``sum_valid`` and, four banks later, ``acc_valid``,
+which give an output beat ahead of the next layer's. If it holds any other probability, the RTL
+of the PV array and the row sum adds one product and one term that the next row's first
+probability clears, so no output should change; this was read, not proved, and the two resets
+below that met such a probability passed with the fault.
+
+Why no run caught it. A probe in a scratch copy of the RTL (a display of ``prob_valid``,
+``prob_last``, ``flush`` and ``rst`` at each edge) found no abort in the twelve runs whose flush met
+``prob_valid`` high. Two resets of the ``reset`` run met it high, both inside a row (``prob_last``
+low). A row's last probability is registered in one cycle of the row, and a row takes 64 cycles or
+more. An aborting packet is judged only once the input's last query or key or value has been taken
+(``eval`` in ``layer_ctrl`` waits for ``q_wr_valid`` and ``kv_wr_valid`` low), so the abort's cycle
+follows the engine, and the aborts of the existing cases all fall between row ends.
+
+How the new case reaches it. Scratch cases of aborted layers, one layer shape and cut point each
+(not committed), measured the cycles from the last row end to the flush with the same probe:
+
+- a spatial layer of one frame cut after half its queries: 2 to 3 cycles at 22, 38 and 54
+  patches, and the flush falls just before the row end at 23, 39 and 55;
+- the same cut 0 to 4 input beats later (beats of a broken token in front of the packet): the same
+  distances, since the packet waits for the last query's write;
+- a temporal layer of 7 frames and 20 patches cut after a query of tile 0 and the key that follows
+  it: 0 in 3 of 3 cuts;
+- a spatial layer of 2 frames and 23 patches cut after frame 0's queries and frame 1's first key:
+  0 in 25 of 25 tries, over five seeds of the random run and two orders of the layers around it.
+  The packet waits for the key's write, whose cycle the store's reads set.
+
+Case ``random_3`` takes eight of the last kind after its layers, each aborted by the packet of a
+layer of one frame of two patches, which then completes (``model/gen_cases.py``). The case has
+7,782 input beats (the bench holds 8,192) and 2,580 output beats, of which 64 are the aborted
+layers' optional beats. The layers before the new ones are those of release 1.5.
+
+Results, with the case of commit 2afb50d:
+
+- Probe on ``+test=random +seed=3``, in the grades' source and the memory derivative's: each of the
+  eight flushes met ``prob_valid`` and ``prob_last`` high.
+- The fault applied to a copy of the RTL, every run of the bench, in the project's simulator and in
+  a build of the bench with the command and options of sign-off's bench: ``random,seed=3`` fails at
+  cycle 78,294 on layer 11, beat 0, the small layer behind the first new abort (byte 0 gave 79 for
+  80), in both sources; the other eleven runs pass.
+- Sign-off's function checks (``make bench``, ``--only lock,design,bench,coverage,mutants``) on the
+  RTL, each in its own build folder: SIGNOFF PARTIAL with every check run passed, in the 1.125
+  GHz grade, the memory derivative, the 1.25 GHz grade and the compact derivative. In all four:
+  bench 15 of 15, coverage of every line and branch (1,174 and 454; 1,181 and 460 in the memory
+  derivative), mutants 30 of 30 in the whole draw and 19 of 20 in the control draw, the survivor
+  being 103 as in release 1.9. The run ``random,seed=3`` took 2.1 s of its 8 s (1.125 GHz).
+- ``make fault-catch`` applies the fault to a copy of the RTL and requires ``random,seed=3`` to fail
+  on an output beat; CI runs it in the grades' source and the memory derivative's. It was seen to
+  fail with release 1.10's ``random_3``, where the fault passes, with a line that does not hold the
+  fault's text, and with a failure message that the run does not give.
+
+What this does not cover:
+
+- The case meets the row end through the engine's latencies. A change of the RTL that moves them
+  can move the flush off the row end; ``make fault-catch`` then fails, and the case's cut points
+  must be found again.
+- The same fault through a reset, in the cycle that holds a row's last probability, is reached by
+  no run: the bench's reset plans belong to the ``reset`` and ``aborts`` runs of the locked
+  testbench and cases, and the random runs take none. Whether that reset shows at the ports was not
+  tried.
+- The fault is not in sign-off's draw, which picks its own mutants; its figures above do not
+  include it.

@@ -137,3 +137,8 @@ record_1_10_compact,2026-12-28 10:50,8c6fc28,signoff,40.8,0.0,7.4,,0,9148,"compa
 release_1_10_kv256,2026-12-28 09:54,47dac65,signoff,38.7,0.0,5.5,,0,9397,make release-kv256 in a clean clone of 47dac65; SIGNOFF PASS (31 passed; record 27 of 27; faults 6 of 6; lock 3 of 3); own checks pass; the rebuilt layout has its released digest; standard cells 20.231 mW
 release_1_10_compact,2026-12-28 16:05,9e20acb,signoff,40.8,0.0,7.4,,0,9148,make release-compact in a clean clone of 9e20acb (15:01 to 16:05); SIGNOFF PASS (31 passed; record 27 of 27; faults 6 of 6; lock 3 of 3); own checks pass; the rebuilt layout has its released digest; standard cells 20.124 mW
 ci_1_10,2026-12-28 16:16,3998036,ci,,,,,,,local .ci/run in a fresh clone with an empty HOME; passed in 601 s; placed netlists EQUIVALENT; mutant proofs as expected; copying the lock into the clone changed no tracked file
+fn_random3,2026-12-28 20:58,2afb50d,function,,,,,,,"1.125 GHz; make bench (lock, design, bench, coverage and mutants) with random_3's eight aborts at a row end; SIGNOFF PARTIAL with every check run passed; bench 15 of 15; coverage 100% of lines and branches; mutants 30 of 30 and 19 of 20 (103 survives as in release 1.9)"
+fn_random3_kv256,2026-12-28 20:58,2afb50d,function,,,,,,,"memory derivative; make bench GRADE=kv256; as fn_random3, coverage 1181 lines and 460 branches"
+fn_random3_1g25,2026-12-28 21:08,2afb50d,function,,,,,,,"1.25 GHz grade; make bench GRADE=1g25; as fn_random3"
+fn_random3_compact,2026-12-28 21:08,2afb50d,function,,,,,,,"compact derivative; make bench GRADE=compact; as fn_random3"
+fault_prob_valid,2026-12-28 21:00,24080d1,function,,,,,,,"softmax.sv:757 without the clear of prob_valid, on a copy of the RTL; make fault-catch and GRADE=kv256: random seed 3 fails at cycle 78294 on layer 11 beat 0; the other eleven runs pass with the fault; with release 1.10's random_3 the fault passes every run"

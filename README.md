@@ -26,6 +26,16 @@ from the flow's DEF.
 
 ## Status
 
+**After release 1.10: the bench's case `random_3` also aborts layers in the cycle that holds a row's
+last probability.** The fault of `rtl/softmax.sv:757` that drops the clear of `prob_valid` on
+`rst || flush` passed all twelve runs, since no abort of the cases met a row end. The case now ends
+with eight layers cut where the abort's flush meets a row's last probability, each aborted by a
+small layer; with the fault applied to a copy of the RTL the run `+test=random +seed=3` fails on an
+extra output beat, and `make fault-catch` holds that in CI. The RTL, constraints and layouts are
+release 1.10's. Sign-off's function checks (`make bench`) on the new case passed in all four levels
+at 2afb50d, with 30 of 30 and 19 of 20 mutants caught (`runs/mutants.rst`). The same fault through a
+reset at a row end is reached by no run.
+
 **Release 1.10 (the derivatives' standard-cell power): both derivatives are laid out again and meet
 their standard-cell target; the grades keep release 1.9's layouts.** The route stage's setup
 repair on global routes takes the router's steps that change a few cells at a time in both
@@ -341,9 +351,11 @@ It checks the locked limits, runs the testbench, coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, runs the flow through placement (failing on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply),
 proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design and checks
-the floorplan and scan targets. Beside it, in four jobs, it places the other three levels and runs
+the floorplan and scan targets. It also runs `make fault-catch`, which applies each fault of
+`tests/faults/rtl_faults.json` to a copy of the RTL and requires the bench run that the entry names to
+fail with its message. Beside it, in four jobs, it places the other three levels and runs
 their early sign-off and floorplan check, and for the memory derivative also its testbench,
-coverage, mutants and equivalence check on its own source, and it runs the mutant proofs.
+coverage, mutants, faults and equivalence check on its own source, and it runs the mutant proofs.
 
 The layout stages are floorplan, grid, scan, placement, clock tree, routing (with the routed repair),
 power recovery (`flow/power_recovery.tcl`), which turns SLVT cells whose paths keep slack over the
@@ -394,6 +406,12 @@ Specification*, section Throughput, on all 3,840 legal layer shapes (about 25 mi
   most twelve runs (sign-off's design check), so `+test=random +seed=3` (the layers of `random_2` and
   three more) took the place of `+test=random +seed=2` (`runs/mutants.rst`), and the tests of
   release 1.9 run after an existing test in the same run (`+then`).
+- The fault of `rtl/softmax.sv:757` (`prob_valid` kept through a flush or a reset) is caught only
+  because eight aborts of `random_3` meet a row's last probability through the engine's latencies;
+  a change of those latencies can move them, which `make fault-catch` then reports, and the cut
+  points must be found again. The same fault through a reset at a row end is reached by no run,
+  since the bench's reset plans belong to its locked `reset` and `aborts` runs; whether it shows at
+  the ports was not tried (`runs/mutants.rst`).
 - The bench bounds 65 of the 137 error events of its `errors` run to 16 edges. The other 67 (besides
   the aborts) follow a token that the engine may hold, and the ports do not show when the engine takes
   their beat, so they are matched and counted only (`runs/bench_bounds.rst`). Events behind a held
