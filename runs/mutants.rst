@@ -351,7 +351,12 @@ What this does not cover:
   must be found again.
 - The same fault through a reset, in the cycle that holds a row's last probability, is reached by
   no run: the bench's reset plans belong to the ``reset`` and ``aborts`` runs of the locked
-  testbench and cases, and the random runs take none. Whether that reset shows at the ports was not
-  tried.
+  testbench and cases, and the random runs take none. It does show at the ports. A scratch copy of
+  the testbench (not committed) gave two scratch cases 32 reset points each, a spatial layer of one
+  frame of 16 patches cut in its last query and reset 100 to 163 cycles after its last beat, with
+  no input gaps and the receiver always ready. One of the 64 resets came in the cycle of a row's
+  last probability; with the fault, the layer behind it failed on its first output beat, whose
+  bytes were unknown, and the RTL passed both cases. No committed run covers this path, and the
+  locked testbench cannot take the plans it needs.
 - The fault is not in sign-off's draw, which picks its own mutants; its figures above do not
   include it.

@@ -34,7 +34,8 @@ small layer; with the fault applied to a copy of the RTL the run `+test=random +
 extra output beat, and `make fault-catch` holds that in CI. The RTL, constraints and layouts are
 release 1.10's. Sign-off's function checks (`make bench`) on the new case passed in all four levels
 at 2afb50d, with 30 of 30 and 19 of 20 mutants caught (`runs/mutants.rst`). The same fault through a
-reset at a row end is reached by no run.
+reset at a row end shows at the ports in a scratch copy of the testbench but is reached by no run of
+the locked testbench, and stays a listed miss.
 
 **Release 1.10 (the derivatives' standard-cell power): both derivatives are laid out again and meet
 their standard-cell target; the grades keep release 1.9's layouts.** The route stage's setup
@@ -410,8 +411,9 @@ Specification*, section Throughput, on all 3,840 legal layer shapes (about 25 mi
   because eight aborts of `random_3` meet a row's last probability through the engine's latencies;
   a change of those latencies can move them, which `make fault-catch` then reports, and the cut
   points must be found again. The same fault through a reset at a row end is reached by no run,
-  since the bench's reset plans belong to its locked `reset` and `aborts` runs; whether it shows at
-  the ports was not tried (`runs/mutants.rst`).
+  since the bench's reset plans belong to its locked `reset` and `aborts` runs, although it shows
+  at the ports: in scratch cases of a scratch copy of the testbench, one reset of 64 came at a row
+  end and the fault then failed the next layer's first output beat (`runs/mutants.rst`).
 - The bench bounds 65 of the 137 error events of its `errors` run to 16 edges. The other 67 (besides
   the aborts) follow a token that the engine may hold, and the ports do not show when the engine takes
   their beat, so they are matched and counted only (`runs/bench_bounds.rst`). Events behind a held
