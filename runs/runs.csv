@@ -142,3 +142,4 @@ fn_random3_kv256,2026-12-28 20:58,2afb50d,function,,,,,,,"memory derivative; mak
 fn_random3_1g25,2026-12-28 21:08,2afb50d,function,,,,,,,"1.25 GHz grade; make bench GRADE=1g25; as fn_random3"
 fn_random3_compact,2026-12-28 21:08,2afb50d,function,,,,,,,"compact derivative; make bench GRADE=compact; as fn_random3"
 fault_prob_valid,2026-12-28 21:00,24080d1,function,,,,,,,"softmax.sv:757 without the clear of prob_valid, on a copy of the RTL; make fault-catch and GRADE=kv256: random seed 3 fails at cycle 78294 on layer 11 beat 0; the other eleven runs pass with the fault; with release 1.10's random_3 the fault passes every run"
+ci_random3,2026-12-28 21:22,2fd5946,ci,,,,,,,local .ci/run in a fresh clone with an empty HOME; passed in 682 s; make fault-catch caught prob_valid_flush in the 1.125 GHz grade and the memory derivative; placed netlists EQUIVALENT; mutant proofs as expected; copying the lock into the clone changed no tracked file

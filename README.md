@@ -35,7 +35,9 @@ extra output beat, and `make fault-catch` holds that in CI. The RTL, constraints
 release 1.10's. Sign-off's function checks (`make bench`) on the new case passed in all four levels
 at 2afb50d, with 30 of 30 and 19 of 20 mutants caught (`runs/mutants.rst`). The same fault through a
 reset at a row end shows at the ports in a scratch copy of the testbench but is reached by no run of
-the locked testbench, and stays a listed miss.
+the locked testbench, and stays a listed miss. A local CI run (`.ci/run` in a fresh clone with an empty HOME) passed
+at 2fd5946 in 682 s, with `make fault-catch` in both sources; the later commits change records
+and documents only.
 
 **Release 1.10 (the derivatives' standard-cell power): both derivatives are laid out again and meet
 their standard-cell target; the grades keep release 1.9's layouts.** The route stage's setup
